@@ -1,0 +1,167 @@
+DTB design review
+=================
+
+The plan was reviewed against the requirements by working concrete cases
+through it, and the plan was then fixed as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 10 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - Row 20 (tag ``0x140``) retires one cycle before a memory-ordering flush
+       names it. No live row matches, nothing is replayed, and the thread waits
+       for an ``rpl_last`` that never comes. A shift of one cycle turns the
+       same traffic into the erratum case.
+     - serious
+     - The partition keeps the last freed tag, and a flush that names it acts
+       from the head. The late change adds the retiring row's tag to the
+       compare.
+     - ``+test=flush_cases`` (row retired 1 and 5 cycles before the flush,
+       both kinds), and the directed collision test of the late change.
+   * - 2
+     - A memory-ordering flush names the youngest micro-op, or matches
+       nothing. No group is sent, so neither the decoder nor the stall is ever
+       released.
+     - serious
+     - The thread sends one empty group with ``rpl_first`` and ``rpl_last``
+       at the first-group latency, and the stall's replay term ends on it.
+     - ``+test=flush_cases``. Every run checks one ``rpl_last`` for each
+       memory-ordering flush that no later flush ends.
+   * - 3
+     - The last group of a running replay leaves with ``rpl_last`` in the
+       cycle after a new flush of the same thread, and the decoder resumes
+       before the new replay has started.
+     - serious
+     - A group in the cycle after a flush belongs to the ended replay and
+       releases nothing, and no later group of that replay appears.
+     - ``+test=replay_cases``
+   * - 4
+     - An enable is cleared under traffic. The stall arrives a cycle late, two
+       legal groups are dropped while rename keeps them, their retirements
+       later hit an empty thread, and the occupancy wraps. A watermark below
+       the safe minimum does the same.
+     - serious
+     - Only groups that break the link rules are dropped, a disable acts
+       through ``dec_stall`` alone, the watermark is clamped to 2 in hardware,
+       and a retirement on an empty thread is ignored and counted.
+     - ``+test=config`` (disable in mid-traffic, watermark below the
+       minimum), ``+test=link_rules`` (retirement on an empty thread). Every
+       run compares occupancy with the model.
+   * - 5
+     - A core reset alone clears the core side of a toggle crossing, so the
+       configuration is not sent again and the core runs on defaults.
+       Back-to-back writes 2.5 ns apart overlap the core's capture, so a
+       watermark going from 32 to 31 can be taken as 0 or 63.
+     - serious
+     - Request and acknowledge handshake with the data held, wait states for
+       a write while a transfer is pending, the core's reset state seen in the
+       fabric (ERROR, sending again, realigned handshakes), and one transfer
+       after each fabric reset.
+     - ``+test=config`` (back-to-back writes), ``+test=core_reset``,
+       ``+test=fab_reset``
+   * - 6
+     - With a synchronizer on ``fab_rst_n``, a write in the first cycle after
+       the reset is answered OKAY but has no effect.
+     - serious
+     - ``fab_rst_n`` resets the fabric flops directly as a synchronous reset,
+       with an input budget of its own.
+     - ``+test=ahb_first_cycle``
+   * - 7
+     - A flush names slot 1 of a row that holds two micro-ops. The replay
+       starts at the empty slot 2, the first group is empty, and the first real
+       group follows without ``rpl_first``.
+     - minor
+     - The start uses the row's slot-valid bits and moves to slot 0 of the
+       next row.
+     - ``+test=flush_cases``
+   * - 8
+     - A flush at slot 0 of a full row replays 3, 4, 4 and 4 micro-ops in four
+       cycles, below four per cycle.
+     - minor
+     - None, because a replay reproduces the stored groups. The figure is
+       measured on full groups, and the rate after a mid-group flush is
+       reported as well.
+     - ``+test=workload`` (``replay_uops_per_cycle`` and the mid-group rate)
+   * - 9
+     - A pipeline station on the flush wires alone lets a flush and the next
+       retirement reach a partition together, which gives the erratum on
+       ordinary traffic.
+     - minor
+     - A station goes on the return path, or on the decode, flush and
+       retirement paths together.
+     - ``+test=random`` (model comparison at every partition), flat timing
+   * - 10
+     - About 126 mW with one feed point per pad gives about 2.9% drop at the
+       top against its share of 2.0%. A partition pitch of 78 um against the
+       40 um feed grid gives every placement a different feed distance.
+     - serious (estimate)
+     - Each feed is the M9 strap segments under its 16 um pad, M7 straps run
+       over every SRAM column, the partition pitch is 80 um, and the split is
+       2.2% top and 0.8% partition.
+     - IR sign-off at both levels, and the script that adds the two levels per
+       rail
+   * - 11
+     - The top's limits give no SRAM power, so the top's IR run might load the
+       partitions with logic power only.
+     - minor
+     - None needed. The top counts each partition with its own run's power,
+       SRAMs included, because the partition's timing views carry no power
+       tables.
+     - Top power report in sign-off
+   * - 12
+     - Four SRAMs with 2 um halos between them need 122 um, more than the
+       120 um partition height first estimated.
+     - minor
+     - The SRAMs of a column abut, with one keep-out around the column, and
+       the core is at least 116 um tall.
+     - Floorplan check in CI (keep-outs, macro orientation)
+   * - 13
+     - A branch in a replayed row mispredicts during the replay. The flush
+       ends the replay, no ``rpl_last`` follows, and ``dec_stall`` stays high
+       for good.
+     - serious
+     - A misprediction flush clears the replay term and the replaying state.
+       A memory-ordering flush ended by a later flush has no ``rpl_last`` of
+       its own.
+     - ``+test=replay_cases``
+   * - 14
+     - After a flush at slot 1 of row A B C D, C and D return on lanes 0 and 1
+       and rename cannot tell their stored slots. A misprediction at C then
+       names slot 0 and removes B as well.
+     - serious
+     - New port ``rpl_slot``, the stored slot of lane 0. ``fl_slot`` always
+       names the stored slot.
+     - ``+test=replay_cases``
+   * - 15
+     - A row replayed in part is retired once for each rename group, and the
+       second pulse frees the next live row.
+     - serious
+     - One ``ret_valid`` per stored row, after all its slots, replayed ones
+       included, have completed. This is a rule for the retirement unit.
+     - ``+test=replay_cases`` (retirement after a mid-row replay). The
+       testbench retires by this rule in all runs.
+   * - 16
+     - One flush names all eight threads, seven at their youngest micro-op.
+       The empty groups win the arbiter first, the one real first group can
+       leave seven cycles late, and the latency figure counts the first empty
+       group instead.
+     - serious
+     - A new first group with micro-ops is granted before an empty one, and
+       the latency is also measured to the first group with a non-zero mask.
+     - ``+test=replay_cases``, ``+test=workload``
+       (``flush_to_replay_cycles``)
+   * - 17
+     - A core reset of about one core cycle falls between two fabric clock
+       edges. The fabric misses it and does not send the configuration again,
+       so the core runs on defaults while the registers read the programmed
+       values.
+     - serious
+     - The core domain keeps a reset-seen flag until the fabric acknowledges
+       it, and the flag starts the new transfer and the realignment.
+     - ``+test=core_reset`` (one-cycle reset pulse)
