@@ -1,0 +1,101 @@
+# dtb_top, scan shift mode
+
+# clocks, both from the tester at 100 MHz and in phase
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name fab_clk -period 10000 [get_ports fab_clk]
+set_clock_uncertainty -setup 40 [get_clocks core_clk]
+set_clock_uncertainty -setup 75 [get_clocks fab_clk]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk fab_clk}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs sit inside the partitions and have a typical view only. A session
+# that loads that view (a flat one, for example) derates them by 10% each way
+# to stand in for the slow and fast views they lack.
+if {[llength [get_lib_cells -quiet */fakeregfile_64x64]]} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+}
+
+# scan_en is held high, so every flop shifts and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set fab [at_mean_arrival fab_clk]
+
+# Functional ports keep their functional budgets against the shift clocks, so
+# that every port stays timed, hold included.
+
+# core_clk: decode link and stall, north edge
+set decode [get_ports {dec_valid dec_thread* dec_mask* dec_tag* dec_uop*}]
+set_input_delay {*}$core -max 625 $decode
+set_input_delay {*}$core -min 0 $decode
+set_output_delay {*}$core -max 500 [get_ports {dec_ready dec_stall*}]
+set_output_delay {*}$core -min 0 [get_ports {dec_ready dec_stall*}]
+
+# core_clk: flush and retirement, west edge
+set flush [get_ports {fl_valid* fl_replay* fl_tag* fl_slot* ret_valid ret_thread*}]
+set_input_delay {*}$core -max 685 $flush
+set_input_delay {*}$core -min 0 $flush
+
+# core_clk: replay, south edge
+set_output_delay {*}$core -max 560 [get_ports rpl_*]
+set_output_delay {*}$core -min 0 [get_ports rpl_*]
+
+# core_clk: scan chains, east edge
+set_input_delay {*}$core -max 2500 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 2500 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# fab_clk: AHB-Lite, east edge
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+set_input_delay {*}$fab -max 1200 $ahb_inputs
+set_input_delay {*}$fab -min 0 $ahb_inputs
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set_output_delay {*}$fab -max 1200 $ahb_outputs
+set_output_delay {*}$fab -min 0 $ahb_outputs
+
+# fab_clk: fabric reset. fab_rst_n is the AHB-Lite HRESETn, released
+# synchronously to fab_clk like the other AHB-Lite inputs, so it takes their
+# budget.
+set_input_delay {*}$fab -max 1200 [get_ports fab_rst_n]
+set_input_delay {*}$fab -min 0 [get_ports fab_rst_n]
+
+# fab_clk: scan. The top's two chains pass between fab_clk and core_clk flops
+# through a lockup latch, so their ends are timed against both clocks.
+set_input_delay {*}$fab -max 2500 -add_delay [get_ports {scan_in[32] scan_in[33]}]
+set_input_delay {*}$fab -min 0 -add_delay [get_ports {scan_in[32] scan_in[33]}]
+set_output_delay {*}$fab -max 2500 -add_delay [get_ports {scan_out[32] scan_out[33]}]
+set_output_delay {*}$fab -min 0 -add_delay [get_ports {scan_out[32] scan_out[33]}]
+
+# core_rst_n asserts asynchronously and is released through the reset
+# synchronizer, so only its wire needs a bound. The functional bound of one
+# core period is kept.
+set_max_delay -ignore_clock_latency 1250 -from [get_ports core_rst_n]
+# Removal is not checked, because the release is taken again by the two
+# synchronizer flops on their own clock.
+set_false_path -hold -from [get_ports core_rst_n]
+
+# The two clock trees differ in insertion delay, so the clocks stay unrelated
+# as in functional mode. The crossings that matter in shift are the chain
+# links through the lockup latches, which pass the data half a shift period
+# after the launching edge, and the top's chain ends, which are timed against
+# both clocks. A bound of half the shift period holds both.
+set_max_delay -ignore_clock_latency 5000 -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay -ignore_clock_latency 5000 -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# Hold is not checked across, because a lockup latch holds each chain link for
+# half a shift period.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
