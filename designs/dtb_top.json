@@ -1,0 +1,102 @@
+{
+  "top": "dtb_top",
+  "files": [
+    "rtl/dtb_pkg.sv",
+    "rtl/dtb_clock_gate.sv",
+    "rtl/dtb_sram_64x64.sv",
+    "rtl/dtb_sram_array.sv",
+    "rtl/dtb_row_state.sv",
+    "rtl/dtb_replay_seq.sv",
+    "rtl/dtb_replay_align.sv",
+    "rtl/dtb_thread.sv",
+    "rtl/dtb_sync.sv",
+    "rtl/dtb_reset_sync.sv",
+    "rtl/dtb_reset_ctrl.sv",
+    "rtl/dtb_decode_in.sv",
+    "rtl/dtb_stall.sv",
+    "rtl/dtb_flush_dist.sv",
+    "rtl/dtb_replay_arb.sv",
+    "rtl/dtb_replay_return.sv",
+    "rtl/dtb_ahb_regs.sv",
+    "rtl/dtb_config_cdc.sv",
+    "rtl/dtb_counters.sv",
+    "rtl/dtb_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "dtb_tb",
+    "files": [
+      "tb/dtb_ref_model.sv",
+      "tb/dtb_bench.sv",
+      "tb/dtb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=flush_cases",
+      "+test=replay_cases",
+      "+test=link_rules",
+      "+test=config",
+      "+test=core_reset",
+      "+test=fab_reset"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/dtb_ref_model.sv",
+  "macros": [
+    {
+      "name": "fakeregfile_64x64",
+      "model": "sim/fakeregfile_64x64.sv"
+    },
+    {
+      "name": "dtb_thread",
+      "kind": "hardened",
+      "rtl": "rtl/dtb_thread.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/dtb_top.tcl",
+    "sdc": [
+      "constraints/dtb_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_replay_uops_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
