@@ -1,0 +1,150 @@
+# Build and checks of the trace buffer; tools/README.rst names the tools
+
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+MAKEFLAGS += --no-builtin-rules
+
+BUILD := build
+LEVELS := dtb_thread dtb_top
+export FLOW_HOME ?= /opt/orfs/flow
+STAMP := scripts/stamp
+
+# kit, slow corner
+# The first library sets the time unit (ps), and the SRAM's comes last.
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VT_FLAVOURS := RVT LVT SLVT
+SLOW_LIBS := $(foreach vt,$(VT_FLAVOURS),$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+SRAM_LIB := $(LIB_DIR)/fakeregfile_64x64.lib
+
+# levels
+# A level's RTL is the file list of its sign-off design file, or all of rtl/ until that exists.
+design_files = $(shell jq -r '.files[]' designs/$1.json 2>/dev/null)
+RTL_ALL := rtl/dtb_pkg.sv $(filter-out rtl/dtb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_dtb_thread := $(or $(call design_files,dtb_thread),$(RTL_ALL))
+RTL_dtb_top := $(or $(call design_files,dtb_top),$(RTL_ALL))
+SDC_dtb_thread := constraints/dtb_thread.func.sdc
+SDC_dtb_top := constraints/dtb_top.func.sdc
+CLOCKS_dtb_thread := core_clk
+CLOCKS_dtb_top := core_clk fab_clk
+BOXES_dtb_top := dtb_thread
+VIEW_dtb_top := $(BUILD)/dtb_thread/views/dtb_thread_ss.lib
+
+include tools/tools.mk
+-include flow/layout.mk
+
+.PHONY: FORCE bench model ci signoff
+FORCE:
+
+# stage stamps
+# Every stage depends on its stamp, not on its sources. The checkout is laid anew with new dates
+# while build/ stays, so scripts/stamp rewrites a stamp only when the hash of the stage's input
+# files and settings changes.
+$(BUILD)/%/stamps/synth: FORCE
+	@$(STAMP) $@ tools/synth.tcl $(RTL_$*) $(SDC_$*) /opt/signoff/sdc.tcl $(VIEW_$*) \
+		-- $(SLOW_LIBS) $(SRAM_LIB) $(BOXES_$*) $(SYNTH_VERSION)
+
+$(BUILD)/%/stamps/eq: $$(call last_database,$$*) $(BUILD)/$$*/synth/$$*.v FORCE
+	@$(STAMP) $@ tools/eq/job.py $(RTL_$*) $(call last_netlist,$*) $(BUILD)/$*/synth/$*.v \
+		-- $(SLOW_LIBS) $(SRAM_LIB) $(BOXES_$*) $(CLOCKS_$*) $(EQ_BUDGET_S) $(SYNTH_VERSION) $(EQ_VERSION)
+
+# synthesis
+SYNTH_NETLISTS := $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/$(level).v)
+$(BUILD)/dtb_thread/synth/dtb_thread.v: $(BUILD)/dtb_thread/stamps/synth
+$(BUILD)/dtb_top/synth/dtb_top.v: $(BUILD)/dtb_top/stamps/synth
+$(SYNTH_NETLISTS): level = $(basename $(@F))
+$(SYNTH_NETLISTS):
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(SDC_$(level)) $(@D)/$(level).sdc
+	@echo "synthesis of $(level), log in $(@D)/synth.log"
+	@$(call synthesize,$(level))
+	@grep -h "\[FLOW-040\]" $(@D)/synth.log
+	@cat $(@D)/reports/cells.txt
+
+synth-%: $(BUILD)/$$*/synth/$$*.v ;
+
+# equivalence of the last netlist of the flow with the RTL
+# Once a level has been placed, its last netlist is the placed one, and the placed database is
+# brought up to date before the proof.
+last_netlist = $(firstword $(wildcard $(BUILD)/$1/3_4_place.v) $(BUILD)/$1/synth/$1.v)
+last_database = $(if $(wildcard $(BUILD)/$1/3_4_place.v),$(BUILD)/$1/3_4_place.odb,$(BUILD)/$1/synth/$1.v)
+
+$(BUILD)/%/eq/passed: $(BUILD)/%/stamps/eq
+	$(call prove,$*,$(call last_netlist,$*))
+	touch $@
+
+eq-%: $(BUILD)/$$*/eq/passed ;
+
+# sign-off before routing, on the placed DEF or else the synthesized netlist
+early_input = $(firstword $(wildcard $(BUILD)/$1/3_4_place.def) $(BUILD)/$1/synth/$1.v)
+
+early-%: $$(call last_database,$$*)
+	signoff run signoff/$*.toml --early $(call early_input,$*) --out $(BUILD)/signoff/$*.early
+
+# sources, bench and lock, as CI runs them
+function-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.function
+
+# bench runs, each in Verilator and in the simulator
+BENCH_DESIGN := designs/dtb_top.json
+bench_query = $(shell jq -r '$1' $(BENCH_DESIGN))
+BENCH_TOP = $(call bench_query,.bench.top)
+BENCH_FILES = $(call bench_query,.files[]) $(call bench_query,.bench.files[])
+BENCH_MODELS = $(filter-out $(BENCH_FILES),$(wildcard sim/*.sv))
+BENCH_PERIOD = $(call bench_query,.clocks[0].period_ns)
+BENCH_RUNS = $(shell jq '.bench.plusargs | keys[]' $(BENCH_DESIGN))
+bench_args = $(call bench_query,.bench.plusargs[$1]) +period_ns=$(BENCH_PERIOD)
+comma := ,
+space := $(subst x, ,x)
+bench_name = $(subst $(space),$(comma),$(subst +,,$(call bench_query,.bench.plusargs[$1])))
+
+# Each run records its exit status in its log, so that every run goes ahead and the summary judges all.
+define bench_run
+	timeout 600 $(BUILD)/bench/verilator/V$(BENCH_TOP) $(call bench_args,$1) > $(BUILD)/bench/$2.verilator.log 2>&1 \
+		&& echo "exit 0" >> $(BUILD)/bench/$2.verilator.log || echo "exit $$?" >> $(BUILD)/bench/$2.verilator.log
+	timeout 600 $(call simulate,$(BENCH_TOP),$(BENCH_MODELS) $(BENCH_FILES),$(call bench_args,$1),1) > $(BUILD)/bench/$2.sim.log 2>&1 \
+		&& echo "exit 0" >> $(BUILD)/bench/$2.sim.log || echo "exit $$?" >> $(BUILD)/bench/$2.sim.log
+
+endef
+
+# Verilator's C++ is built without optimisation: at -Os the largest file of the bench took over
+# half an hour to compile, and the runs take seconds either way.
+bench: $(BENCH_DESIGN)
+	rm -rf $(BUILD)/bench
+	mkdir -p $(BUILD)/bench
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module $(BENCH_TOP) \
+		-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" -Mdir $(BUILD)/bench/verilator \
+		$(BENCH_MODELS) $(BENCH_FILES) > $(BUILD)/bench/verilator.log 2>&1
+	$(foreach run,$(BENCH_RUNS),$(call bench_run,$(run),$(call bench_name,$(run))))
+	scripts/bench_summary $(BUILD)/bench/*.verilator.log $(BUILD)/bench/*.sim.log
+
+model:
+	$(MAKE) -C model
+
+# continuous integration
+# Every step runs, and the summary line counts them. A step whose target is missing fails.
+CI_STEPS := function-dtb_thread function-dtb_top place-dtb_thread eq-dtb_thread eq-dtb_top \
+	early-dtb_thread early-dtb_top check-floorplan-dtb_thread
+
+ci:
+	@failed=(); \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || failed+=($$step); \
+	done; \
+	echo "ci: $$(( $(words $(CI_STEPS)) - $${#failed[@]} )) passed, $${#failed[@]} failed"; \
+	if (( $${#failed[@]} )); then echo "failed: $${failed[*]}"; exit 1; fi
+
+# both levels to GDS and the whole sign-off, outside CI
+# The partition comes first, since the top's synthesis and layout read its views.
+signoff:
+	$(MAKE) final-dtb_thread
+	$(MAKE) eq-dtb_thread
+	$(MAKE) $(VIEW_dtb_top)
+	$(MAKE) final-dtb_top
+	$(MAKE) eq-dtb_top
+	signoff run signoff/dtb_thread.toml --out $(BUILD)/signoff/dtb_thread
+	signoff run signoff/dtb_top.toml --out $(BUILD)/signoff/dtb_top
