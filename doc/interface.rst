@@ -651,17 +651,33 @@ register. It grants one of them by the first rule that applies.
 
 1. A partition with ``rpl_first_new`` high and ``rpl_empty`` low, lowest thread
    first.
-2. A partition with ``rpl_first_new`` and ``rpl_empty`` high, lowest thread
+2. A partition whose stage register holds a non-empty first group that is still
+   waiting (``rpl_first`` high, ``rpl_mask`` not zero, ``rpl_first_new`` low,
+   and not granted in this cycle), lowest thread first.
+3. A partition with ``rpl_first_new`` and ``rpl_empty`` high, lowest thread
    first.
-3. Round-robin, starting after the most recently granted thread, whichever rule
+4. A partition whose stage register holds an empty first group that is still
+   waiting, lowest thread first.
+5. Round-robin, starting after the most recently granted thread, whichever rule
    granted it. After a core reset the search starts at thread 0.
 
 The grant register is one-hot. It drives ``rpl_gnt`` of each partition, the
 return mux and ``rpl_thread``. Every partition raises ``rpl_first_new`` four
 cycles after its flush, and rule 1 puts such a group ahead of all other
 requests, so the first group of each flush that replays anything leaves at
-c+6. The other threads of a flush that names several follow in round-robin
-order.
+c+6. The other threads of a flush that names several follow, first groups
+before the rest.
+
+Rule 2 covers a flush whose granted first group is cut by a later flush of the
+same thread. For example, a flush in cycle c names threads 0, 2, 3, 5, 6 and 7,
+of which 0, 5 and 7 have micro-ops to replay, and a flush in c+4 names threads
+0, 6 and 7. Thread 0's first group, granted in c+4, is cut at the south
+register, and in c+5 thread 5's waiting first group goes ahead of the empty
+groups of threads 2 and 3, so the first flush's first micro-ops leave in c+7.
+A waiting first group can still be passed by first groups of flushes in the
+next cycles (rule 1). Two such flushes leave it at c+8; a third, together with
+a cut first group, would take it past the bound of eight cycles. The testbench
+reports the largest latency seen.
 
 Ended replay
 ~~~~~~~~~~~~
