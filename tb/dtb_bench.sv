@@ -1,0 +1,1822 @@
+`timescale 1ns/1ps
+
+// Stimulus, checks and runs of the testbench, driven by dtb_tb once per clock edge
+package dtb_bench_pkg;
+  import dtb_ref_pkg::*;
+
+  // checks of AHB requests
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_OKAY = 1;
+  localparam int CHECK_ERROR = 2;
+  localparam int CHECK_VALUE = 3;
+  localparam int CHECK_REGISTER = 4;
+  localparam int CHECK_COUNTER = 5;
+  localparam int CHECK_ZERO_WAIT = 6;
+  localparam int CHECK_STATUS_DOWN = 7;
+
+  // AHB agent requests and modes
+  localparam int REQUEST_TRANSFER = 0;
+  localparam int REQUEST_SETTLE = 1;
+  localparam int REQUEST_FAB_RESET = 2;
+  localparam int AGENT_NORMAL = 0;
+  localparam int AGENT_RESET = 1;
+  localparam int AGENT_SETTLE_WAIT = 2;
+  localparam int AGENT_SETTLE_POLL = 3;
+  localparam int AGENT_SETTLE_TAIL = 4;
+
+  localparam int MAX_ERRORS = 30;
+
+  typedef struct {
+    int        cycle;
+    int        thread;
+    bit [3:0]  mask;
+    bit        first;
+    bit        last;
+    bit [11:0] tag;
+    int        slot;
+  } seen_group_t;
+
+  // AHB pins and fab_rst_n for one fabric cycle
+  typedef struct {
+    bit        select;
+    bit [11:0] address;
+    bit [1:0]  trans;
+    bit        write;
+    bit [2:0]  size;
+    bit [2:0]  burst;
+    bit [31:0] wdata;
+    bit        reset_n;
+  } ahb_pins_t;
+
+  class dtb_bench;
+    event tick;
+    dtb_ref_model model;
+    dtb_random rng;
+    string test_name;
+    int unsigned seed;
+    real core_period;
+
+    // core side
+    int cyc;
+    bit checks_on;
+    bit traffic_on;
+    port_in_t next_in;
+    logic [7:0] stall_before;
+    int reset_cycle;
+    bit [11:0] next_tag [THREADS];
+    logic [7:0] stall_ring [64];
+    seen_group_t seen_log[$];
+
+    // core reset requests, carried out by dtb_tb between clock edges
+    real reset_offset;
+    real reset_hold;
+    bit reset_release;
+    real release_offset;
+
+    // traffic mix of the random generator, in percent
+    int mix_enqueue;
+    int mix_full;
+    int mix_retire;
+    int mix_empty_retire;
+    int mix_flush;
+    int mix_replay;
+    int mix_multi;
+    bit [7:0] mix_threads;
+
+    // AHB agent
+    dtb_ahb_request ahb_queue[$];
+    dtb_ahb_request ahb_address_phase;
+    dtb_ahb_request ahb_data_phase;
+    dtb_ahb_request agent_request;
+    dtb_ahb_request deferred[$];
+    int agent_mode;
+    int agent_count;
+    int settle_polls;
+    int fab_cycle;
+    bit fab_checks_on;
+    bit error_first;
+    ahb_pins_t pins;
+
+    function new(string name, int unsigned seed_value, real period);
+      test_name = name;
+      seed = seed_value;
+      core_period = period;
+      rng = new(seed_value);
+      model = new();
+      cyc = 100;
+      checks_on = 1'b0;
+      traffic_on = 1'b0;
+      stall_before = 8'hFF;
+      reset_cycle = 100;
+      for (int t = 0; t < THREADS; t++) next_tag[t] = 12'(rng.below(4096));
+      for (int i = 0; i < 64; i++) stall_ring[i] = 8'hFF;
+      reset_offset = 0.3;
+      reset_hold = 0.0;
+      reset_release = 1'b0;
+      release_offset = 0.37;
+      mix_enqueue = 70;
+      mix_full = 70;
+      mix_retire = 50;
+      mix_empty_retire = 5;
+      mix_flush = 4;
+      mix_replay = 70;
+      mix_multi = 25;
+      mix_threads = 8'hFF;
+      ahb_address_phase = null;
+      ahb_data_phase = null;
+      fab_cycle = 0;
+      fab_checks_on = 1'b0;
+      error_first = 1'b0;
+      settle_polls = 0;
+      pins = '{default: '0};
+      pins.size = 3'b010;
+
+      // fabric reset from the start, released by the agent
+      agent_request = new();
+      agent_request.kind = REQUEST_FAB_RESET;
+      agent_mode = AGENT_RESET;
+      agent_count = 4;
+      next_in = idle_in();
+    endfunction
+
+    function void fail(string text);
+      model.fail(cyc, text);
+    endfunction
+
+    function port_in_t idle_in();
+      port_in_t port;
+      port = '{default: '0};
+      port.dec_thread = 3'(rng.below(8));
+      port.dec_mask = 4'(rng.below(16));
+      port.dec_tag = 12'(rng.next());
+      port.dec_uop = {8{rng.next()}};
+      port.fl_replay = 8'(rng.next());
+      port.fl_tag = {rng.next(), 32'(rng.next())};
+      port.fl_slot = 16'(rng.next());
+      port.ret_thread = 3'(rng.below(8));
+      return port;
+    endfunction
+
+    function void finish_run();
+      int unsigned totals [COUNTERS];
+
+      model.check_flushes_resolved(cyc);
+      for (int k = 0; k < COUNTERS; k++) begin
+        totals[k] = 0;
+        for (int t = 0; t < THREADS; t++) totals[k] += model.counts[t][k];
+      end
+      $display("test %s seed %0d: %0d cycles, %0d replay groups checked, %0d memory-ordering flush cycles",
+               test_name, seed, cyc - 100, model.replay_groups_seen, model.records.size());
+      $display("counters since the last core reset: enqueued %0d, dropped %0d, flushes %0d, replayed %0d, unmatched %0d, empty retirements %0d",
+               totals[CNT_ENQUEUED], totals[CNT_DROPPED], totals[CNT_FLUSHES], totals[CNT_REPLAYED],
+               totals[CNT_UNMATCHED], totals[CNT_EMPTY_RETIRE]);
+      $display("largest latency from a memory-ordering flush: %0d cycles to its first group, %0d to its first micro-op",
+               model.max_flush_to_replay, model.max_flush_to_first_uop);
+      if (model.errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("test %s seed %0d: %0d errors", test_name, seed, model.errors);
+        $display("BENCH FAIL");
+        $error("dtb_tb: %0d errors", model.errors);
+      end
+      $finish;
+    endfunction
+
+    // one core cycle at the falling edge, from this cycle's outputs to its inputs
+    function port_in_t core_step(logic ready, logic [7:0] stall, replay_port_t seen, bit rst_at_edge);
+      port_in_t port;
+
+      if (traffic_on) generate_traffic();
+      cyc++;
+      stall_ring[cyc % 64] = stall;
+
+      if (checks_on) begin
+        // reset behaviour at the ports
+        if ((!rst_at_edge || cyc == reset_cycle + 1) && ready !== 1'b0) fail("dec_ready not low in core reset");
+        if (ready === 1'b0 && stall !== 8'h00) fail($sformatf("dec_stall %b, not all zeros while dec_ready is low", stall));
+        if (model.down && ready === 1'b1 && rst_at_edge && cyc > reset_cycle + 1) model.leave_reset(cyc);
+        else if (!model.down && ready !== 1'b1) fail($sformatf("dec_ready %b outside a core reset", ready));
+
+        model.check_replay(cyc, seen);
+        if (seen.valid === 1'b1)
+          seen_log.push_back('{cyc, int'(seen.thread), seen.mask, seen.first, seen.last, seen.tag, int'(seen.slot)});
+        if (!model.down && ready === 1'b1) model.check_stall(cyc, stall, (cyc - model.up_cycle) < 4);
+      end
+
+      port = next_in;
+      model.arbiter_step(cyc);
+      model.apply_port(cyc, port, ready === 1'b1, stall_before);
+      stall_before = stall;
+      next_in = idle_in();
+
+      if (model.errors > MAX_ERRORS) begin
+        $display("too many errors, run stopped");
+        finish_run();
+      end
+      return port;
+    endfunction
+
+    function void core_reset_asserted();
+      model.enter_reset();
+      reset_cycle = cyc;
+    endfunction
+
+    task cycle();
+      @(tick);
+    endtask
+
+    // decoder, flush source and retirement unit
+
+    function void add_group(ref port_in_t port, input int thread, bit [3:0] mask);
+      port.dec_valid = 1'b1;
+      port.dec_thread = 3'(thread);
+      port.dec_mask = mask;
+      port.dec_tag = next_tag[thread];
+      port.dec_uop = rng.wide();
+      next_tag[thread] = next_tag[thread] + ((rng.below(16) == 0) ? 12'd3 : 12'd1);
+    endfunction
+
+    function void add_flush(ref port_in_t port, input int thread, bit replay, bit [11:0] tag, int slot);
+      port.fl_valid[thread] = 1'b1;
+      port.fl_replay[thread] = replay;
+      port.fl_tag[12*thread +: 12] = tag;
+      port.fl_slot[2*thread +: 2] = 2'(slot);
+    endfunction
+
+    function void add_retire(ref port_in_t port, input int thread);
+      port.ret_valid = 1'b1;
+      port.ret_thread = 3'(thread);
+    endfunction
+
+    function bit may_decode(int thread);
+      return stall_before[thread] === 1'b0 && !model.replaying(thread, cyc + 1);
+    endfunction
+
+    function bit [11:0] unmatched_tag(int thread);
+      bit [11:0] value;
+      dtb_partition part = model.partition[thread];
+      do value = next_tag[thread] + 12'd1024 + 12'(rng.below(2048));
+      while (part.find(value) >= 0 || (part.last_freed_valid && part.last_freed_tag == value));
+      return value;
+    endfunction
+
+    function bit [11:0] tag_at(int thread, int offset);
+      dtb_partition part = model.partition[thread];
+      return part.tag[part.row(offset)];
+    endfunction
+
+    // one random flush of a thread
+    function void random_flush(ref port_in_t port, input int thread);
+      dtb_partition part = model.partition[thread];
+      int choice = rng.below(100);
+      bit replay = rng.percent(mix_replay);
+      bit [11:0] tag;
+      int slot = rng.below(4);
+      bit found = 1'b0;
+
+      if (choice < 14 && part.last_freed_valid) begin
+        tag = part.last_freed_tag;
+        found = 1'b1;
+      end else if (choice >= 24 && part.count > 0) begin
+        for (int attempt = 0; attempt < 4 && !found; attempt++) begin
+          int offset = (choice < 40 && attempt == 0) ? part.count - 1 : rng.below(part.count);
+          int top_slot = part.last_slot(offset);
+          slot = (choice < 40 || rng.percent(30)) ? top_slot : rng.below(top_slot + 1);
+          if (part.nameable(offset, slot)) begin
+            tag = tag_at(thread, offset);
+            found = 1'b1;
+          end
+        end
+      end
+      if (!found) tag = unmatched_tag(thread);
+
+      // Leave out a flush of the retiring row or of the row freed before it in a cycle of
+      // retirement: the first is the frozen erratum, the second cannot happen in a core.
+      if (port.ret_valid && port.ret_thread == thread) begin
+        if (part.count > 0 && tag == part.tag[part.head]) return;
+        if (part.last_freed_valid && tag == part.last_freed_tag) return;
+      end
+      add_flush(port, thread, replay, tag, slot);
+    endfunction
+
+    function void generate_traffic();
+      port_in_t port = idle_in();
+      int start;
+
+      // retirement, one row per cycle, only of rows that rename holds whole
+      if (rng.percent(mix_retire)) begin
+        start = rng.below(THREADS);
+        for (int i = 0; i < THREADS && !port.ret_valid; i++) begin
+          int t = (start + i) % THREADS;
+          if (mix_threads[t] && model.partition[t].retirable()) add_retire(port, t);
+        end
+        if (!port.ret_valid && rng.percent(mix_empty_retire)) begin
+          for (int i = 0; i < THREADS && !port.ret_valid; i++) begin
+            int t = (start + i) % THREADS;
+            if (model.partition[t].count == 0) add_retire(port, t);
+          end
+        end
+      end
+
+      // flush of one, a few or all threads
+      if (rng.percent(mix_flush)) begin
+        int threads = 1;
+        if (rng.percent(mix_multi)) threads = rng.percent(30) ? THREADS : 2 + rng.below(2);
+        start = rng.below(THREADS);
+        for (int i = 0; i < threads; i++)
+          if (threads == THREADS || mix_threads[(start + i) % THREADS]) random_flush(port, (start + i) % THREADS);
+      end
+
+      // decode group of a thread that the link rules allow
+      if (rng.percent(mix_enqueue)) begin
+        start = rng.below(THREADS);
+        for (int i = 0; i < THREADS; i++) begin
+          int t = (start + i) % THREADS;
+          if (mix_threads[t] && may_decode(t)) begin
+            bit [3:0] mask = 4'b1111;
+            if (!rng.percent(mix_full)) mask = (4'b0001 << (rng.below(3) + 1)) - 4'b0001;
+            add_group(port, t, mask);
+            break;
+          end
+        end
+      end
+
+      next_in = port;
+    endfunction
+
+    // directed-test helpers
+
+    task send(port_in_t port);
+      next_in = port;
+      cycle();
+    endtask
+
+    task idle(int cycles);
+      repeat (cycles) cycle();
+    endtask
+
+    // decode groups of one thread whenever the link rules allow, until all are taken
+    task fill(int thread, int groups, bit [3:0] mask);
+      int guard = 0;
+      while (groups > 0) begin
+        if (may_decode(thread)) begin
+          port_in_t port = idle_in();
+          add_group(port, thread, mask);
+          next_in = port;
+          groups--;
+        end
+        cycle();
+        if (++guard > 2000) begin
+          fail($sformatf("thread %0d never accepted its groups", thread));
+          return;
+        end
+      end
+      idle(2);
+    endtask
+
+    task wait_idle(int extra);
+      int guard = 0;
+      while (!model.idle()) begin
+        cycle();
+        if (++guard > 6000) begin
+          fail("replays never drained");
+          break;
+        end
+      end
+      idle(extra);
+    endtask
+
+    task retire_all(int thread);
+      int guard = 0;
+      while (model.partition[thread].count > 0) begin
+        if (model.partition[thread].retirable()) begin
+          port_in_t port = idle_in();
+          add_retire(port, thread);
+          next_in = port;
+        end
+        cycle();
+        if (++guard > 2000) begin
+          fail($sformatf("thread %0d never drained", thread));
+          return;
+        end
+      end
+      idle(2);
+    endtask
+
+    task retire(int thread, int rows);
+      repeat (rows) begin
+        port_in_t port = idle_in();
+        add_retire(port, thread);
+        send(port);
+      end
+    endtask
+
+    function void expect_group(int when, int thread, bit [3:0] mask, bit first, bit last,
+                                         bit [11:0] tag, int slot, string what);
+      foreach (seen_log[i]) begin
+        if (seen_log[i].cycle == when) begin
+          if (seen_log[i].thread != thread || seen_log[i].mask != mask || seen_log[i].first != first
+              || seen_log[i].last != last || seen_log[i].tag != tag || seen_log[i].slot != slot)
+            fail($sformatf("%s: cycle %0d expected thread %0d mask %b first %b last %b tag %h slot %0d, seen thread %0d mask %b first %b last %b tag %h slot %0d",
+                           what, when, thread, mask, first, last, tag, slot, seen_log[i].thread, seen_log[i].mask,
+                           seen_log[i].first, seen_log[i].last, seen_log[i].tag, seen_log[i].slot));
+          return;
+        end
+      end
+      fail($sformatf("%s: no group in cycle %0d", what, when));
+    endfunction
+
+    function void expect_no_group(int from, int to, int thread, string what);
+      foreach (seen_log[i])
+        if (seen_log[i].cycle >= from && seen_log[i].cycle <= to && seen_log[i].thread == thread)
+          fail($sformatf("%s: unexpected group of thread %0d in cycle %0d", what, thread, seen_log[i].cycle));
+    endfunction
+
+    function int groups_of(int thread, int from, int to);
+      int found = 0;
+      foreach (seen_log[i])
+        if (seen_log[i].cycle >= from && seen_log[i].cycle <= to && seen_log[i].thread == thread) found++;
+      return found;
+    endfunction
+
+    function void expect_stall(int when, int thread, bit value, string what);
+      if (cyc - when >= 64 || when > cyc) fail($sformatf("%s: cycle %0d out of the stall log", what, when));
+      else if (stall_ring[when % 64][thread] !== value)
+        fail($sformatf("%s: dec_stall[%0d] in cycle %0d is %b, expected %b", what, thread, when,
+                       stall_ring[when % 64][thread], value));
+    endfunction
+
+    // AHB-Lite agent on fab_clk
+
+    function dtb_ahb_request ahb_write(bit [11:0] address, bit [31:0] data, int check = CHECK_OKAY);
+      dtb_ahb_request request = new();
+      request.write = 1'b1;
+      request.address = address;
+      request.wdata = data;
+      request.check = check;
+      ahb_queue.push_back(request);
+      return request;
+    endfunction
+
+    function dtb_ahb_request ahb_read(bit [11:0] address, int check = CHECK_REGISTER, bit [31:0] expected = '0);
+      dtb_ahb_request request = new();
+      request.address = address;
+      request.check = check;
+      request.expected = expected;
+      ahb_queue.push_back(request);
+      return request;
+    endfunction
+
+    function dtb_ahb_request ahb_counter(int thread, int counter, int check = CHECK_COUNTER);
+      dtb_ahb_request request = ahb_read(counter_address(thread, counter), check);
+      request.counter_thread = thread;
+      request.counter_number = counter;
+      return request;
+    endfunction
+
+    function dtb_ahb_request ahb_special(int kind, int length);
+      dtb_ahb_request request = new();
+      request.kind = kind;
+      request.length = length;
+      ahb_queue.push_back(request);
+      return request;
+    endfunction
+
+    task ahb_wait(dtb_ahb_request request);
+      int guard = 0;
+      while (!request.done) begin
+        cycle();
+        if (++guard > 8000) begin
+          fail($sformatf("AHB request at %h never completed", request.address));
+          return;
+        end
+      end
+    endtask
+
+    task settle();
+      ahb_wait(ahb_special(REQUEST_SETTLE, 0));
+    endtask
+
+    task configure(bit [7:0] enable, bit [31:0] watermark);
+      void'(ahb_write(ADDR_ENABLE, {24'd0, enable}));
+      void'(ahb_write(ADDR_WATERMARK, watermark));
+      settle();
+    endtask
+
+    // every counter, once the core is quiet, must equal the model's
+    task check_counters();
+      dtb_ahb_request last;
+      for (int t = 0; t < THREADS; t++)
+        for (int k = 0; k < COUNTERS; k++) last = ahb_counter(t, k);
+      ahb_wait(last);
+      idle(4);
+    endtask
+
+    function void agent_finish(dtb_ahb_request request, logic response, logic [31:0] data);
+      request.rdata = data;
+      request.error = response;
+      request.done = 1'b1;
+
+      if (request.kind == REQUEST_SETTLE) begin
+        if (response === 1'b0 && data[1:0] === 2'b00) begin
+          agent_mode = AGENT_SETTLE_TAIL;
+          agent_count = 3;
+        end else if (++settle_polls > 400) begin
+          fail("configuration transfer never completed (STATUS)");
+          agent_mode = AGENT_SETTLE_TAIL;
+          agent_count = 3;
+        end
+        return;
+      end
+
+      case (request.check)
+        CHECK_OKAY:
+          if (response !== 1'b0) fail($sformatf("AHB %s at %h: ERROR, expected OKAY", request.write ? "write" : "read", request.address));
+        CHECK_ERROR:
+          if (response !== 1'b1) fail($sformatf("AHB %s at %h: OKAY, expected ERROR", request.write ? "write" : "read", request.address));
+        CHECK_VALUE:
+          if (response !== 1'b0 || data !== request.expected)
+            fail($sformatf("AHB read at %h: %h resp %b, expected %h", request.address, data, response, request.expected));
+        CHECK_REGISTER:
+          if (response !== 1'b0 || data !== model.register_value(request.address))
+            fail($sformatf("AHB read at %h: %h resp %b, expected %h", request.address, data, response,
+                           model.register_value(request.address)));
+        CHECK_COUNTER:
+          if (response !== 1'b0) fail($sformatf("AHB counter read at %h: ERROR", request.address));
+          else deferred.push_back(request);
+        CHECK_ZERO_WAIT:
+          if (response !== 1'b0 || request.waits != 0)
+            fail($sformatf("AHB idle or unselected transfer at %h: resp %b after %0d wait states", request.address, response, request.waits));
+        CHECK_STATUS_DOWN:
+          if (response !== 1'b0 || data[0] !== 1'b1)
+            fail($sformatf("STATUS %h resp %b in core reset, bit 0 expected high", data, response));
+        default: ;
+      endcase
+    endfunction
+
+    function void agent_accept(dtb_ahb_request request);
+      request.address_cycle = cyc;
+      if (request.counter_thread >= 0)
+        request.lower = model.counter_at(cyc - 8, request.counter_thread, request.counter_number);
+      if (request.write && request.select && request.trans[1] && request.size == 3'b010)
+        model.fabric_write(request.address, request.wdata);
+    endfunction
+
+    // next address phase, or null for IDLE; special requests start only on an idle bus
+    function dtb_ahb_request agent_next();
+      dtb_ahb_request front;
+
+      case (agent_mode)
+        AGENT_RESET: begin
+          if (--agent_count > 0) return null;
+          pins.reset_n = 1'b1;
+          agent_request.done = 1'b1;
+          agent_mode = AGENT_NORMAL;
+        end
+        AGENT_SETTLE_WAIT: begin
+          if (--agent_count > 0) return null;
+          agent_mode = AGENT_SETTLE_POLL;
+          return agent_request;
+        end
+        AGENT_SETTLE_POLL: begin
+          if (!agent_request.done) return null;
+          agent_request.done = 1'b0;
+          return agent_request;
+        end
+        AGENT_SETTLE_TAIL: begin
+          if (--agent_count > 0) return null;
+          model.config_settled();
+          agent_request.done = 1'b1;
+          agent_mode = AGENT_NORMAL;
+          return null;
+        end
+        default: ;
+      endcase
+
+      if (ahb_queue.size() == 0) return null;
+      front = ahb_queue[0];
+      if (front.kind == REQUEST_TRANSFER) return ahb_queue.pop_front();
+      if (ahb_data_phase != null) return null;
+
+      agent_request = ahb_queue.pop_front();
+      if (agent_request.kind == REQUEST_FAB_RESET) begin
+        pins.reset_n = 1'b0;
+        model.fabric_reset();
+        agent_mode = AGENT_RESET;
+        agent_count = agent_request.length + 1;
+      end else begin
+        agent_request.address = ADDR_STATUS;
+        agent_request.check = CHECK_NONE;
+        agent_mode = AGENT_SETTLE_WAIT;
+        agent_count = 12;
+        settle_polls = 0;
+      end
+      return null;
+    endfunction
+
+    function void agent_drive(dtb_ahb_request request);
+      if (request == null) begin
+        pins.select = rng.percent(50);
+        pins.trans = 2'b00;
+        pins.address = 12'(rng.next());
+        pins.write = rng.percent(50);
+        pins.size = 3'b010;
+        pins.burst = 3'b000;
+      end else begin
+        pins.select = request.select;
+        pins.trans = request.trans;
+        pins.address = request.address;
+        pins.write = request.write;
+        pins.size = request.size;
+        pins.burst = (request.trans == 2'b01) ? 3'b001 : 3'b000;
+      end
+    endfunction
+
+    function bit read_phase(dtb_ahb_request request);
+      if (request == null) return 1'b0;
+      return !request.write && request.select && request.trans[1];
+    endfunction
+
+    // one fabric cycle, at the falling edge of fab_clk
+    function ahb_pins_t fab_step(logic ready, logic response, logic [31:0] data, bit rst_at_edge);
+      dtb_ahb_request request;
+      int unsigned upper;
+
+      fab_cycle++;
+
+      // bus checks
+      if (!rst_at_edge) fab_checks_on = 1'b1;
+      if (fab_checks_on) begin
+        if (!rst_at_edge) begin
+          if (ready !== 1'b1 || response !== 1'b0)
+            fail($sformatf("AHB in fabric reset: hreadyout %b hresp %b, expected 1 and 0", ready, response));
+        end else begin
+          if (ready !== 1'b0 && ready !== 1'b1) fail("ahb_hreadyout unknown");
+          if (response !== 1'b0 && response !== 1'b1) fail("ahb_hresp unknown");
+        end
+        if (error_first) begin
+          if (ready !== 1'b1 || response !== 1'b1) fail("ERROR response without its second cycle");
+          error_first = 1'b0;
+        end else if (response === 1'b1) begin
+          if (ready !== 1'b0) fail("ERROR response without its first cycle");
+          error_first = 1'b1;
+        end
+        if (data !== 32'd0 && !read_phase(ahb_data_phase))
+          fail($sformatf("ahb_hrdata %h outside the data phase of a read", data));
+      end
+
+      // counter reads: upper bound two core cycles after the data phase
+      while (deferred.size() != 0) begin
+        request = deferred.pop_front();
+        upper = model.counts[request.counter_thread][request.counter_number];
+        if (!model.down && (request.rdata < request.lower || request.rdata > upper))
+          fail($sformatf("COUNT_%0d_%0d read %0d, expected %0d to %0d", request.counter_thread,
+                         request.counter_number, request.rdata, request.lower, upper));
+      end
+
+      // data phase and next address phase
+      pins.wdata = 32'(rng.next());
+      if (ahb_data_phase != null)
+        if (ahb_data_phase.write) pins.wdata = ahb_data_phase.wdata;
+      if (ahb_address_phase == null) ahb_address_phase = agent_next();
+      agent_drive(ahb_address_phase);
+
+      if (ready === 1'b1) begin
+        if (ahb_data_phase != null) agent_finish(ahb_data_phase, response, data);
+        ahb_data_phase = ahb_address_phase;
+        ahb_address_phase = null;
+        if (ahb_data_phase != null) agent_accept(ahb_data_phase);
+      end else if (ahb_data_phase != null) begin
+        if (++ahb_data_phase.waits > 400) begin
+          fail($sformatf("AHB data phase at %h held for 400 cycles", ahb_data_phase.address));
+          ahb_data_phase.done = 1'b1;
+          ahb_data_phase = null;
+        end
+      end
+      return pins;
+    endfunction
+
+    // start-up, shared by every run
+
+    task start_up();
+      for (int t = 0; t < THREADS; t++) next_tag[t] = 12'(rng.below(4096));
+      next_in = idle_in();
+      idle(3);
+      checks_on = 1'b1;
+      idle(5);
+      release_offset = 0.37;
+      reset_release = 1'b1;
+      idle(9);
+      if (model.down) fail("dec_ready did not rise after the core reset");
+      settle();
+      void'(ahb_read(ADDR_ENABLE));
+      void'(ahb_read(ADDR_WATERMARK));
+      ahb_wait(ahb_read(ADDR_STATUS, CHECK_VALUE, 32'd0));
+    endtask
+
+    // one thread flat out with no retirement fills to the watermark and no further
+    task fill_check(int thread, int watermark, string what);
+      bit [7:0] threads = mix_threads;
+      bit was_on = traffic_on;
+      int rows;
+
+      traffic_on = 1'b0;
+      wait_idle(4);
+      retire_all(thread);
+      mix_threads = 8'd1 << thread;
+      set_mix(100, 100, 0, 0, 70, 0);
+      traffic_on = 1'b1;
+      idle(150);
+      traffic_on = 1'b0;
+      idle(4);
+      rows = model.partition[thread].count;
+      if (rows < ROWS - watermark - 2 || rows > ROWS - watermark + 2)
+        fail($sformatf("%s: thread %0d filled %0d rows with watermark %0d", what, thread, rows, watermark));
+      retire_all(thread);
+      mix_threads = threads;
+      set_mix(85, 70, 60, 5, 70, 20);
+      traffic_on = was_on;
+    endtask
+
+    task end_checks();
+      traffic_on = 1'b0;
+      wait_idle(20);
+      check_counters();
+      finish_run();
+    endtask
+
+    function void set_mix(int enqueue, int full, int retire, int flush, int replay, int multi);
+      mix_enqueue = enqueue;
+      mix_full = full;
+      mix_retire = retire;
+      mix_flush = flush;
+      mix_replay = replay;
+      mix_multi = multi;
+    endfunction
+
+    // workload: figures and power activity
+
+    function real replay_rate(int from);
+      int first = -1;
+      int last = -1;
+      int uops = 0;
+      foreach (seen_log[i]) begin
+        if (seen_log[i].cycle <= from) continue;
+        if (first < 0) first = seen_log[i].cycle;
+        last = seen_log[i].cycle;
+        uops += $countones(seen_log[i].mask);
+      end
+      if (first < 0) return 0.0;
+      return real'(uops) / real'(last - first + 1);
+    endfunction
+
+    task test_workload();
+      int rows = 44;
+      int first_cycle;
+      int accepted = 0;
+      int flush_cycle;
+      real enqueue_rate;
+      real full_rate;
+      real mid_rate;
+      port_in_t port;
+
+      start_up();
+
+      // fill phase: full groups, threads in turn, no stall
+      first_cycle = cyc + 1;
+      for (int i = 0; i < THREADS * rows; i++) begin
+        int t = i % THREADS;
+        port = idle_in();
+        if (may_decode(t)) add_group(port, t, 4'b1111);
+        else fail($sformatf("thread %0d stalled during the fill phase", t));
+        send(port);
+      end
+      for (int t = 0; t < THREADS; t++) accepted += 4 * model.counts[t][CNT_ENQUEUED];
+      enqueue_rate = real'(accepted) / real'(cyc - first_cycle + 1);
+      idle(4);
+
+      // replay phase: one flush, every thread at the last slot of a full group
+      seen_log.delete();
+      port = idle_in();
+      for (int t = 0; t < THREADS; t++) add_flush(port, t, 1'b1, tag_at(t, 3), 3);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      full_rate = replay_rate(flush_cycle);
+      if (seen_log.size() != THREADS * (rows - 4)) fail($sformatf("full replay phase gave %0d groups", seen_log.size()));
+
+      // rate after a flush in the middle of a group
+      for (int i = 0; i < 4; i++)
+        for (int t = 0; t < THREADS; t++) begin
+          port = idle_in();
+          add_retire(port, t);
+          send(port);
+        end
+      seen_log.delete();
+      port = idle_in();
+      for (int t = 0; t < THREADS; t++) add_flush(port, t, 1'b1, tag_at(t, 2), 0);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      mid_rate = replay_rate(flush_cycle);
+      seen_log.delete();
+
+      // sustained mix of all eight threads
+      set_mix(92, 80, 75, 3, 70, 20);
+      traffic_on = 1'b1;
+      for (int phase = 0; phase < 8; phase++) begin
+        idle(500);
+        if (phase == 3) begin
+          void'(ahb_counter(2, CNT_ENQUEUED));
+          void'(ahb_counter(5, CNT_REPLAYED));
+        end
+      end
+      traffic_on = 1'b0;
+      wait_idle(20);
+      check_counters();
+
+      $display("FIGURE enqueue_uops_per_cycle %0.3f", enqueue_rate);
+      $display("FIGURE replay_uops_per_cycle %0.3f", full_rate);
+      $display("FIGURE flush_to_replay_cycles %0d", model.max_flush_to_replay);
+      $display("FIGURE flush_to_first_uop_cycles %0d", model.max_flush_to_first_uop);
+      $display("FIGURE replay_uops_per_cycle_mid_group %0.3f", mid_rate);
+      finish_run();
+    endtask
+
+    // random legal traffic against the model
+
+    task test_random();
+      start_up();
+      traffic_on = 1'b1;
+      for (int phase = 0; phase < 22; phase++) begin
+        case (rng.below(5))
+          0: set_mix(90, 70, 30, 3, 70, 20);
+          1: set_mix(60, 50, 60, 12, 60, 40);
+          2: set_mix(40, 60, 90, 6, 80, 30);
+          3: set_mix(80, 90, 70, 2, 50, 10);
+          default: set_mix(70, 60, 50, 6, 70, 25);
+        endcase
+        mix_empty_retire = rng.below(20);
+        mix_threads = rng.percent(70) ? 8'hFF : 8'(rng.next()) | 8'h01;
+
+        // configuration under traffic
+        if (phase % 4 == 1) begin
+          bit [7:0] enable = 8'hFF;
+          if (rng.percent(60)) enable = enable & ~(8'd1 << rng.below(8));
+          void'(ahb_write(ADDR_ENABLE, {24'd0, enable}));
+          void'(ahb_write(ADDR_WATERMARK, 32'(rng.below(14))));
+          void'(ahb_special(REQUEST_SETTLE, 0));
+        end else if (phase % 4 == 3) begin
+          void'(ahb_write(ADDR_ENABLE, 32'hFF));
+          void'(ahb_read(ADDR_WATERMARK));
+          void'(ahb_special(REQUEST_SETTLE, 0));
+        end
+        if (phase % 3 == 2) void'(ahb_counter(rng.below(THREADS), rng.below(COUNTERS)));
+
+        idle(350 + rng.below(200));
+      end
+      void'(ahb_write(ADDR_ENABLE, 32'hFF));
+      end_checks();
+    endtask
+
+    // flush cases
+
+    // flush of the row retired one or five cycles earlier
+    task case_last_freed(int thread, bit replay, int distance);
+      port_in_t port;
+      bit [11:0] tags [6];
+      int flush_cycle;
+      string what = $sformatf("%s flush of the row retired %0d cycles before",
+                              replay ? "memory-ordering" : "misprediction", distance);
+
+      fill(thread, 6, 4'b1111);
+      for (int i = 0; i < 6; i++) tags[i] = tag_at(thread, i);
+      seen_log.delete();
+      retire(thread, 1);
+      idle(distance - 1);
+      port = idle_in();
+      add_flush(port, thread, replay, tags[0], 1);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      if (replay) begin
+        expect_group(flush_cycle + 6, thread, 4'b1111, 1'b1, 1'b0, tags[1], 0, what);
+        expect_group(flush_cycle + 10, thread, 4'b1111, 1'b0, 1'b1, tags[5], 0, what);
+        retire_all(thread);
+      end else begin
+        expect_no_group(flush_cycle, cyc, thread, what);
+        // every row is gone, so the same tag now replays one empty group
+        seen_log.delete();
+        port = idle_in();
+        add_flush(port, thread, 1'b1, tags[0], 3);
+        send(port);
+        flush_cycle = cyc;
+        wait_idle(4);
+        expect_group(flush_cycle + 6, thread, 4'b0000, 1'b1, 1'b1, tags[0], 0, {what, ", then replay"});
+        retire(thread, 1);
+      end
+    endtask
+
+    task test_flush_cases();
+      port_in_t port;
+      bit [11:0] tags [8];
+      bit [11:0] tag;
+      int flush_cycle;
+      string what;
+
+      start_up();
+
+      // last freed row, both kinds, one and five cycles after retirement
+      case_last_freed(0, 1'b1, 1);
+      case_last_freed(1, 1'b1, 5);
+      case_last_freed(2, 1'b0, 1);
+      case_last_freed(3, 1'b0, 5);
+
+      // flush at the youngest micro-op: one empty group at the first-group latency
+      what = "flush at the youngest micro-op";
+      fill(4, 4, 4'b1111);
+      seen_log.delete();
+      tag = tag_at(4, 3);
+      port = idle_in();
+      add_flush(port, 4, 1'b1, tag, 3);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(6);
+      expect_group(flush_cycle + 6, 4, 4'b0000, 1'b1, 1'b1, tag, 0, what);
+      if (groups_of(4, flush_cycle, cyc) != 1) fail({what, ": more than one group"});
+      fill(4, 1, 4'b0011);
+      seen_log.delete();
+      tag = tag_at(4, 4);
+      port = idle_in();
+      add_flush(port, 4, 1'b1, tag, 1);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(6);
+      expect_group(flush_cycle + 6, 4, 4'b0000, 1'b1, 1'b1, tag, 0, {what, " of a partial group"});
+
+      // unmatched flushes: one empty group for memory ordering, nothing for a misprediction
+      what = "unmatched flush";
+      seen_log.delete();
+      tag = unmatched_tag(4);
+      port = idle_in();
+      add_flush(port, 4, 1'b1, tag, 2);
+      add_flush(port, 5, 1'b0, unmatched_tag(5), 0);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(6);
+      expect_group(flush_cycle + 6, 4, 4'b0000, 1'b1, 1'b1, tag, 0, what);
+      if (groups_of(4, flush_cycle, cyc) != 1) fail({what, ": more than one group"});
+      seen_log.delete();
+      tags[1] = tag_at(4, 1);
+      tags[2] = tag_at(4, 2);
+      port = idle_in();
+      add_flush(port, 4, 1'b1, tags[1], 3);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(6);
+      expect_group(flush_cycle + 6, 4, 4'b1111, 1'b1, 1'b0, tags[2], 0, {what, ", buffer untouched"});
+      retire_all(4);
+
+      // last slot of a partial group: the replay starts at the next row with rpl_first
+      what = "flush at the last slot of a partial group";
+      fill(5, 1, 4'b1111);
+      fill(5, 1, 4'b0111);
+      fill(5, 2, 4'b1111);
+      for (int i = 0; i < 4; i++) tags[i] = tag_at(5, i);
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 5, 1'b1, tags[1], 2);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 5, 4'b1111, 1'b1, 1'b0, tags[2], 0, what);
+      expect_group(flush_cycle + 7, 5, 4'b1111, 1'b0, 1'b1, tags[3], 0, what);
+
+      // slot 0 of a full row: three micro-ops, then fours
+      what = "flush at slot 0 of a full row";
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 5, 1'b1, tags[0], 0);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 5, 4'b0111, 1'b1, 1'b0, tags[0], 1, what);
+      expect_group(flush_cycle + 7, 5, 4'b0111, 1'b0, 1'b0, tags[1], 0, what);
+      expect_group(flush_cycle + 8, 5, 4'b1111, 1'b0, 1'b0, tags[2], 0, what);
+
+      // rpl_slot of shifted first groups
+      what = "shifted first group";
+      for (int slot = 1; slot <= 2; slot++) begin
+        seen_log.delete();
+        port = idle_in();
+        add_flush(port, 5, 1'b1, tags[2], slot);
+        send(port);
+        flush_cycle = cyc;
+        wait_idle(4);
+        expect_group(flush_cycle + 6, 5, 4'b1111 >> (slot + 1), 1'b1, 1'b0, tags[2], slot + 1, what);
+      end
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 5, 1'b1, tags[1], 0);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 5, 4'b0011, 1'b1, 1'b0, tags[1], 1, {what, " of a partial row"});
+      retire_all(5);
+
+      // flush at c and retirement at c+1 keep their order
+      what = "misprediction at c, retirement at c+1";
+      fill(6, 4, 4'b1111);
+      for (int i = 0; i < 4; i++) tags[i] = tag_at(6, i);
+      retire(6, 1);
+      idle(2);
+      port = idle_in();
+      add_flush(port, 6, 1'b0, tags[0], 3);
+      send(port);
+      port = idle_in();
+      add_retire(port, 6);
+      send(port);
+      idle(4);
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 6, 1'b1, tags[0], 3);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 6, 4'b0000, 1'b1, 1'b1, tags[0], 0, what);
+
+      what = "memory-ordering flush at c, retirement of the older row at c+1";
+      fill(6, 4, 4'b1111);
+      for (int i = 0; i < 4; i++) tags[i] = tag_at(6, i);
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 6, 1'b1, tags[0], 3);
+      send(port);
+      flush_cycle = cyc;
+      port = idle_in();
+      add_retire(port, 6);
+      send(port);
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 6, 4'b1111, 1'b1, 1'b0, tags[1], 0, what);
+      expect_group(flush_cycle + 8, 6, 4'b1111, 1'b0, 1'b1, tags[3], 0, what);
+      retire_all(6);
+
+      // a group in the cycle of its thread's flush
+      what = "group in the cycle of a memory-ordering flush";
+      fill(7, 3, 4'b1111);
+      tags[2] = tag_at(7, 2);
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 7, 1'b1, tags[2], 3);
+      add_group(port, 7, 4'b0111);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 7, 4'b0111, 1'b1, 1'b1, port.dec_tag, 0, what);
+
+      what = "group in the cycle of a misprediction";
+      tags[3] = tag_at(7, 3);
+      port = idle_in();
+      add_flush(port, 7, 1'b0, tags[2], 3);
+      add_group(port, 7, 4'b1111);
+      send(port);
+      idle(3);
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 7, 1'b1, tags[2], 3);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 7, 4'b0000, 1'b1, 1'b1, tags[2], 0, what);
+
+      what = "group in the cycle of an unmatched memory-ordering flush";
+      seen_log.delete();
+      tag = unmatched_tag(7);
+      port = idle_in();
+      add_flush(port, 7, 1'b1, tag, 1);
+      add_group(port, 7, 4'b0011);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 7, 4'b0000, 1'b1, 1'b1, tag, 0, what);
+      if (model.partition[7].count != 4) fail("model: unmatched flush lost the same-cycle group");
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 7, 1'b1, tags[2], 3);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 7, 4'b0011, 1'b1, 1'b1, tag_at(7, 3), 0, {what, ", group kept"});
+      retire_all(7);
+
+      // several threads in one flush, both kinds, matched and unmatched
+      for (int t = 0; t < THREADS; t++) fill(t, 3, 4'b1111);
+      port = idle_in();
+      add_flush(port, 1, 1'b1, tag_at(1, 0), 1);
+      add_flush(port, 2, 1'b0, tag_at(2, 1), 0);
+      add_flush(port, 3, 1'b1, unmatched_tag(3), 2);
+      add_flush(port, 4, 1'b1, tag_at(4, 2), 3);
+      add_flush(port, 6, 1'b0, unmatched_tag(6), 3);
+      add_retire(port, 7);
+      add_group(port, 4, 4'b0001);
+      send(port);
+      wait_idle(4);
+
+      // consecutive flushes of one thread: only the second replay runs
+      what = "flushes in consecutive cycles";
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 0, 1'b1, tag_at(0, 0), 3);
+      send(port);
+      flush_cycle = cyc;
+      port = idle_in();
+      add_flush(port, 0, 1'b1, tag_at(0, 0), 1);
+      send(port);
+      wait_idle(4);
+      expect_no_group(flush_cycle, flush_cycle + 6, 0, what);
+      expect_group(flush_cycle + 7, 0, 4'b0011, 1'b1, 1'b0, tag_at(0, 0), 2, what);
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 1, 1'b1, tag_at(1, 0), 3);
+      send(port);
+      flush_cycle = cyc;
+      port = idle_in();
+      add_flush(port, 1, 1'b0, tag_at(1, 2), 3);
+      send(port);
+      wait_idle(4);
+      expect_no_group(flush_cycle, cyc, 1, {what, ", misprediction second"});
+
+      // a row cut by a misprediction replays with its remaining slots
+      what = "row cut by a misprediction";
+      fill(3, 2, 4'b1111);
+      port = idle_in();
+      add_flush(port, 3, 1'b0, tag_at(3, 2), 1);
+      send(port);
+      idle(3);
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 3, 1'b1, tag_at(3, 1), 3);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 3, 4'b0011, 1'b1, 1'b1, tag_at(3, 2), 0, what);
+
+      for (int t = 0; t < THREADS; t++) retire_all(t);
+      end_checks();
+    endtask
+
+    // replay cases
+
+    // a new flush of a thread timed against the rpl_last of its running replay
+    task case_against_last(int thread, int offset, bit replay);
+      port_in_t port;
+      int flush_cycle;
+      int last_cycle;
+      int second;
+      bit [11:0] tags [12];
+      string what = $sformatf("%s flush %0d cycles from the last group of a running replay",
+                              replay ? "memory-ordering" : "misprediction", offset);
+
+      fill(thread, 12, 4'b1111);
+      for (int i = 0; i < 12; i++) tags[i] = tag_at(thread, i);
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, thread, 1'b1, tags[1], 3);
+      send(port);
+      flush_cycle = cyc;
+      last_cycle = flush_cycle + 6 + 9;
+      while (cyc < last_cycle + offset - 1) cycle();
+      port = idle_in();
+      add_flush(port, thread, replay, tags[5], 3);
+      send(port);
+      second = cyc;
+      wait_idle(6);
+
+      expect_group(flush_cycle + 6, thread, 4'b1111, 1'b1, 1'b0, tags[2], 0, what);
+      if (offset >= -1) expect_group(last_cycle, thread, 4'b1111, 1'b0, 1'b1, tags[11], 0, what);
+      else expect_no_group(second + 2, second + 5, thread, what);
+      if (replay) begin
+        expect_group(second + 6, thread, 4'b1111, 1'b1, 1'b0, tags[6], 0, what);
+        expect_group(second + 11, thread, 4'b1111, 1'b0, 1'b1, tags[11], 0, what);
+        // the old rpl_last releases the thread until the new replay term starts at second + 2
+        for (int k = flush_cycle + 2; k <= second + 11; k++)
+          if (k <= last_cycle || k >= second + 2) expect_stall(k, thread, 1'b1, what);
+      end else begin
+        expect_no_group(second + 2, cyc, thread, what);
+      end
+      retire_all(thread);
+    endtask
+
+    task test_replay_cases();
+      port_in_t port;
+      bit [11:0] tags [32];
+      int flush_cycle;
+      int cut;
+      string what;
+
+      start_up();
+
+      // flush against the last group of a running replay
+      case_against_last(3, -1, 1'b1);
+      case_against_last(3, -2, 1'b1);
+      case_against_last(4, 0, 1'b1);
+      case_against_last(4, 1, 1'b1);
+      case_against_last(5, -1, 1'b0);
+
+      // misprediction during a replay releases the thread
+      what = "misprediction during a replay";
+      fill(2, 30, 4'b1111);
+      for (int i = 0; i < 30; i++) tags[i] = tag_at(2, i);
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 2, 1'b1, tags[2], 3);
+      send(port);
+      flush_cycle = cyc;
+      while (cyc < flush_cycle + 6 + 8) cycle();
+      port = idle_in();
+      add_flush(port, 2, 1'b0, tags[5], 1);
+      send(port);
+      cut = cyc;
+      idle(3);
+      expect_no_group(cut + 2, cyc, 2, what);
+      expect_stall(cut + 2, 2, 1'b0, what);
+      if (model.replaying(2, cut + 1)) fail({what, ": model still replaying"});
+      fill(2, 3, 4'b1111);
+      wait_idle(4);
+      if (model.partition[2].count != 9) fail($sformatf("%s: %0d rows in the model, expected 9", what, model.partition[2].count));
+      retire_all(2);
+
+      // a non-empty first group is granted before empty ones
+      what = "first groups ready together";
+      for (int t = 0; t < 7; t++) fill(t, 2, 4'b1111);
+      fill(7, 5, 4'b1111);
+      seen_log.delete();
+      port = idle_in();
+      for (int t = 0; t < 7; t++) add_flush(port, t, 1'b1, tag_at(t, 1), 3);
+      add_flush(port, 7, 1'b1, tag_at(7, 1), 3);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 7, 4'b1111, 1'b1, 1'b0, tag_at(7, 2), 0, what);
+      expect_group(flush_cycle + 7, 0, 4'b0000, 1'b1, 1'b1, tag_at(0, 1), 0, what);
+
+      seen_log.delete();
+      port = idle_in();
+      for (int t = 0; t < THREADS; t++) add_flush(port, t, 1'b1, tag_at(t, model.partition[t].count - 1), 3);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      for (int t = 0; t < THREADS; t++)
+        expect_group(flush_cycle + 6 + t, t, 4'b0000, 1'b1, 1'b1, tag_at(t, model.partition[t].count - 1), 0, {what, ", all empty"});
+
+      seen_log.delete();
+      port = idle_in();
+      for (int t = 1; t < THREADS; t++) add_flush(port, t, 1'b1, tag_at(t, 0), 3);
+      add_flush(port, 0, 1'b1, tag_at(0, 0), 3);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 0, 4'b1111, 1'b1, 1'b1, tag_at(0, 1), 0, {what, ", all with micro-ops"});
+      for (int t = 0; t < THREADS; t++) retire_all(t);
+
+      // a first group cut by a later flush: the flush's waiting first groups go next
+      what = "first group cut by a flush in c+4";
+      fill(0, 3, 4'b1111);
+      fill(5, 3, 4'b1111);
+      fill(7, 3, 4'b1111);
+      fill(2, 1, 4'b1111);
+      fill(3, 1, 4'b1111);
+      fill(6, 1, 4'b1111);
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 0, 1'b1, tag_at(0, 0), 3);
+      add_flush(port, 2, 1'b1, tag_at(2, model.partition[2].count - 1), 3);
+      add_flush(port, 3, 1'b1, tag_at(3, model.partition[3].count - 1), 3);
+      add_flush(port, 5, 1'b1, tag_at(5, 0), 3);
+      add_flush(port, 6, 1'b1, tag_at(6, model.partition[6].count - 1), 3);
+      add_flush(port, 7, 1'b1, tag_at(7, 0), 3);
+      send(port);
+      flush_cycle = cyc;
+      while (cyc < flush_cycle + 3) cycle();
+      port = idle_in();
+      add_flush(port, 0, 1'b1, tag_at(0, 0), 3);
+      add_flush(port, 6, 1'b1, tag_at(6, model.partition[6].count - 1), 3);
+      add_flush(port, 7, 1'b1, tag_at(7, 0), 3);
+      send(port);
+      wait_idle(4);
+      expect_no_group(flush_cycle + 6, flush_cycle + 6, 0, what);
+      expect_group(flush_cycle + 7, 5, 4'b1111, 1'b1, 1'b0, tag_at(5, 1), 0, what);
+      for (int t = 0; t < THREADS; t++) retire_all(t);
+
+      // one partition granted in consecutive cycles
+      what = "back-to-back groups of one thread";
+      fill(5, 11, 4'b1111);
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 5, 1'b1, tag_at(5, 0), 3);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      for (int i = 0; i < 10; i++)
+        expect_group(flush_cycle + 6 + i, 5, 4'b1111, i == 0, i == 9, tag_at(5, i + 1), 0, what);
+      retire_all(5);
+
+      // flushes of other threads in consecutive cycles each get the first-group latency
+      what = "first groups of flushes in consecutive cycles";
+      fill(0, 12, 4'b1111);
+      fill(1, 3, 4'b1111);
+      fill(2, 3, 4'b1111);
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 0, 1'b1, tag_at(0, 0), 3);
+      send(port);
+      flush_cycle = cyc;
+      port = idle_in();
+      add_flush(port, 1, 1'b1, tag_at(1, 0), 3);
+      send(port);
+      port = idle_in();
+      add_flush(port, 2, 1'b1, tag_at(2, 0), 0);
+      send(port);
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 0, 4'b1111, 1'b1, 1'b0, tag_at(0, 1), 0, what);
+      expect_group(flush_cycle + 7, 1, 4'b1111, 1'b1, 1'b0, tag_at(1, 1), 0, what);
+      expect_group(flush_cycle + 8, 2, 4'b0111, 1'b1, 1'b0, tag_at(2, 0), 1, what);
+      for (int t = 0; t < 3; t++) retire_all(t);
+
+      // one retirement per stored row, after its replayed slots
+      what = "row replayed in part";
+      fill(6, 3, 4'b1111);
+      for (int i = 0; i < 3; i++) tags[i] = tag_at(6, i);
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 6, 1'b1, tags[0], 1);
+      send(port);
+      flush_cycle = cyc;
+      if (model.partition[6].retirable()) fail({what, ": bench would retire a row still owed to rename"});
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 6, 4'b0011, 1'b1, 1'b0, tags[0], 2, what);
+      retire(6, 1);
+      idle(3);
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 6, 1'b1, tags[0], 1);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 6, 4'b1111, 1'b1, 1'b0, tags[1], 0, {what, ", after one retirement"});
+      retire_all(6);
+
+      // replays of several threads interleaved with new flushes
+      set_mix(60, 60, 40, 15, 85, 50);
+      traffic_on = 1'b1;
+      idle(1500);
+      end_checks();
+    endtask
+
+    // link rules, disable, watermark and empty retirement
+
+    task test_link_rules();
+      port_in_t port;
+      dtb_ahb_request request;
+      bit [11:0] tags [4];
+      bit [3:0] bad_masks [7] = '{4'b0000, 4'b0101, 4'b1000, 4'b0010, 4'b1110, 4'b1011, 4'b0110};
+      int flush_cycle;
+      string what;
+
+      start_up();
+
+      // disable in mid-traffic: the thread stops through dec_stall, no legal group is lost
+      what = "disable in mid-traffic";
+      mix_threads = 8'h08;
+      set_mix(100, 80, 25, 0, 70, 0);
+      traffic_on = 1'b1;
+      idle(40);
+      request = ahb_write(ADDR_ENABLE, 32'hF7);
+      ahb_wait(request);
+      idle(60);
+      if (stall_before[3] !== 1'b1) fail({what, ": thread still running"});
+      traffic_on = 1'b0;
+      wait_idle(4);
+      if (model.partition[3].last_freed_valid) begin
+        port = idle_in();
+        add_flush(port, 3, 1'b1, model.partition[3].last_freed_tag, 2);
+        send(port);
+        wait_idle(4);
+      end
+      configure(8'hFF, 4);
+      mix_threads = 8'hFF;
+      retire_all(3);
+
+      // watermark below the minimum is stored as 2 and still never overflows
+      what = "watermark below the minimum";
+      void'(ahb_write(ADDR_WATERMARK, 32'd0));
+      void'(ahb_read(ADDR_WATERMARK, CHECK_VALUE, 32'd2));
+      void'(ahb_write(ADDR_WATERMARK, 32'd1));
+      void'(ahb_read(ADDR_WATERMARK, CHECK_VALUE, 32'd2));
+      void'(ahb_write(ADDR_WATERMARK, 32'd3));
+      void'(ahb_read(ADDR_WATERMARK, CHECK_VALUE, 32'd3));
+      void'(ahb_write(ADDR_WATERMARK, 32'hFFFF_FF80));
+      ahb_wait(ahb_read(ADDR_WATERMARK, CHECK_VALUE, 32'd2));
+      settle();
+      mix_threads = 8'h20;
+      set_mix(100, 100, 0, 0, 70, 0);
+      traffic_on = 1'b1;
+      idle(120);
+      traffic_on = 1'b0;
+      idle(4);
+      if (model.partition[5].count < ROWS - 2)
+        fail($sformatf("%s: thread filled only %0d rows", what, model.partition[5].count));
+      port = idle_in();
+      add_flush(port, 5, 1'b1, tag_at(5, 0), 3);
+      send(port);
+      wait_idle(4);
+      retire_all(5);
+
+      // all threads flat out at the clamped watermark
+      mix_threads = 8'hFF;
+      set_mix(100, 100, 20, 0, 70, 0);
+      traffic_on = 1'b1;
+      idle(700);
+      traffic_on = 1'b0;
+      wait_idle(4);
+      configure(8'hFF, 4);
+      for (int t = 0; t < THREADS; t++) retire_all(t);
+
+      // retirement on an empty thread is ignored and counted
+      what = "retirement on an empty thread";
+      retire(6, 3);
+      port = idle_in();
+      add_retire(port, 6);
+      add_group(port, 6, 4'b0011);
+      send(port);
+      idle(3);
+      if (model.partition[6].count != 1) fail({what, ": model lost the same-cycle group"});
+      retire(6, 2);
+
+      // groups that break the link rules are dropped and counted
+      what = "group after dec_stall high";
+      configure(8'hEF, 4);
+      for (int i = 0; i < 3; i++) begin
+        port = idle_in();
+        add_group(port, 4, 4'b1111);
+        port.violation_allowed = 1'b1;
+        send(port);
+      end
+      configure(8'hFF, 4);
+
+      what = "group while replaying";
+      fill(2, 8, 4'b1111);
+      port = idle_in();
+      add_flush(port, 2, 1'b1, tag_at(2, 0), 3);
+      send(port);
+      for (int i = 0; i < 4; i++) begin
+        port = idle_in();
+        add_group(port, 2, 4'b1111);
+        port.violation_allowed = 1'b1;
+        send(port);
+      end
+      wait_idle(4);
+
+      what = "group with an illegal mask";
+      fill(1, 1, 4'b1111);
+      tags[0] = tag_at(1, 0);
+      for (int i = 0; i < 7; i++) begin
+        port = idle_in();
+        add_group(port, 1, bad_masks[i]);
+        port.violation_allowed = 1'b1;
+        send(port);
+      end
+      fill(1, 1, 4'b0111);
+      tags[1] = tag_at(1, 1);
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 1, 1'b1, tags[0], 3);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 1, 4'b0111, 1'b1, 1'b1, tags[1], 0, what);
+
+      for (int t = 0; t < THREADS; t++) retire_all(t);
+      end_checks();
+    endtask
+
+    // AHB registers and the configuration crossing
+
+    task test_config();
+      dtb_ahb_request writes [4];
+      dtb_ahb_request request;
+      bit [11:0] unmapped [7] = '{12'h00C, 12'h010, 12'h0FC, 12'h118, 12'h11C, 12'h200, 12'hFFC};
+      string what;
+
+      start_up();
+
+      // back-to-back configuration writes wait, and the core ends with the last values
+      what = "back-to-back configuration writes";
+      writes[0] = ahb_write(ADDR_ENABLE, 32'h00);
+      writes[1] = ahb_write(ADDR_WATERMARK, 32'd40);
+      writes[2] = ahb_write(ADDR_ENABLE, 32'hF0);
+      writes[3] = ahb_write(ADDR_WATERMARK, 32'd9);
+      void'(ahb_read(ADDR_ENABLE, CHECK_VALUE, 32'hF0));
+      ahb_wait(ahb_read(ADDR_WATERMARK, CHECK_VALUE, 32'd9));
+      for (int i = 1; i < 4; i++)
+        if (writes[i].waits == 0) fail($sformatf("%s: write %0d had no wait state", what, i));
+      settle();
+      mix_threads = 8'hFF;
+      set_mix(100, 100, 0, 0, 70, 0);
+      traffic_on = 1'b1;
+      idle(400);
+      traffic_on = 1'b0;
+      idle(4);
+      for (int t = 0; t < THREADS; t++) begin
+        int rows = model.partition[t].count;
+        if (t < 4 && rows != 0) fail($sformatf("%s: disabled thread %0d took %0d groups", what, t, rows));
+        if (t >= 4 && (rows < ROWS - 9 - 2 || rows > ROWS - 9 + 2))
+          fail($sformatf("%s: thread %0d filled %0d rows with watermark 9", what, t, rows));
+      end
+      for (int t = 4; t < THREADS; t++) retire_all(t);
+
+      // a read right behind a write sees the new value
+      void'(ahb_write(ADDR_ENABLE, 32'hFFFF_FF0F));
+      void'(ahb_read(ADDR_ENABLE, CHECK_VALUE, 32'h0F));
+      void'(ahb_write(ADDR_WATERMARK, 32'hFFFF_FF85));
+      void'(ahb_read(ADDR_WATERMARK, CHECK_VALUE, 32'h05));
+      configure(8'hFF, 4);
+
+      // unmapped, read-only, wrong size, IDLE, BUSY and unselected transfers
+      for (int i = 0; i < 7; i++) begin
+        void'(ahb_write(unmapped[i], 32'hFFFF_FFFF));
+        void'(ahb_read(unmapped[i], CHECK_VALUE, 32'd0));
+      end
+      void'(ahb_write(ADDR_STATUS, 32'hFFFF_FFFF));
+      void'(ahb_write(counter_address(3, CNT_FLUSHES), 32'h1234_5678));
+      request = ahb_read(ADDR_ENABLE, CHECK_ERROR);
+      request.size = 3'b000;
+      request = ahb_write(ADDR_ENABLE, 32'h00, CHECK_ERROR);
+      request.size = 3'b001;
+      request = ahb_read(ADDR_WATERMARK, CHECK_ERROR);
+      request.size = 3'b011;
+      void'(ahb_read(ADDR_ENABLE, CHECK_VALUE, 32'hFF));
+      request = ahb_read(ADDR_ENABLE, CHECK_ZERO_WAIT);
+      request.trans = 2'b00;
+      request = ahb_read(ADDR_WATERMARK);
+      request.trans = 2'b10;
+      request = ahb_read(ADDR_STATUS, CHECK_ZERO_WAIT);
+      request.trans = 2'b01;
+      request = ahb_write(ADDR_ENABLE, 32'h00, CHECK_ZERO_WAIT);
+      request.trans = 2'b00;
+      request = ahb_write(ADDR_ENABLE, 32'h00, CHECK_ZERO_WAIT);
+      request.select = 1'b0;
+      request = ahb_read(ADDR_ENABLE, CHECK_ZERO_WAIT);
+      request.select = 1'b0;
+      ahb_wait(ahb_read(ADDR_ENABLE, CHECK_VALUE, 32'hFF));
+      ahb_wait(ahb_read(ADDR_STATUS, CHECK_VALUE, 32'd0));
+
+      // a watermark above ROWS stalls every thread for good
+      what = "watermark above ROWS";
+      configure(8'hFF, 70);
+      mix_threads = 8'hFF;
+      set_mix(100, 100, 0, 0, 70, 0);
+      traffic_on = 1'b1;
+      idle(40);
+      traffic_on = 1'b0;
+      for (int t = 0; t < THREADS; t++)
+        if (model.partition[t].count != 0) fail($sformatf("%s: thread %0d took a group", what, t));
+      configure(8'hFF, 4);
+
+      // counters read while they count
+      set_mix(80, 70, 60, 6, 70, 20);
+      traffic_on = 1'b1;
+      for (int i = 0; i < 12; i++) begin
+        ahb_wait(ahb_counter(rng.below(THREADS), rng.below(COUNTERS)));
+        idle(20);
+      end
+      end_checks();
+    endtask
+
+    // core reset alone
+
+    task core_reset_assert();
+      reset_offset = 0.3;
+      reset_hold = -1.0;
+      cycle();
+    endtask
+
+    task core_reset_release();
+      release_offset = 0.21;
+      reset_release = 1'b1;
+      cycle();
+    endtask
+
+    task wait_ready();
+      int guard = 0;
+      while (model.down) begin
+        cycle();
+        if (++guard > 200) begin
+          fail("dec_ready never rose after a core reset");
+          return;
+        end
+      end
+    endtask
+
+    // a group, flushes and a retirement, presented until the first cycle with dec_ready high
+    task first_cycle_traffic();
+      port_in_t port;
+      int guard = 0;
+      bit taken = 1'b0;
+      bit [11:0] tag = next_tag[1];
+      while (!taken) begin
+        port = idle_in();
+        add_group(port, 1, 4'b1111);
+        next_tag[1] = tag + 12'd1;
+        port.dec_tag = tag;
+        add_flush(port, 2, 1'b1, unmatched_tag(2), 0);
+        add_flush(port, 3, 1'b0, unmatched_tag(3), 0);
+        add_retire(port, 1);
+        send(port);
+        taken = !model.down;
+        if (++guard > 200) begin
+          fail("dec_ready never rose after a core reset");
+          return;
+        end
+      end
+      fill(1, 2, 4'b1111);
+    endtask
+
+    task test_core_reset();
+      dtb_ahb_request request;
+      string what;
+
+      start_up();
+
+      // long core reset in mid-traffic
+      what = "core reset alone";
+      configure(8'h7E, 12);
+      set_mix(85, 70, 60, 5, 70, 20);
+      traffic_on = 1'b1;
+      idle(400);
+      core_reset_assert();
+      idle(20);
+      ahb_wait(ahb_counter(0, CNT_ENQUEUED, CHECK_ERROR));
+      ahb_wait(ahb_read(ADDR_STATUS, CHECK_STATUS_DOWN));
+      void'(ahb_write(ADDR_WATERMARK, 32'd14));
+      ahb_wait(ahb_read(ADDR_WATERMARK, CHECK_VALUE, 32'd14));
+      ahb_wait(ahb_counter(5, CNT_REPLAYED, CHECK_ERROR));
+      idle(10);
+      traffic_on = 1'b0;
+      core_reset_release();
+      first_cycle_traffic();
+      settle();
+      traffic_on = 1'b1;
+      idle(500);
+      traffic_on = 1'b0;
+      wait_idle(20);
+      check_counters();
+
+      // one core cycle low: the configuration must be sent again
+      what = "short core reset";
+      configure(8'hA5, 7);
+      traffic_on = 1'b1;
+      idle(300);
+      reset_offset = 0.3;
+      reset_hold = core_period;
+      cycle();
+      idle(40);
+      settle();
+      idle(400);
+      traffic_on = 1'b0;
+      wait_idle(20);
+      check_counters();
+
+      // a glitch that does not reach a clock edge
+      configure(8'h5A, 9);
+      traffic_on = 1'b1;
+      idle(200);
+      traffic_on = 1'b0;
+      reset_offset = 0.05;
+      reset_hold = core_period * 0.3;
+      cycle();
+      wait_ready();
+      idle(40);
+      settle();
+      traffic_on = 1'b1;
+      idle(400);
+
+      // a counter read in flight when the core reset hits
+      request = ahb_counter(2, CNT_ENQUEUED, CHECK_NONE);
+      idle(1);
+      core_reset_assert();
+      ahb_wait(request);
+      idle(10);
+      traffic_on = 1'b0;
+      core_reset_release();
+      wait_ready();
+      settle();
+      traffic_on = 1'b1;
+      idle(300);
+      end_checks();
+    endtask
+
+    // fabric reset alone
+
+    task test_fab_reset();
+      dtb_ahb_request request;
+
+      start_up();
+      configure(8'h3C, 9);
+      set_mix(85, 70, 60, 5, 70, 20);
+      traffic_on = 1'b1;
+      idle(300);
+
+      // a write and two reads from the first cycle after fab_rst_n rises
+      void'(ahb_special(REQUEST_FAB_RESET, 4));
+      void'(ahb_write(ADDR_WATERMARK, 32'd6));
+      void'(ahb_read(ADDR_ENABLE, CHECK_VALUE, 32'hFF));
+      request = ahb_read(ADDR_WATERMARK, CHECK_VALUE, 32'd6);
+      ahb_wait(request);
+      settle();
+      idle(200);
+      fill_check(2, 6, "watermark written in the first cycle after a fabric reset");
+      idle(200);
+
+      // a read first; the defaults alone are sent to the core
+      void'(ahb_special(REQUEST_FAB_RESET, 3));
+      void'(ahb_read(ADDR_ENABLE, CHECK_VALUE, 32'hFF));
+      request = ahb_read(ADDR_WATERMARK, CHECK_VALUE, 32'd4);
+      ahb_wait(request);
+      settle();
+      idle(200);
+      fill_check(2, 4, "defaults sent after a fabric reset");
+      idle(200);
+
+      // configuration written again after a fabric reset
+      configure(8'hC3, 5);
+      idle(200);
+      fill_check(0, 5, "configuration written after a fabric reset");
+      idle(200);
+      end_checks();
+    endtask
+
+    // flush and retirement of the same row in one cycle (frozen erratum)
+
+    task test_collision();
+      port_in_t port;
+      bit [11:0] tags [3];
+      int flush_cycle;
+      string what;
+
+      start_up();
+
+      what = "memory-ordering flush of the row retiring in the same cycle";
+      fill(0, 3, 4'b1111);
+      for (int i = 0; i < 3; i++) tags[i] = tag_at(0, i);
+      seen_log.delete();
+      port = idle_in();
+      add_retire(port, 0);
+      add_flush(port, 0, 1'b1, tags[0], 1);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 0, 4'b1111, 1'b1, 1'b0, tags[1], 0, what);
+      expect_group(flush_cycle + 7, 0, 4'b1111, 1'b0, 1'b1, tags[2], 0, what);
+
+      what = "misprediction of the row retiring in the same cycle";
+      fill(1, 3, 4'b1111);
+      for (int i = 0; i < 3; i++) tags[i] = tag_at(1, i);
+      port = idle_in();
+      add_retire(port, 1);
+      add_flush(port, 1, 1'b0, tags[0], 1);
+      send(port);
+      idle(3);
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 1, 1'b1, tags[0], 3);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 1, 4'b0000, 1'b1, 1'b1, tags[0], 0, what);
+
+      for (int t = 0; t < 2; t++) retire_all(t);
+      end_checks();
+    endtask
+
+    task run();
+      case (test_name)
+        "workload":     test_workload();
+        "random":       test_random();
+        "flush_cases":  test_flush_cases();
+        "replay_cases": test_replay_cases();
+        "link_rules":   test_link_rules();
+        "config":       test_config();
+        "core_reset":   test_core_reset();
+        "fab_reset":    test_fab_reset();
+        "collision":    test_collision();
+        default: begin
+          $display("unknown test %s", test_name);
+          model.errors++;
+          finish_run();
+        end
+      endcase
+    endtask
+  endclass
+
+endpackage
