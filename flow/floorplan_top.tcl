@@ -1,0 +1,198 @@
+# Top floorplan: the strip, the row of partitions, pins by edge, taps and power grid
+
+source flow/open.tcl
+source flow/pins.tcl
+
+read_verilog $netlist
+link_design $level
+read_constraints
+
+# outline
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+set_layout_rules
+
+# partitions
+set block [ord::get_db_block]
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        if {![regexp {^u_thread_(\d+)$} [$inst getName] -> thread]} {
+            error "partition [$inst getName] has no thread number"
+        }
+        dict set partitions $thread $inst
+    }
+}
+if {[dict size $partitions] != $partition_count} {
+    error "expected $partition_count partitions, found [dict size $partitions]"
+}
+for {set thread 0} {$thread < $partition_count} {incr thread} {
+    set inst [dict get $partitions $thread]
+    set x [expr {$partition_x + $thread * $partition_pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+}
+
+set middle [expr {$die_width / 2}]
+
+# pins
+foreach edge {north south} {
+    set span [set pin_span_$edge]
+    set names [expand_ports [set pins_$edge]]
+    set step [place_edge_pins $edge $names [expr {$middle - $span / 2}] [expr {$middle + $span / 2}] $pin_layers_vertical]
+    puts [format "pins: %d on the %s edge, %.3f um apart" [llength $names] $edge $step]
+}
+foreach edge {west east} {
+    set names [expand_ports [set pins_$edge]]
+    set step [place_edge_pins $edge $names [expr {2 * $core_margin}] [expr {$die_height - 2 * $core_margin}] $pin_layers_horizontal]
+    puts [format "pins: %d on the %s edge, %.3f um apart" [llength $names] $edge $step]
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE" && [$bterm getSigType] ni {POWER GROUND}} {
+        error "port [$bterm getName] has no edge"
+    }
+}
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $partition_halo_x -halo_width_y $partition_halo_y
+
+# port registers
+# The decode register, the south register and the flush and retirement registers are placed
+# beside their ports, in the ports' order, a few rows deep, and kept there. Their logic and the
+# wires to the partitions are left to the placer.
+proc port_register {bterm prefix} {
+    set net [$bterm getNet]
+    for {set hops 0} {$hops < 4 && $net ne "NULL"} {incr hops} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match "$prefix.*" [$inst getName]] && [regexp {^(DFF|SDF)} $master]} {
+                return $inst
+            }
+            if {[regexp {^(BUF|INV)} $master]} {
+                set other [expr {[$iterm isOutputSignal] ? "A" : "Y"}]
+                set next [[$inst findITerm $other] getNet]
+            }
+        }
+        set net $next
+    }
+    return NULL
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set row_step [expr {round($row_height * $dbu)}]
+set site_step [expr {round($site_width * $dbu)}]
+set core_left [expr {round($core_margin * $dbu)}]
+set core_bottom [expr {round($core_margin * $dbu)}]
+set core_rows [expr {round(($die_height - 2 * $core_margin) / $row_height)}]
+
+# Each register goes to the first free place in its row at or after its port, stepping over
+# taps and the registers already placed there.
+set taken {}
+foreach inst [$block getInsts] {
+    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc free_place {row x width} {
+    upvar taken taken
+    set spans [expr {[dict exists $taken $row] ? [lsort -integer -index 0 [dict get $taken $row]] : {}}]
+    foreach span $spans {
+        lassign $span start end
+        if {$x < $end && $x + $width > $start} {
+            set x $end
+        }
+    }
+    dict lappend taken $row [list $x [expr {$x + $width}]]
+    return $x
+}
+
+foreach {edge prefix depth} $port_registers {
+    set ordered {}
+    set seen {}
+    foreach bterm [$block getBTerms] {
+        set inst [port_register $bterm $prefix]
+        if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
+            continue
+        }
+        dict set seen [$inst getName] 1
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set along [expr {$edge in {north south} ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+        lappend ordered [list $along $inst]
+    }
+    set index 0
+    foreach item [lsort -integer -index 0 $ordered] {
+        lassign $item along inst
+        set lane [expr {$index % $depth}]
+        # room for the scan flop that replaces it
+        set width [[$inst getMaster] getWidth]
+        if {[regexp {^(DFFHQNx\d)_(\S+)$} [[$inst getMaster] getName] -> base flavour]} {
+            set width [[[ord::get_db] findMaster "[dict get $scan_flop_map $base]_$flavour"] getWidth]
+        }
+        switch $edge {
+            north {
+                set x [expr {($along - $width / 2) / $site_step * $site_step}]
+                set y [expr {round(($die_height - $core_margin) * $dbu) - ($lane + 1) * $row_step}]
+            }
+            south {
+                set x [expr {($along - $width / 2) / $site_step * $site_step}]
+                set y [expr {$core_bottom + $lane * $row_step}]
+            }
+            west {
+                set x $core_left
+                set row [expr {min(($along - $core_bottom) / $row_step, $core_rows - 1)}]
+                set y [expr {$core_bottom + $row * $row_step}]
+            }
+        }
+        set x [free_place $y $x $width]
+        $inst setOrient [expr {(($y - $core_bottom) / $row_step) % 2 ? "MX" : "R0"}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr index
+    }
+    puts "registers: [llength $ordered] of $prefix beside the $edge ports"
+}
+
+# power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M7 pairs repeat on the partition pitch over six, from a pair centred over partition 0's
+# west column. A strap's offset is that of its centre line.
+set m7_width [dict get $m7_strap width]
+set m7_first [expr {$partition_x + $m7_pair_centre - ($m7_width + [dict get $m7_strap spacing]) / 2}]
+set m7_pitch [dict get $m7_strap pitch]
+set m7_offset [expr {fmod($m7_first - $core_margin, $m7_pitch)}]
+dict set m7_strap offset [format %.3f $m7_offset]
+set m9_offset [expr {fmod($partition_x - $core_margin, [dict get $m9_strap pitch])}]
+dict set m9_strap offset [format %.3f $m9_offset]
+
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 {*}[dict_options $m5_strap] -offset [dict get $m7_strap offset]
+add_pdn_stripe -grid core -layer M6 {*}[dict_options $m6_strap]
+add_pdn_stripe -grid core -layer M7 {*}[dict_options $m7_strap]
+add_pdn_stripe -grid core -layer M8 {*}[dict_options $m8_strap]
+add_pdn_stripe -grid core -layer M9 {*}[dict_options $m9_strap]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# The partitions' M6 supply pins are joined from the M7 straps that cross them.
+define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+pdngen
+
+save_stage 2_floorplan 1

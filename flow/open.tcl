@@ -1,0 +1,82 @@
+# Libraries, settings and paths shared by every stage; run from the repository root
+
+set level $::env(LEVEL)
+set build [file join build $level]
+set platform [file join $::env(FLOW_HOME) platforms asap7]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build/synth/$level.v"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.func.sdc"}]
+set views [file join build dtb_thread views]
+file mkdir $build/logs $build/reports
+
+source [file join flow settings $level.tcl]
+
+set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+
+# technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_64x64.lef
+if {$level eq "dtb_top"} {
+    read_lef $views/dtb_thread.lef
+}
+
+# slow corner
+foreach flavour {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*] {
+            read_liberty $file
+        }
+    }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+if {$level eq "dtb_top"} {
+    read_liberty $views/dtb_thread_ss.lib
+}
+
+# Repair and placement keep to the cells that synthesis was allowed, and never add a sequential
+# cell, a clock gate or a hold buffer of the HB family on their own.
+set_dont_use $dont_use_cells
+
+proc load_stage {stage} {
+    global build
+    read_db [file join $build $stage.odb]
+    read_constraints
+    set_layout_rules
+}
+
+# The functional SDC. Placement repairs setup alone, which the shift paths never need at the
+# functional period, so it reads the SDC as sign-off does, with scan_en held low; a stage that
+# repairs hold passes 1 to leave scan_en free, so that the shift paths are repaired too.
+proc read_constraints {{scan_enable_free 0}} {
+    if {$scan_enable_free} {
+        set ::scan_enable_free 1
+    }
+    read_sdc $::sdc
+}
+
+# wire values and routing layers, after the design is read
+proc set_layout_rules {} {
+    global platform signal_layers clock_layers routing_adjustment
+    source $platform/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+}
+
+proc save_stage {stage {def 0}} {
+    global build
+    write_db [file join $build $stage.odb]
+    if {$def} {
+        write_def [file join $build $stage.def]
+    }
+}
+
+# {width 0.12 pitch 4} to -width 0.12 -pitch 4
+proc dict_options {values} {
+    set options {}
+    dict for {key value} $values {
+        lappend options -$key $value
+    }
+    return $options
+}

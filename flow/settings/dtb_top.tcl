@@ -1,0 +1,141 @@
+# dtb_top layout settings, by stage
+
+# libraries
+set dont_use_cells {
+    *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* SDF* ICG* DFFASR* HB*
+}
+
+# floorplan
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set partition_master dtb_thread
+set partition_width 57.24
+set partition_height 128.25
+
+# Partition pitch
+# The partitions stand in one row, thread 0 at the west, all R0. Their pitch is a whole number
+# of the top's vertical strap pitches (M7 10.008 um, M9 20.016 um for each rail), so that every
+# placement sees the same grid, and of 0.144 um, so that the partitions' M3 (0.036) and M5
+# (0.048) pins land on the top's tracks in every placement. 60.048 um leaves a channel of
+# 2.808 um, and the pad grid of 40 um drifts from the M9 straps by 0.032 um a pad, well within
+# the 16 um pads.
+set partition_pitch 60.048
+set partition_count 8
+
+# Bands
+# Most wires cross a cut of the north band just inside partition 0 or 7: the broadcast of
+# enq_mask, enq_tag and enq_uop (528), four enq_valid, the occupancy of four partitions (28),
+# and the scan pins of the partitions passed on the way from the east end (32) with scan_en,
+# 593 in all. The south band carries one return OR chain (532 bits of the stage registers),
+# the flush and retirement fields of the seven partitions beyond partition 0 (7 x 17), the
+# request, grant, unmatched-flush and empty-retirement wires of partition 0 (7) and rst_n, 659
+# in all. M4 and M6 give 20.8 + 15.6 = 36.5 tracks a micron, 25.5 at 70% use, so the bands need
+# 23.2 and 25.9 um, taken as 90 and 100 rows (24.3 and 27.0 um) with room for the return mux
+# cells and the registers at the middle.
+set north_band_rows 90
+set south_band_rows 100
+set core_margin 1.08
+
+# Strip
+# Height 1.08 + 27.0 + 128.25 + 24.3 + 1.08 = 181.71 um, so the 4:1 strip is 726.84 um long.
+# The row of partitions (7 x 60.048 + 57.24 = 477.58 um) stands in the middle, so that the
+# decode register at the north middle and the return register at the south middle are equally
+# far from both ends of the row. That leaves 124.56 um at the west end for the flush and
+# retirement registers and 124.70 um at the east end for the AHB-Lite registers, the counters
+# and the crossings.
+set die_height [expr {2 * $core_margin + ($south_band_rows + $north_band_rows) * $row_height + $partition_height}]
+set die_width [expr {4 * $die_height}]
+set partition_x 124.56
+set partition_y [expr {$core_margin + $south_band_rows * $row_height}]
+# The halo cuts the rows of the channels, which are too narrow for taps, and keeps the rows of
+# the bands right up to the partitions.
+set partition_halo_x [expr {$partition_pitch - $partition_width}]
+set partition_halo_y 0.54
+
+# Port registers
+# The units that register ports sit right beside them, as the data flow has it: the decode
+# register under the dec_ pins at the north middle, the south register over the rpl_ pins at the
+# south middle, and the flush and retirement registers along the west edge. Each lies in the
+# order of its ports, so many rows deep that neighbours in a row never overlap (ports 0.2 um
+# apart, flops 1.35 um wide). The stall logic, the arbiter and the east end's units are left to
+# the placer. Fences are not used: they shut out the other units' logic and crowded the bands.
+set port_registers {
+    north u_decode_in 8
+    south u_replay_return 8
+    west u_flush_dist 1
+}
+
+# pins
+# decode and stall at the north middle over the decode register, with core_clk and core_rst_n
+# between the two halves; replay at the south middle under the return register; flush and
+# retirement on the west edge; AHB-Lite, fab_clk, fab_rst_n and scan on the east edge.
+set pin_layers_vertical {M3 M5}
+set pin_layers_horizontal {M4 M6}
+set pin_length 0.3
+set pin_span_north 110.0
+set pin_span_south 110.0
+set pins_north {
+    dec_uop[0:255]
+    dec_valid dec_thread dec_mask dec_tag core_clk core_rst_n dec_ready dec_stall
+    dec_uop[256:511]
+}
+set pins_south {
+    rpl_uop[0:255]
+    rpl_valid rpl_thread rpl_mask rpl_first rpl_last rpl_tag rpl_slot
+    rpl_uop[256:511]
+}
+set pins_west {
+    fl_valid fl_replay fl_tag fl_slot ret_valid ret_thread
+}
+set pins_east {
+    ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot ahb_hwdata ahb_hready
+    ahb_hreadyout ahb_hresp ahb_hrdata fab_clk fab_rst_n scan_en scan_in scan_out
+}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+# Rails and M5 and M6 straps feed the top's own cells. M7 straps on the partition pitch over
+# six reach the partitions' M6 pins, placed so that one pair lies over each SRAM column of every
+# partition. M8 and M9 straps run over the whole strip, M9 on 20.016 um for each rail, under the
+# feed pads. Cut pitches keep the upper vias apart as the kit's rules want.
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 10.008}
+set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
+set m7_strap {width 0.544 spacing 0.5 pitch 10.008}
+# centre of the pair over partition 0, from its west edge: 1 um west of the west column's middle,
+# which puts the pair five pitches on 1 um east of the east column's middle
+set m7_pair_centre 3.6
+set m8_strap {width 1.6 spacing 8.4 pitch 20.0 offset 2.0}
+set m9_strap {width 1.6 spacing 8.408 pitch 20.016}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
+set cut_pitch_m8_m9 0.114
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set max_routing_layer M7
+set routing_adjustment 0.25
+
+# scan
+set scan_chains 2
+set scan_ports {32 33}
+set scan_band 4.0
+set scan_flop_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+set fabric_clock fab_clk
+set lockup_latch DLLx1_ASAP7_75t_R
+set synchronizer_first_stage {u_.*sync.*\.meta}
+
+# global placement
+set place_density 0.55
+
+# placement repair
+set setup_margin 0
