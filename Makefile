@@ -33,7 +33,9 @@ BOXES_dtb_top := dtb_thread
 VIEW_dtb_top := $(BUILD)/dtb_thread/views/dtb_thread_ss.lib
 
 include tools/tools.mk
--include flow/layout.mk
+include flow/layout.mk
+
+.DEFAULT_GOAL := ci
 
 .PHONY: FORCE bench model ci signoff
 FORCE:
@@ -127,7 +129,7 @@ model:
 # continuous integration
 # Every step runs, and the summary line counts them. A step whose target is missing fails.
 CI_STEPS := function-dtb_thread function-dtb_top place-dtb_thread eq-dtb_thread eq-dtb_top \
-	early-dtb_thread early-dtb_top check-floorplan-dtb_thread
+	early-dtb_thread early-dtb_top check-floorplan-dtb_thread check-floorplan-case
 
 ci:
 	@failed=(); \

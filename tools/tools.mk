@@ -8,6 +8,10 @@ EQ := eqcheck
 # versions, part of the stamps' settings so that a new tool reruns its stages
 SYNTH_VERSION := $(shell $(SYNTH_CMD) --version 2>/dev/null)
 EQ_VERSION := $(shell $(EQ) --version 2>/dev/null)
+PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -1)
+
+# one layout stage: the router runs script $1 and exits
+route_script = $(PNR) -exit $1
 
 # synthesis of level $1
 synthesize = $(SYNTH_CMD) tools/synth.tcl top=$1 out=$(BUILD)/$1/synth sdc=$(SDC_$1) \
