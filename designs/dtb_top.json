@@ -17,6 +17,7 @@
     "rtl/dtb_flush_dist.sv",
     "rtl/dtb_replay_arb.sv",
     "rtl/dtb_replay_return.sv",
+    "rtl/dtb_return_stage.sv",
     "rtl/dtb_ahb_regs.sv",
     "rtl/dtb_config_cdc.sv",
     "rtl/dtb_counters.sv",

@@ -55,13 +55,24 @@ module dtb_replay_return (
   end
 
   // chains from the west and east ends
-  always_comb begin
-    west_chain[0] = gated[0];
-    east_chain[0] = gated[7];
-    for (int i = 1; i < 4; i++) begin
-      west_chain[i] = west_chain[i-1] | gated[i];
-      east_chain[i] = east_chain[i-1] | gated[7-i];
-    end
+  // Each stage is its own kept module: flattened, synthesis merged the groups of two and
+  // three partitions into wide AO gates, which pulled twice the planned wires into the
+  // south band.
+  assign west_chain[0] = gated[0];
+  assign east_chain[0] = gated[7];
+
+  for (genvar i = 1; i < 4; i++) begin : g_stage
+    dtb_return_stage u_west (
+      .chain_in  (west_chain[i-1]),
+      .group     (gated[i]),
+      .chain_out (west_chain[i])
+    );
+
+    dtb_return_stage u_east (
+      .chain_in  (east_chain[i-1]),
+      .group     (gated[7-i]),
+      .chain_out (east_chain[i])
+    );
   end
 
   assign merged = west_chain[3] | east_chain[3];
