@@ -16,6 +16,14 @@ foreach clock [get_clocks *] {
             [get_full_name [get_property $path endpoint]]]
     }
 }
+# The flush compare keeps 100 ps for the late change, which adds one tag to it.
+set compare_flops [get_cells -quiet {fl_tag_q* fl_slot_q* fl_valid_q* fl_replay_q*}]
+if {[llength $compare_flops]} {
+    set path [lindex [find_timing_paths -path_delay max -from $compare_flops -group_path_count 1] 0]
+    puts [format "timing: flush compare worst setup slack %.1f ps at %s" [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+}
+
 report_worst_slack -max > $report.timing.txt
 report_tns >> $report.timing.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
