@@ -86,9 +86,9 @@ early_input = $(firstword $(wildcard $(BUILD)/$1/3_4_place.def) $(BUILD)/$1/synt
 early-%: $$(call last_database,$$*)
 	signoff run signoff/$*.toml --early $(call early_input,$*) --out $(BUILD)/signoff/$*.early
 
-# sources, bench and lock, as CI runs them
+# sources, bench, coverage and mutants, as CI runs them
 function-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/$*.function
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$*.function
 
 # bench runs, each in Verilator and in the simulator
 BENCH_DESIGN := designs/dtb_top.json
@@ -150,3 +150,9 @@ signoff:
 	$(MAKE) eq-dtb_top
 	signoff run signoff/dtb_thread.toml --out $(BUILD)/signoff/dtb_thread
 	signoff run signoff/dtb_top.toml --out $(BUILD)/signoff/dtb_top
+
+# README picture, generated from the placed top by scripts/picture.tcl
+doc/images/dtb_top.png: $(BUILD)/dtb_top/3_4_place.def scripts/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEVEL=dtb_top DEF=$< PICTURE=$@ LAYERS=Pad WIDTH=900 \
+		$(OPENROAD) -exit -no_splash scripts/picture.tcl > $(BUILD)/dtb_top/logs/readme_picture.log 2>&1
