@@ -2,7 +2,9 @@ DTB design review
 =================
 
 The plan was reviewed against the requirements by working concrete cases
-through it, and the plan was then fixed as listed below.
+through it, and the plan was then fixed as listed below. Cases 18 and 19 were
+found after the plan was fixed. The tests are
+runs of the testbench (``+test=NAME``), and the random run uses seeds 1 to 4.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,9 @@ through it, and the plan was then fixed as listed below.
        from the head. The late change adds the retiring row's tag to the
        compare.
      - ``+test=flush_cases`` (row retired 1 and 5 cycles before the flush,
-       both kinds), and the directed collision test of the late change.
+       both kinds). The collision itself is ``+test=collision``, which is
+       left out of the run list because it fails on the frozen design and
+       must pass after the late change.
    * - 2
      - A memory-ordering flush names the youngest micro-op, or matches
        nothing. No group is sent, so neither the decoder nor the stall is ever
@@ -50,9 +54,9 @@ through it, and the plan was then fixed as listed below.
      - Only groups that break the link rules are dropped, a disable acts
        through ``dec_stall`` alone, the watermark is clamped to 2 in hardware,
        and a retirement on an empty thread is ignored and counted.
-     - ``+test=config`` (disable in mid-traffic, watermark below the
-       minimum), ``+test=link_rules`` (retirement on an empty thread). Every
-       run compares occupancy with the model.
+     - ``+test=link_rules`` (disable in mid-traffic, watermark written as 0
+       and 1, retirement on an empty thread), ``+test=config``. Every run
+       checks that no legal group reaches a full thread.
    * - 5
      - A core reset alone clears the core side of a toggle crossing, so the
        configuration is not sent again and the core runs on defaults.
@@ -71,7 +75,8 @@ through it, and the plan was then fixed as listed below.
      - serious
      - ``fab_rst_n`` resets the fabric flops directly as a synchronous reset,
        with an input budget of its own.
-     - ``+test=ahb_first_cycle``
+     - ``+test=fab_reset`` (a write and two reads in the first ``fab_clk``
+       cycle after ``fab_rst_n`` rises)
    * - 7
      - A flush names slot 1 of a row that holds two micro-ops. The replay
        starts at the empty slot 2, the first group is empty, and the first real
@@ -79,7 +84,7 @@ through it, and the plan was then fixed as listed below.
      - minor
      - The start uses the row's slot-valid bits and moves to slot 0 of the
        next row.
-     - ``+test=flush_cases``
+     - ``+test=flush_cases`` (last slot of a partial group)
    * - 8
      - A flush at slot 0 of a full row replays 3, 4, 4 and 4 micro-ops in four
        cycles, below four per cycle.
@@ -95,17 +100,21 @@ through it, and the plan was then fixed as listed below.
      - minor
      - A station goes on the return path, or on the decode, flush and
        retirement paths together.
-     - ``+test=random`` (model comparison at every partition), flat timing
+     - ``+test=random`` (model comparison of every partition), flat timing
+       at sign-off
    * - 10
      - About 126 mW with one feed point per pad gives about 2.9% drop at the
        top against its share of 2.0%. A partition pitch of 78 um against the
        40 um feed grid gives every placement a different feed distance.
      - serious (estimate)
      - Each feed is the M9 strap segments under its 16 um pad, M7 straps run
-       over every SRAM column, the partition pitch is 80 um, and the split is
-       2.2% top and 0.8% partition.
+       over every SRAM column, and the split is 2.2% top and 0.8% partition.
+       The planned 80 um pitch would leave the partition at 46.6%
+       utilization, so the pitch is 60.048 um, on the strap grid but not on
+       the pad grid. The feeds then alternate between two positions relative
+       to the partitions. Open until the IR analysis covers both.
      - IR sign-off at both levels, and the script that adds the two levels per
-       rail
+       rail (not run yet)
    * - 11
      - The top's limits give no SRAM power, so the top's IR run might load the
        partitions with logic power only.
@@ -119,7 +128,7 @@ through it, and the plan was then fixed as listed below.
        120 um partition height first estimated.
      - minor
      - The SRAMs of a column abut, with one keep-out around the column, and
-       the core is at least 116 um tall.
+       the core is at least 116 um tall (126.09 um as built).
      - Floorplan check in CI (keep-outs, macro orientation)
    * - 13
      - A branch in a replayed row mispredicts during the replay. The flush
@@ -129,7 +138,7 @@ through it, and the plan was then fixed as listed below.
      - A misprediction flush clears the replay term and the replaying state.
        A memory-ordering flush ended by a later flush has no ``rpl_last`` of
        its own.
-     - ``+test=replay_cases``
+     - ``+test=replay_cases`` (misprediction during a replay)
    * - 14
      - After a flush at slot 1 of row A B C D, C and D return on lanes 0 and 1
        and rename cannot tell their stored slots. A misprediction at C then
@@ -137,7 +146,8 @@ through it, and the plan was then fixed as listed below.
      - serious
      - New port ``rpl_slot``, the stored slot of lane 0. ``fl_slot`` always
        names the stored slot.
-     - ``+test=replay_cases``
+     - ``+test=flush_cases`` (``rpl_slot`` of shifted first groups),
+       ``+test=replay_cases``
    * - 15
      - A row replayed in part is retired once for each rename group, and the
        second pulse frees the next live row.
@@ -154,8 +164,9 @@ through it, and the plan was then fixed as listed below.
      - serious
      - A new first group with micro-ops is granted before an empty one, and
        the latency is also measured to the first group with a non-zero mask.
-     - ``+test=replay_cases``, ``+test=workload``
-       (``flush_to_replay_cycles``)
+     - ``+test=replay_cases`` (threads 0 to 6 at their youngest micro-op,
+       thread 7 with rows), ``+test=workload``
+       (``flush_to_first_uop_cycles``)
    * - 17
      - A core reset of about one core cycle falls between two fabric clock
        edges. The fabric misses it and does not send the configuration again,
@@ -165,3 +176,31 @@ through it, and the plan was then fixed as listed below.
      - The core domain keeps a reset-seen flag until the fabric acknowledges
        it, and the flag starts the new transfer and the realignment.
      - ``+test=core_reset`` (one-cycle reset pulse)
+   * - 18
+     - A flush in cycle c names threads 0, 2, 3, 5, 6 and 7, of which 0, 5
+       and 7 have micro-ops to replay. A flush in c+4 names 0, 6 and 7 and
+       cuts thread 0's first group, granted in c+4. In round-robin, thread
+       5's first group waits behind the empty groups of threads 2 and 3, and
+       the first flush's first micro-op leaves in c+9.
+     - serious
+     - Arbiter rules 2 and 4 serve a waiting first group with micro-ops ahead
+       of new empty ones, and a waiting empty first group ahead of
+       round-robin. Thread 5's group now leaves in c+7. A third flush in
+       consecutive cycles together with a cut first group could still take a
+       waiting first group past 8 cycles. That follows from the rules and
+       has not been seen in the testbench.
+     - ``+test=replay_cases`` (a first group cut by a flush of its thread in
+       c+4)
+   * - 19
+     - A flush names only threads whose first groups are empty while first
+       groups of earlier flushes still wait in their stage registers. Waiting
+       groups with micro-ops go ahead of it (rule 2), and once it waits itself
+       it is served lowest thread first among the waiting empty groups
+       (rule 4). The empty first group has left 9 to 11 cycles after its
+       flush.
+     - minor, open
+     - None yet. In every run the first micro-op of each flush that replays
+       anything has left within 8 cycles, and an empty group carries no
+       micro-op. Listed as an open point against the latency requirement.
+     - ``+test=replay_cases`` and ``+test=random`` seed 3, which report it
+       without a bound

@@ -679,6 +679,12 @@ next cycles (rule 1). Two such flushes leave it at c+8; a third, together with
 a cut first group, would take it past the bound of eight cycles. The testbench
 reports the largest latency seen.
 
+The bound of eight cycles covers the first micro-op of every flush that
+replays anything. A flush whose first groups are all empty waits behind the
+first groups of earlier flushes that are still in their stage registers, and
+its empty first group can leave later (9 to 11 cycles after the flush in the
+testbench).
+
 Ended replay
 ~~~~~~~~~~~~
 

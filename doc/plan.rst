@@ -42,8 +42,41 @@ enqueue and replay registers are flops.
 
 All eight partitions use the same netlist and the same abstract. A partition
 does not know its thread number, and the top sends each one only the fields
-of its thread. The sizes planned in the requirements are 22,000 cells for a
-partition and 15,000 for the top's own logic, with 64 SRAMs in all.
+of its thread.
+
+The requirements planned 22,000 cells for a partition and 15,000 for the
+top's own logic, about 191,000 cells with 64 SRAMs in all. Synthesis gives
+far fewer, and the planned size is corrected to the measured one below.
+``ROWS`` is already at its upper bound of 64 (see `Rows per thread`_), and no
+function is padded or cut to reach a size.
+
+.. list-table:: Cell counts from synthesis
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Planned
+     - First synthesis (RTL of 944a473)
+     - Synthesis at f09b348
+   * - ``dtb_thread``, with its 8 SRAMs
+     - 22,000
+     - 8,694
+     - 8,917
+   * - ``dtb_top``, with the 8 partition instances
+     - 15,000
+     - 12,399
+     - 19,398
+   * - Whole block, standard cells
+     - about 191,000
+     - 81,879
+     - 90,662
+
+The whole block is 8 x 8,909 + 19,390, about 90,700 standard cells, and 64
+SRAMs. Between the two syntheses, synthesis began to map the core clock 250 ps
+tighter than its period (commit 792cfbf), and each return chain stage became a
+kept module of its own (commit c855b86). After detailed placement (f09b348) a
+partition holds 11,016 standard cells and the top 31,916, taps, tie cells and
+repair buffers included, about 120,000 for the block before the clock tree.
 
 Units
 -----
@@ -82,7 +115,7 @@ Units
      - north middle
      - Free-row estimate per thread, ``dec_stall`` and ``dec_ready``.
    * - ``dtb_reset_ctrl``
-     - north middle, and north band at each partition
+     - north middle, and south band at each partition
      - Core reset synchronizer and one reset pipeline register next to each
        partition's pins.
    * - ``dtb_flush_dist``
@@ -93,8 +126,10 @@ Units
      - Replay arbiter and its one-hot grant register.
    * - ``dtb_replay_return``
      - south band
-     - AND gates at each partition's south pins, two OR chains from the strip
-       ends to the middle, and the south register that drives ``rpl_``.
+     - A copy of the grant register and the AND gates at each partition's
+       south pins, two OR chains from the strip ends to the middle, and the
+       south register that drives ``rpl_``. Each chain stage is a kept module
+       (``dtb_return_stage``).
    * - ``dtb_ahb_regs``
      - east end
      - AHB-Lite subordinate and the fabric registers, on ``fab_clk``.
@@ -151,8 +186,9 @@ orientation so that one abstract serves every placement. The channels between
 them are at most 10 um wide. Above the row the north band carries the decode
 broadcast and the occupancy returns, with the decode register, the stall unit
 and the reset synchronizer at its middle. Below the row the south band carries
-the two return chains, the flush and retirement wires and the grants, with
-the grant and south registers at its middle. The west end holds the flush and
+the two return chains, the flush and retirement wires, the requests and the
+partition resets, with the arbiter and south register at its middle and a
+copy of the grant register beside each partition. The west end holds the flush and
 retirement registers. The east end holds the AHB-Lite logic, the counters and
 the crossings.
 
@@ -177,11 +213,14 @@ Partition
 
 The eight SRAMs stand in two columns of four, ``u_sram_0`` to ``u_sram_3``
 (slots 0 and 1) along the west core edge and ``u_sram_4`` to ``u_sram_7``
-(slots 2 and 3) along the east core edge, in index order from north to south.
-Each column is flush with its core edge. The macro has its signal pins on one
-long side, so the west column is mirrored to make both columns face the
-middle. The four SRAMs of a column abut, and one keep-out of 2 um goes around
-the column.
+(slots 2 and 3) along the east core edge. Each column is flush with its core
+edge. In each column the slot that more replay lanes read stands at the south
+end, next to the alignment, so from south to north the columns hold
+``u_sram_2``, ``u_sram_3``, ``u_sram_0``, ``u_sram_1`` (west) and
+``u_sram_6``, ``u_sram_7``, ``u_sram_4``, ``u_sram_5`` (east). The macro has
+its signal pins on one long side, so the west column is mirrored to make both
+columns face the middle. The four SRAMs of a column abut, and one keep-out of
+2 um goes around the column.
 
 The enqueue input register lies along the north edge under the ``enq_`` pins,
 and the replay alignment and stage register along the south edge over the
@@ -196,34 +235,34 @@ slots 2 and 3 the east half, so the uop pins line up with their SRAM column.
    * - Edge
      - Pins
    * - north
-     - ``enq_``, ``occ_rows``, ``rst_n``, ``core_clk``.
+     - ``enq_``, ``occ_rows``, ``core_clk``, ``scan_``.
    * - south
      - ``fl_``, ``ret_valid``, ``rpl_`` (requests, grant and stage register),
-       ``fl_nomatch``, ``ret_empty``, ``scan_``.
+       ``fl_nomatch``, ``ret_empty``, ``rst_n``.
+
+The scan pins are on the north edge because the top's scan ports are at its
+east end and the north band carries fewer wires than the south band. ``rst_n``
+is on the south edge beside the flush pins, because the top's reset register
+for the partition sits in the south band.
 
 Sizes and margins
 -----------------
 
-Every figure in this section that depends on the cell area is an estimate.
-The first synthesis replaces the cell estimate, and the outline of each level
-is fixed from it at RTL freeze.
+The sizes below are set from the first synthesis, which ran on the RTL of
+commit 944a473 before synthesis had its timing margin, and checked against the
+placements of both levels at commit f09b348. The outlines stand in the
+flow's settings from commit 2b1dbec on and are fixed at RTL freeze. The few
+figures that still rest on an estimate are marked as such.
 
 Partition area
 ~~~~~~~~~~~~~~
 
-The partition core is sized for 53% utilization, counting cells, taps and
-macros over the core area. The SRAM area comes from the macro's LEF. The flop
-count follows from the widths of the design, and the rest of the cell area is
-an estimate.
+The partition core is sized for 53% utilization at the final layout, counting
+cells, taps and SRAMs over the core area. Most of that area is now measured.
+The clock tree, the hold buffers in front of the SRAMs and the timing repair
+after the tree are still estimates.
 
-The width follows from the partition pitch (width plus channel), which must be
-a multiple of the 40 um pitch of the top's M9 straps (see `Power`_). Of those
-multiples only 80 um suits a 4:1 strip. At 40 um the partitions would be at least
-205 um tall and the strip far longer than its row of partitions, and at 120 um
-they would be lower than an SRAM column. With channels of at most 10 um, the
-width is 1,297 placement sites of 0.054 um, 70.04 um.
-
-.. list-table:: Partition flops
+.. list-table:: Partition flops, synthesis at f09b348
    :header-rows: 1
    :widths: 60 40
 
@@ -237,59 +276,88 @@ width is 1,297 placement sites of 0.054 um, 70.04 um.
      - 532
    * - Flush and retirement input register
      - 17
-   * - Pointers, last freed tag, replay sequencer, outputs (estimate)
-     - 60
+   * - Pointers, last freed tag, replay sequencer, outputs (the remainder)
+     - 100
    * - Total
-     - 2,162
+     - 2,202
+
+The first synthesis had 2,191 flops, and the plan had estimated 2,162.
 
 .. list-table:: Partition area at 53% utilization
    :header-rows: 1
-   :widths: 62 38
+   :widths: 64 36
 
    * - Step
      - Result
+   * - Synthesized cells at their LEF sizes (first synthesis, 8,686 cells)
+     - 1,310 um²
+   * - Scan swap, 2,191 flops at 0.073 um² more each (``DFFHQNx1`` to
+       ``SDFHx1``)
+     - 160 um²
+   * - Repair at placement, tie cells and spare cells (measured)
+     - 65 um²
+   * - Clock tree, about 120 buffers (estimate)
+     - 20 um²
+   * - Hold buffers, 8 SRAMs x 78 inputs x 5 ``BUFx2`` (estimate)
+     - 228 um²
+   * - Timing repair after the clock tree, 5% of the logic (estimate)
+     - 75 um²
+   * - Tap cells, 1,190 (measured)
+     - 35 um²
    * - SRAMs, 8 of 8.36 x 28 um
      - 1,873 um²
-   * - Scan flops, 2,162 of 1.35 x 0.27 um (``SDFHx1``)
-     - 788 um²
-   * - Other cells, 19,838 at 0.083 um² on average (estimate)
-     - 1,647 um²
-   * - Tap cells (estimate)
-     - 40 um²
-   * - Placed area
-     - 4,347 um²
+   * - Area at the final layout
+     - 3,766 um²
    * - Core area at 53%
-     - 8,202 um²
-   * - Width, from the 80 um pitch
-     - 70.04 um
-   * - Height, 8,202 um² / 70.04 um rounded up to 434 rows of 0.27 um
-     - 117.18 um
-   * - Utilization of the 70.04 x 117.18 um core
-     - 52.97%
+     - 7,106 um²
+   * - Width, 1,044 sites of 0.054 um (from the partition pitch, below)
+     - 56.376 um
+   * - Height, 7,106 um² / 56.376 um rounded up to 467 rows of 0.27 um
+     - 126.09 um
+   * - Utilization of the 56.376 x 126.09 um core
+     - 53.0%
+   * - Die, with core margins of 0.432 um east and west and 1.08 um north
+       and south
+     - 57.24 x 128.25 um
 
-The SRAM columns set a lower bound on the height. Four abutted SRAMs are
-112 um tall and the keep-out adds 2 um above and below, so the core must be at
-least 116 um tall. The estimate gives 117.18 um, which clears it. If the first
-synthesis gives less cell area, the height stays at the 116 um bound (430
-rows, 116.1 um) and the utilization falls below 53%. If it gives more, the
-height grows and the width stays. Across the width the two columns with
-their keep-outs take 20.72 um, which leaves 49.32 um for the logic in the
-middle.
+The width comes from the partition pitch at the top. The pitch must be a
+whole number of the top's vertical strap pitches, 10.008 um for M7 and
+20.016 um for the M9 straps of each rail, so that every placement sees the
+same grid. It must also be a multiple of 0.144 um, so that the partitions'
+M3 and M5 pins land on the top's tracks in every placement. We take 60.048 um
+(six M7 pitches, three M9 pitches). With channels of at most 10 um the die is
+then 50 to 60 um wide, and a core of 1,044 sites gives a die of 57.24 um and a
+channel of 2.808 um. The plan first had an 80 um pitch, a multiple of the
+40 um pad grid, but with the measured cell area that pitch would have left
+the partition at 46.6% utilization. The cost of 60.048 um is in the feeds
+(see `Power`_).
 
-The partition's north and south pins are on M5, which has a pitch of 48 nm, so
-an edge of 70.04 um has 1,459 tracks. The north edge carries 538 pins (529
-``enq_``, 7 ``occ_rows``, ``rst_n`` and ``core_clk``) and the south edge 565
-(17 flush and retirement, 532 replay stage, 5 requests and grant, 2 pulses and
-9 scan). Both fit with a pin on every second track.
+The height clears the 116 um that a column of four abutted SRAMs (112 um)
+needs with its keep-out of 2 um above and below. Across the width the two
+columns with their keep-outs take 20.72 um, which leaves a middle span of
+35.66 um for the logic and the pins.
+
+After detailed placement at f09b348 the partition reads 3,454 um² and 48.6%
+utilization. With the three estimates above (323 um²) it comes to 53.1% at
+the final layout, which the floorplan check holds to 53% within 2 points.
+Synthesis at f09b348 gives 1,323.2 um² of cells, 13 um² more than the
+derivation used, which the outline absorbs.
+
+The partition's pins are on M3 and M5 in the middle span. The south edge
+carries 557 pins (532 of the stage register, 5 requests and grant, 17 flush
+and retirement, 2 pulses and ``rst_n``) and the north edge 546 (529 ``enq_``,
+7 ``occ_rows``, ``core_clk`` and 9 scan). With two M5 pitches between
+neighbours on one layer the south pins need at least 27 um of the 35.66 um.
 
 Bands
 ~~~~~
 
 The bands run east and west on M4 (pitch 48 nm) and M6 (pitch 64 nm), which
 give 36.46 tracks per um of band height together. At 70% use that is 25.52
-wires per um. We count the wires at the worst cross-section of each band.
+wires per um. We count the wires from the pin counts of the synthesized
+netlists, at the worst cut of each band, just inside partition 0 or 7.
 
-.. list-table:: North band, east of the middle
+.. list-table:: North band, worst cut
    :header-rows: 1
    :widths: 70 30
 
@@ -297,20 +365,17 @@ wires per um. We count the wires at the worst cross-section of each band.
      - Count
    * - Enqueue bus (micro-ops, tag, mask)
      - 528
-   * - ``enq_valid`` of the four partitions on that side
+   * - ``enq_valid`` of four partitions
      - 4
-   * - ``occ_rows`` of those four partitions
+   * - ``occ_rows`` of four partitions
      - 28
-   * - Core copies of enable and watermark, from the east end to the stall unit
-     - 15
-   * - Enqueue and drop events, to the counters
-     - 16
-   * - Synchronized core reset
-     - 1
+   * - Partition scan pins passed on the way from the east end, and
+       ``scan_en``
+     - 33
    * - Total
-     - 592
+     - 593
 
-.. list-table:: South band, between partitions 0 and 1
+.. list-table:: South band, worst cut
    :header-rows: 1
    :widths: 70 30
 
@@ -318,48 +383,69 @@ wires per um. We count the wires at the worst cross-section of each band.
      - Count
    * - Return chain (micro-ops, tag, mask, slot, first, last)
      - 532
-   * - Flush and retirement fields of partitions 1 to 7, 17 each
+   * - Flush and retirement fields of the seven partitions beyond partition 0,
+       17 each
      - 119
-   * - Requests and grant of partition 0
-     - 5
-   * - ``fl_nomatch`` and ``ret_empty`` of partition 0, to the counters
-     - 2
-   * - Scan of partition 0 (4 in, 4 out, ``scan_en``)
-     - 9
-   * - Flush events, from the west register to the counters
-     - 8
+   * - Requests, grant, ``fl_nomatch`` and ``ret_empty`` of partition 0
+     - 7
+   * - ``rst_n`` of partition 0
+     - 1
    * - Total
-     - 675
+     - 659
 
-The north band needs 592 / 25.52 = 23.2 um and the south band 675 / 25.52 =
-26.4 um. We round them up to 25 um and 30 um (estimates). The rounding leaves
-room for the via stacks of the band cells and for the rows of the decode,
-grant and south registers, and the return mux gates.
+The north band needs 593 / 25.52 = 23.2 um and the south band 659 / 25.52 =
+25.8 um. We take 90 and 100 rows (24.3 and 27.0 um), which leaves room for
+the return mux cells and the registers at the middle.
+
+.. list-table:: Band cuts after placement
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Band
+     - Planned
+     - Placed
+     - Source
+   * - North, 24.3 um
+     - 593
+     - 566 to 604
+     - trial placement of commit c855b86
+   * - South, 27.0 um
+     - 659
+     - 637 to 725
+     - trial placement of commit c855b86
+
+The worst south cut uses about 74% of the tracks, more than the 70% planned.
+Global routing of the top placement at f09b348 overflows by 61 tracks, 42 of
+them in the south band and 19 in the north band.
 
 Strip outline
 ~~~~~~~~~~~~~
 
-.. list-table:: Strip outline (estimate)
+.. list-table:: Strip outline
    :header-rows: 1
-   :widths: 62 38
+   :widths: 64 36
 
    * - Step
      - Result
-   * - Height: south band, partition, north band (30 + 117.18 + 25 um)
-     - 172.18 um
+   * - Height: core margins, south band, partition, north band
+       (1.08 + 27.0 + 128.25 + 24.3 + 1.08 um)
+     - 181.71 um
    * - Width at 4:1
-     - 688.72 um
-   * - Partition row: 7 pitches of 80 um and one partition of 70.04 um
-     - 630.04 um
-   * - Channel between partitions (80 - 70.04 um)
-     - 9.96 um
+     - 726.84 um
+   * - Partition pitch
+     - 60.048 um
+   * - Partition row: 7 pitches and one partition of 57.24 um
+     - 477.58 um
+   * - Channel between partitions (60.048 - 57.24 um)
+     - 2.808 um
    * - West end, flush and retirement registers
-     - 24.00 um
-   * - East end, AHB-Lite logic, counters and crossings (the remainder)
-     - 34.68 um
+     - 124.56 um
+   * - East end, AHB-Lite logic, counters and crossings
+     - 124.70 um
 
-The east end gets the larger share because it holds most of the top's
-flops, the 1,536 counter bits among them.
+The row of partitions is centred, so that the decode register at the north
+middle and the south register at the south middle are equally far from both
+ends of the row.
 
 Flush-to-replay latency
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -401,6 +487,29 @@ it the latency would be 7. The two spare cycles are kept for one pipeline
 station, if placement needs it. The return chain is the longest one-cycle wire
 of the top.
 
+.. list-table:: Workload run, testbench of commit 0509686 on the RTL of f09b348
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Result
+   * - ``flush_to_replay_cycles``
+     - 6
+   * - ``flush_to_first_uop_cycles``
+     - 6
+   * - ``enqueue_uops_per_cycle``
+     - 4.000
+   * - ``replay_uops_per_cycle``
+     - 4.000
+   * - ``replay_uops_per_cycle_mid_group``
+     - 3.974
+
+The bound of 8 cycles holds for the first micro-op of every flush that
+replays anything. A flush whose first groups are all empty can wait behind
+first groups of earlier flushes, as the DTB interface specification explains
+in its section "Arbiter", and the testbench has seen 9 to 11 cycles to such an
+empty group. This is an open point against the latency requirement.
+
 IR drop
 ~~~~~~~
 
@@ -418,7 +527,8 @@ concentrated under the columns. A partition carries only its current
 straps. A hand estimate puts its drop near 0.2%, which leaves a margin of four
 within its share, so the top gets the larger share. Each level is checked
 against its share at sign-off, and the project's script adds the worst drop of
-both levels per rail.
+both levels per rail. The top's share must hold for both feed positions of the
+partitions (see `Power`_), which no run has checked yet.
 
 Power
 -----
@@ -428,18 +538,28 @@ south, and M6 straps running east and west. Over each SRAM column the M5
 straps cross the macros' M4 supply pins, which run east and west across each
 macro, and connect to them. The partition's supply pins are its M6 straps.
 
-The top has M7 straps running north and south that land on the partitions'
-M6 pins, with a VDD and a VSS strap over every SRAM column. M8 and M9 straps
-cover the whole strip, and the M9 straps of each rail are 40 um apart. The M7
-pattern repeats with the partition pitch of 80 um, which is twice the M9
-pitch, so every placement sees the same grid and the same distance to the
-feeds.
+The top has M7 straps running north and south on a pitch of 10.008 um, which
+land on the partitions' M6 pins. The SRAM columns of a partition stand
+48.016 um apart, 2.024 um short of five M7 pitches, so one VDD and VSS pair
+lies over each column, 1 um from its middle, in every placement. M8 and M9
+straps cover the whole strip, and the M9 straps of each rail are 20.016 um
+apart. The partition pitch of 60.048 um is six M7 pitches and three M9
+pitches, so every placement sees the same grid.
 
 The block is fed from the core's grid above it through pads of 16 um on a
 40 um grid for each rail. Each feed is the set of M9 strap segments under its
 pad, which is how the IR analysis applies it and how the DTB integration notes
-state it. The partition's timing views carry no power tables, so at the top
-each partition counts with the power of its own run, SRAMs included.
+state it. The pad grid drifts from the M9 straps by 0.032 um a pad, which the
+16 um pads absorb over the whole strip. The partitions do not repeat with the
+pads, though. Two partition pitches (120.096 um) make three pad pitches, so
+the feeds alternate between two positions relative to the partitions, and
+even and odd partitions see different distances to their feeds. An 80 um
+pitch would have kept one position, but it leaves the partition at 46.6%
+utilization. The IR analysis must cover both positions, and until it has,
+this stays open (design review, finding 10).
+
+The partition's timing views carry no power tables, so at the top each
+partition counts with the power of its own run, SRAMs included.
 
 Clocks
 ------
@@ -497,8 +617,9 @@ Scan
 ----
 
 All flops become scan flops in the flow. Each partition has four chains of
-equal length within one flop, about 540 flops each (estimate), and the top has
-two. The chains are stitched by location after global placement. Chains 4t to
+equal length within one flop, and the top has two. In the placements at
+f09b348 the partition's chains hold 550, 551, 550 and 551 flops and the top's
+1,552 and 1,553. The chains are stitched by location after global placement. Chains 4t to
 4t+3 of ``scan_in`` and ``scan_out`` are partition t's, and chains 32 and 33
 the top's. A top chain that passes from ``fab_clk`` flops to ``core_clk``
 flops does so through a lockup latch. No chain ends on the first stage of a
@@ -517,11 +638,12 @@ has no gate.
 Rows per thread
 ---------------
 
-``ROWS`` is planned at 64 and may be set from 48 to 64
-(``dtb_pkg::ROWS``). It is chosen at the first synthesis to come nearest
-22,000 cells per partition. If the partition stays off that figure at either
-bound, the planned size in this document is corrected. Function is never
-padded or cut to meet it.
+``ROWS`` (``dtb_pkg::ROWS``) was planned at 64 and may be set from 48 to 64.
+It was to be chosen at the first synthesis to come nearest 22,000 cells per
+partition. At 64, its upper bound, the first synthesis gave 8,694 cells with
+the SRAMs, so ``ROWS`` stays at 64 and the planned size in this document is
+corrected to the measured one (see `Two levels`_). No function is padded or
+cut to meet a size.
 
 ``ROWS`` changes the row-state flops (16 per row), the compare and select
 logic of each row (together roughly 50 cells per row, estimate), the pointer
@@ -534,61 +656,96 @@ Partition port budgets
 ----------------------
 
 Each partition port gets an input or output budget for the partition's
-sign-off. The budgets are derived from the top floorplan. For each port we
-take the path between the partition pin and its top register in all eight
-placements. The setup budget is the worst (far) placement, and the hold budget
-is the nearest. Flat timing across both levels must agree with the budgets in
-all eight placements. The figures are filled in from the first top placement.
+sign-off. A path between a partition register and its top register has
+1,210 ps (the period less the setup uncertainty), counted from the mean clock
+arrival at the registers. The top's share is the input or output delay in the
+partition's functional SDC, and the partition keeps the rest. For example,
+``enq_uop`` leaves 750 ps to the top's wire from the decode register to the
+partition pin, and 460 ps to the partition from its pin to its input
+register.
 
-.. list-table:: Partition port budgets
+.. list-table:: Partition port budgets (ps), commit b2bcfea
    :header-rows: 1
-   :widths: 30 14 28 14 14
+   :widths: 30 22 10 12 13 13
 
    * - Ports
-     - Edge
-     - Top register
-     - Setup (far)
-     - Hold (near)
-   * - ``enq_``
-     - north
+     - Top end
+     - Top share
+     - Partition share
+     - Partition, measured
+     - Top, measured
+   * - ``enq_mask``, ``enq_tag``, ``enq_uop`` (in)
      - decode input register
-     - not yet derived
-     - not yet derived
-   * - ``occ_rows``
-     - north
-     - stall unit
-     - not yet derived
-     - not yet derived
-   * - ``rst_n``
-     - north
-     - reset pipeline register
-     - not yet derived
-     - not yet derived
-   * - ``fl_``, ``ret_valid``
-     - south
+     - 750
+     - 460
+     - 115
+     - 692
+   * - ``enq_valid`` (in)
+     - decode input register, after the drop rules
+     - 850
+     - 360
+     - 134
+     - 608
+   * - ``fl_valid``, ``fl_replay``, ``fl_tag``, ``fl_slot``, ``ret_valid``
+       (in)
      - west flush register
-     - not yet derived
-     - not yet derived
-   * - ``rpl_req``, ``rpl_more``, ``rpl_first_new``, ``rpl_empty``
-     - south
+     - 750
+     - 460
+     - 135
+     - 978
+   * - ``rst_n`` (in)
+     - reset pipeline register
+     - 400
+     - 810
+     - 582
+     - 475
+   * - ``rpl_gnt`` (in)
      - grant register
-     - not yet derived
-     - not yet derived
-   * - ``rpl_gnt``
-     - south
-     - grant register
-     - not yet derived
-     - not yet derived
-   * - ``rpl_`` stage register outputs
-     - south
-     - south register, through the return chain
-     - not yet derived
-     - not yet derived
-   * - ``fl_nomatch``, ``ret_empty``
-     - south
+     - 550
+     - 660
+     - 472
+     - 819, before the grant copies
+   * - ``occ_rows`` (out)
+     - stall unit
+     - 800
+     - 410
+     - 247
+     - 116
+   * - ``fl_nomatch``, ``ret_empty`` (out)
      - counters
-     - not yet derived
-     - not yet derived
+     - 800
+     - 410
+     - 162
+     - 576
+   * - ``rpl_req``, ``rpl_more``, ``rpl_first_new``, ``rpl_empty`` (out)
+     - arbiter
+     - 850
+     - 360
+     - 226
+     - 971
+   * - ``rpl_first``, ``rpl_last``, ``rpl_mask``, ``rpl_tag``,
+       ``rpl_slot``, ``rpl_uop`` (out)
+     - south register, through the return chain
+     - 950
+     - 260
+     - 179
+     - 1,330, before repair and the kept stages
+
+The measured columns come from the first placements of both levels, the
+top's before its setup repair (see the run record of the first placements).
+Every partition figure fits its share. Five top figures do not (flush,
+``rst_n``, ``rpl_gnt``, requests and stage outputs). All five were taken
+before detailed placement had setup repair, ``rpl_gnt`` also before the grant
+copies beside each partition, and the stage outputs before the kept return
+stages. The top placement at f09b348 meets setup by 153.4 ps through the
+partition's timing view, which checks the sum of the two shares but not each
+share.
+
+These budgets are therefore first values. They are derived again from a
+repaired top placement, for each port as the worst of the eight placements,
+the far one for setup and the near one for hold. Minimum delays are zero
+until then. Flat timing across both levels must agree with the budgets in all
+eight placements.
 
 Differences from the first plan
 -------------------------------
@@ -607,6 +764,11 @@ Differences from the first plan
 5. The core domain keeps a reset-seen flag until the fabric acknowledges it,
    so that a core reset of any length makes the fabric send the configuration
    again and realign its handshakes.
+6. The arbiter serves a waiting first group with micro-ops ahead of new empty
+   first groups, and a waiting empty first group ahead of round-robin. When
+   a later flush of a thread cuts a granted first group, the flush's waiting
+   first group with micro-ops goes next. In the example of the DTB interface
+   specification, section "Arbiter", its micro-ops leave in c+7.
 
 The partition also gained the outputs ``fl_nomatch`` and ``ret_empty``, which
 feed the counters of unmatched flushes and of retirements on an empty thread.

@@ -1,0 +1,148 @@
+Runs
+====
+
+This folder keeps the runs of the two levels that decided something, one row
+per level and run, with a short record of each run beside this file. Timing is
+setup at the SS corner with the functional constraints (5% derates, setup
+uncertainty, ideal clocks) and placement parasitics. The targets at placement
+are a worst slack no worse than -62 ps on ``core_clk`` and -125 ps on
+``fab_clk`` (5% of the period), and 100 ps of slack on the partition's flush
+compare.
+
+.. list-table:: Layout runs
+   :header-rows: 1
+   :widths: 9 11 11 15 13 8 8 11 8 14
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow (tracks)
+     - DRC
+     - Area (um²)
+   * - 001
+     - RTL of 944a473
+     - ``dtb_thread``
+     - synthesis
+     - not recorded
+     - not recorded
+     - not measured
+     - not measured
+     - not measured
+     - 1,309.8 (cells)
+   * - 001
+     - RTL of 944a473
+     - ``dtb_top``
+     - synthesis
+     - not recorded
+     - not recorded
+     - not measured
+     - not measured
+     - not measured
+     - 1,847 (cells)
+   * - 002
+     - before c855b86
+     - ``dtb_thread``
+     - placement
+     - not recorded
+     - not recorded
+     - not measured
+     - not recorded
+     - not measured
+     - not recorded
+   * - 002
+     - before c855b86
+     - ``dtb_top``
+     - detailed placement without timing repair
+     - about -604
+     - not recorded
+     - not measured
+     - not recorded
+     - not measured
+     - not recorded
+   * - 003
+     - before c855b86
+     - ``dtb_top``
+     - placement
+     - -604, before setup repair
+     - not recorded
+     - not measured
+     - 212,769
+     - not measured
+     - not recorded
+   * - 003
+     - trial of c855b86
+     - ``dtb_top``
+     - placement
+     - +155.7
+     - not recorded
+     - not measured
+     - 67
+     - not measured
+     - not recorded
+   * - 004
+     - f09b348
+     - ``dtb_thread``
+     - detailed placement
+     - +151.7
+     - 0
+     - not measured
+     - 2
+     - not measured
+     - 3,454 (48.6%)
+   * - 004
+     - f09b348
+     - ``dtb_top``
+     - detailed placement
+     - +153.4 (``fab_clk`` +604.6)
+     - 0
+     - not measured
+     - 61
+     - not measured
+     - 61,983 (47.7%)
+
+"Not measured" means the stage does not give the figure. Hold waits for the
+clock tree, DRC for routing, and overflow for a placement. "Not recorded"
+means the run gave the figure but it was not kept with these records. Area is
+the cell area from synthesis, or the placed design area with its utilization
+(cells, taps and the SRAMs, and at the top the eight partitions as well).
+
+The records are:
+
+* ``001_first_synthesis.rst``: the first synthesis and the corrected size.
+* ``002_first_placement.rst``: the first placements, the first port budgets
+  and setup repair at detailed placement.
+* ``003_top_return_congestion.rst``: the merged return mux and the kept return
+  stages.
+* ``004_placement_after_fixes.rst``: both levels through detailed placement
+  with the fixes in.
+
+Other runs
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Run
+     - Commit
+     - Result
+   * - Testbench, the eleven runs of the list, about 9 s in Verilator
+     - bench of 0509686 on the RTL of f09b348
+     - All pass. The workload figures are in the DTB design plan, section
+       "Flush-to-replay latency".
+   * - Mutants of ``dtb_top``, sign-off check alone, 7 min
+     - f09b348
+     - 25 of 30 caught (26 needed) and 13 of 20 in control logic (14
+       needed). Open, and better tests for the survivors are under way.
+   * - Coverage, both levels
+     - f09b348
+     - Passes.
+   * - Equivalence of the placed, scan-stitched ``dtb_thread`` netlist with
+       the RTL
+     - f09b348
+     - Equal, in 5 s, with ``scan_en`` held at 0 and the SRAMs compared at
+       their pins. This entry covers the partition only.
