@@ -148,8 +148,11 @@ Power
 The block has one supply pair, VDD and VSS, and takes them from the core's
 grid above it. The feeds are pads of 16 um on a 40 um grid for each rail, and
 each feed is the set of the block's M9 strap segments under its pad. The M9
-straps of each rail run north and south every 40 um, so the block is placed
-with its straps under the core's pad columns. The feed segments are the M9
+straps of each rail run north and south every 20.016 um. The block must be
+placed so that every pad of a rail lies over at least one strap of that rail;
+the feed points of the IR analysis are the straps under the pads as the top's
+sign-off configuration gives them (a first estimate until the pad plan of the
+core is known). The feed segments are the M9
 supply pin shapes in the block's LEF. The block's static IR limit of 3% per
 rail counts from the feed segments inward, and its split between the levels
 is derived in the DTB design plan, section "IR drop".
