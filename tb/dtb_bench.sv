@@ -96,6 +96,11 @@ package dtb_bench_pkg;
     bit fab_checks_on;
     bit error_first;
     ahb_pins_t pins;
+    real fab_previous;
+
+    // fabric reset timed against the first core_clk edge of the next core reset
+    dtb_ahb_request timed_fab_reset;
+    real core_reset_edge;
 
     function new(string name, int unsigned seed_value, real period);
       test_name = name;
@@ -128,6 +133,9 @@ package dtb_bench_pkg;
       fab_checks_on = 1'b0;
       error_first = 1'b0;
       settle_polls = 0;
+      fab_previous = 0.0;
+      timed_fab_reset = null;
+      core_reset_edge = -1.0;
       pins = '{default: '0};
       pins.size = 3'b010;
 
@@ -219,6 +227,7 @@ package dtb_bench_pkg;
     function void core_reset_asserted();
       model.enter_reset();
       reset_cycle = cyc;
+      core_reset_edge = $realtime + core_period * ((reset_offset < 0.5) ? 0.5 - reset_offset : 1.5 - reset_offset);
     endfunction
 
     task cycle();
@@ -409,6 +418,104 @@ package dtb_bench_pkg;
         add_retire(port, thread);
         send(port);
       end
+    endtask
+
+    // all eight threads at once
+
+    function void flush_each(ref port_in_t port, input bit replay, bit [11:0] tags [THREADS], int slots [THREADS]);
+      for (int t = 0; t < THREADS; t++) add_flush(port, t, replay, tags[t], slots[t]);
+    endfunction
+
+    task send_flushes(bit replay, bit [11:0] tags [THREADS], int slots [THREADS]);
+      port_in_t port = idle_in();
+      flush_each(port, replay, tags, slots);
+      send(port);
+    endtask
+
+    function void tags_at(int offset, output bit [11:0] tags [THREADS]);
+      for (int t = 0; t < THREADS; t++) tags[t] = tag_at(t, offset);
+    endfunction
+
+    // every thread takes 'groups' more groups, one group per cycle, threads in turn
+    task enqueue_each(int groups, bit [3:0] mask = 4'b1111);
+      int left [THREADS];
+      int pending = THREADS * groups;
+      int turn = 0;
+      int guard = 0;
+      foreach (left[t]) left[t] = groups;
+      while (pending > 0) begin
+        port_in_t port = idle_in();
+        for (int i = 0; i < THREADS && !port.dec_valid; i++) begin
+          int t = (turn + i) % THREADS;
+          if (left[t] > 0 && may_decode(t)) begin
+            add_group(port, t, mask);
+            left[t]--;
+            pending--;
+            turn = t + 1;
+          end
+        end
+        send(port);
+        if (++guard > 4000) begin
+          fail("threads never accepted their groups");
+          return;
+        end
+      end
+    endtask
+
+    // the oldest 'rows' rows of every thread, one retirement per cycle
+    task retire_each(int rows);
+      int left [THREADS];
+      int pending = 0;
+      int turn = 0;
+      int guard = 0;
+      foreach (left[t]) begin
+        left[t] = (rows < model.partition[t].count) ? rows : model.partition[t].count;
+        pending += left[t];
+      end
+      while (pending > 0) begin
+        port_in_t port = idle_in();
+        for (int i = 0; i < THREADS && !port.ret_valid; i++) begin
+          int t = (turn + i) % THREADS;
+          if (left[t] > 0 && model.partition[t].retirable()) begin
+            add_retire(port, t);
+            left[t]--;
+            pending--;
+            turn = t + 1;
+          end
+        end
+        send(port);
+        if (++guard > 4000) begin
+          fail("threads never retired their rows");
+          return;
+        end
+      end
+      idle(2);
+    endtask
+
+    // every thread empty with its head at row 'target'
+    task move_heads(int target);
+      int turn = 0;
+      int guard = 0;
+      forever begin
+        port_in_t port = idle_in();
+        bit done = 1'b1;
+        for (int i = 0; i < THREADS; i++) begin
+          int t = (turn + i) % THREADS;
+          dtb_partition part = model.partition[t];
+          int tail = (part.head + part.count) % ROWS;
+          if (part.count > 0 || tail != target) done = 1'b0;
+          if (!port.ret_valid && part.retirable()) add_retire(port, t);
+          if (!port.dec_valid && tail != target && part.count < 8 && may_decode(t)) add_group(port, t, 4'b1111);
+        end
+        if (done) break;
+        turn++;
+        send(port);
+        if (++guard > 4000) begin
+          fail($sformatf("heads never reached row %0d", target));
+          return;
+        end
+      end
+      idle(2);
     endtask
 
     function void expect_group(int when, int thread, bit [3:0] mask, bit first, bit last,
@@ -674,6 +781,23 @@ package dtb_bench_pkg;
                          request.counter_number, request.rdata, request.lower, upper));
       end
 
+      // The timed fabric reset is driven after the first fab_clk edge that follows the
+      // core reset's first edge, so that fab_clk samples it before the fabric can act on the flag.
+      if (timed_fab_reset != null && core_reset_edge > 0.0 && (fab_previous + $realtime) / 2.0 > core_reset_edge) begin
+        if (agent_mode != AGENT_NORMAL || ahb_address_phase != null || ahb_data_phase != null) begin
+          fail("timed fabric reset on a busy bus");
+          timed_fab_reset.done = 1'b1;
+        end else begin
+          agent_request = timed_fab_reset;
+          pins.reset_n = 1'b0;
+          model.fabric_reset_after_core_reset();
+          agent_mode = AGENT_RESET;
+          agent_count = agent_request.length + 1;
+        end
+        timed_fab_reset = null;
+      end
+      fab_previous = $realtime;
+
       // data phase and next address phase
       pins.wdata = 32'(rng.next());
       if (ahb_data_phase != null)
@@ -915,6 +1039,60 @@ package dtb_bench_pkg;
         expect_group(flush_cycle + 6, thread, 4'b0000, 1'b1, 1'b1, tags[0], 0, {what, ", then replay"});
         retire(thread, 1);
       end
+    endtask
+
+    // Every row of every thread in turn, behind one older row: a memory-ordering flush at
+    // slot 0, the row replayed whole, four younger rows, a misprediction inside the row that
+    // frees them, flushes of the freed rows' tags, and a second cut down to slot 0. Each
+    // cut is shown by a replay from the older row.
+    task sweep_rows();
+      bit [11:0] older [THREADS];
+      bit [11:0] row [THREADS];
+      bit [11:0] young [4][THREADS];
+      int older_slot [THREADS];
+      int zero [THREADS];
+      int cut [THREADS];
+      int slot [THREADS];
+
+      retire_each(ROWS);
+      enqueue_each(1);
+      for (int step = 0; step < ROWS; step++) begin
+        enqueue_each(1);
+        tags_at(0, older);
+        tags_at(1, row);
+        for (int t = 0; t < THREADS; t++) begin
+          older_slot[t] = model.partition[t].last_slot(0);
+          zero[t] = 0;
+          cut[t] = 1 + (step + t) % 3;
+        end
+
+        // replay from slot 1, then the whole row
+        send_flushes(1'b1, row, zero);
+        wait_idle(1);
+        send_flushes(1'b1, older, older_slot);
+        wait_idle(1);
+
+        // misprediction inside the row, the freed rows, then the cut row
+        enqueue_each(4);
+        for (int k = 0; k < 4; k++) tags_at(2 + k, young[k]);
+        send_flushes(1'b0, row, cut);
+        for (int k = 0; k < 4; k++) begin
+          foreach (slot[t]) slot[t] = k;
+          send_flushes(1'b1, young[k], slot);
+        end
+        send_flushes(1'b1, older, older_slot);
+        wait_idle(1);
+        for (int t = 0; t < THREADS; t++)
+          if (model.partition[t].count != 2 || model.partition[t].last_slot(1) != cut[t])
+            fail($sformatf("row sweep: thread %0d left with %0d rows", t, model.partition[t].count));
+
+        // down to slot 0
+        send_flushes(1'b0, row, zero);
+        send_flushes(1'b1, older, older_slot);
+        wait_idle(1);
+        retire_each(1);
+      end
+      retire_each(ROWS);
     endtask
 
     task test_flush_cases();
@@ -1160,8 +1338,41 @@ package dtb_bench_pkg;
       flush_cycle = cyc;
       wait_idle(4);
       expect_group(flush_cycle + 6, 3, 4'b0011, 1'b1, 1'b1, tag_at(3, 2), 0, what);
+      retire_all(3);
+
+      // A live row that carries the last freed row's tag is the one that matches.
+      what = "live row with the last freed tag";
+      retire_all(2);
+      fill(2, 2, 4'b1111);
+      tags[0] = tag_at(2, 0);
+      tags[1] = tag_at(2, 1);
+      retire(2, 1);
+      port = idle_in();
+      add_group(port, 2, 4'b1111);
+      port.dec_tag = tags[0];
+      send(port);
+      idle(3);
+      port = idle_in();
+      add_flush(port, 2, 1'b0, tags[0], 3);
+      send(port);
+      idle(3);
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 2, 1'b1, tags[1], 3);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 2, 4'b1111, 1'b1, 1'b1, tags[0], 0, what);
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 2, 1'b1, tags[0], 0);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 2, 4'b0111, 1'b1, 1'b1, tags[0], 1, {what, ", inside the row"});
 
       for (int t = 0; t < THREADS; t++) retire_all(t);
+      sweep_rows();
       end_checks();
     endtask
 
@@ -1375,6 +1586,75 @@ package dtb_bench_pkg;
 
     // link rules, disable, watermark and empty retirement
 
+    // misprediction at 'offset' of every thread, then the same flush again, which must match
+    task cut_twice(int offset, int slot);
+      bit [11:0] tags [THREADS];
+      int slots [THREADS];
+      tags_at(offset, tags);
+      foreach (slots[t]) slots[t] = slot;
+      send_flushes(1'b0, tags, slots);
+      send_flushes(1'b0, tags, slots);
+    endtask
+
+    // memory-ordering flushes of tags that no row holds any more, one per cycle
+    task flush_freed(bit [11:0] tags [THREADS][ROWS], int first, int last);
+      bit [11:0] column [THREADS];
+      int slots [THREADS];
+      for (int offset = first; offset <= last; offset++) begin
+        for (int t = 0; t < THREADS; t++) begin
+          column[t] = tags[t][offset];
+          slots[t] = offset % 4;
+        end
+        send_flushes(1'b1, column, slots);
+      end
+      wait_idle(2);
+    endtask
+
+    // Every thread with its head at 'head' and 62 full rows, so that the rows below the head
+    // in circular order follow those above it. Needs the watermark at 2.
+    task fill_wrapped(int head, output bit [11:0] tags [THREADS][ROWS]);
+      move_heads(head);
+      enqueue_each(ROWS - 2);
+      for (int t = 0; t < THREADS; t++) begin
+        if (model.partition[t].count != ROWS - 2)
+          fail($sformatf("wrapped buffer: thread %0d holds %0d rows", t, model.partition[t].count));
+        for (int offset = 0; offset < ROWS; offset++) tags[t][offset] = tag_at(t, offset);
+      end
+    endtask
+
+    task case_wrapped();
+      bit [11:0] tags [THREADS][ROWS];
+      bit [11:0] column [THREADS];
+      int slots [THREADS];
+
+      // Head at row 63: rows 0 to 60 lie below it. Cuts walk down from row 59, each row
+      // named twice, the rows left are replayed from the head, and a misprediction at the
+      // head frees the rest.
+      fill_wrapped(63, tags);
+      for (int offset = 60; offset >= 42; offset--) cut_twice(offset, 3);
+      wait_idle(2);
+      foreach (slots[t]) slots[t] = 3;
+      tags_at(0, column);
+      send_flushes(1'b1, column, slots);
+      wait_idle(2);
+      foreach (slots[t]) slots[t] = 0;
+      send_flushes(1'b0, column, slots);
+      flush_freed(tags, 1, ROWS - 3);
+      retire_each(ROWS);
+
+      // Head at row 31: cuts at rows 28 and 10 below the head, then at row 40 above it.
+      fill_wrapped(31, tags);
+      cut_twice(61, 3);
+      cut_twice(43, 3);
+      cut_twice(9, 0);
+      flush_freed(tags, 10, ROWS - 3);
+      foreach (slots[t]) slots[t] = 3;
+      tags_at(0, column);
+      send_flushes(1'b1, column, slots);
+      wait_idle(2);
+      retire_each(ROWS);
+    endtask
+
     task test_link_rules();
       port_in_t port;
       dtb_ahb_request request;
@@ -1439,6 +1719,7 @@ package dtb_bench_pkg;
       idle(700);
       traffic_on = 1'b0;
       wait_idle(4);
+      case_wrapped();
       configure(8'hFF, 4);
       for (int t = 0; t < THREADS; t++) retire_all(t);
 
@@ -1642,11 +1923,73 @@ package dtb_bench_pkg;
       fill(1, 2, 4'b1111);
     endtask
 
+    // Sixty live rows in every thread from row 'head' when a long core reset hits. Their
+    // tags must match nothing afterwards.
+    task case_reset_rows(int head);
+      bit [11:0] tags [THREADS][ROWS];
+
+      move_heads(head);
+      enqueue_each(ROWS - 4);
+      for (int t = 0; t < THREADS; t++)
+        for (int offset = 0; offset < ROWS; offset++) tags[t][offset] = tag_at(t, offset);
+      core_reset_assert();
+      idle(6);
+      core_reset_release();
+      wait_ready();
+      settle();
+      flush_freed(tags, 0, ROWS - 5);
+      check_counters();
+    endtask
+
+    // A glitch on core_rst_n with unmatched flushes and an empty retirement in the cycle
+    // before it. The reset clears what they would count.
+    task case_glitch_events();
+      port_in_t port;
+      for (int t = 0; t < THREADS; t++) retire_all(t);
+      port = idle_in();
+      for (int t = 0; t < THREADS; t++) add_flush(port, t, t % 2 == 0, unmatched_tag(t), t % 4);
+      add_retire(port, 5);
+      send(port);
+      reset_offset = 0.05;
+      reset_hold = core_period * 0.3;
+      cycle();
+      wait_ready();
+      idle(40);
+      settle();
+      check_counters();
+    endtask
+
+    // A configuration write cut by a core reset glitch 'delay' cycles after its data phase,
+    // and a fabric reset that starts before the fabric sees the reset. The core must keep
+    // its defaults, every thread enabled, until the fabric sends again.
+    task case_config_reset(int delay);
+      dtb_ahb_request request;
+
+      request = ahb_write(ADDR_ENABLE, 32'h0F);
+      ahb_wait(request);
+      idle(delay);
+      timed_fab_reset = new();
+      timed_fab_reset.kind = REQUEST_FAB_RESET;
+      timed_fab_reset.length = 16;
+      request = timed_fab_reset;
+      core_reset_edge = -1.0;
+      reset_offset = 0.05;
+      reset_hold = core_period * 0.3;
+      cycle();
+      wait_ready();
+      ahb_wait(request);
+      settle();
+    endtask
+
     task test_core_reset();
       dtb_ahb_request request;
       string what;
 
       start_up();
+
+      // live rows of every thread through a core reset, from rows 0 and 32
+      case_reset_rows(0);
+      case_reset_rows(32);
 
       // long core reset in mid-traffic
       what = "core reset alone";
@@ -1698,6 +2041,7 @@ package dtb_bench_pkg;
       wait_ready();
       idle(40);
       settle();
+      case_glitch_events();
       traffic_on = 1'b1;
       idle(400);
 
@@ -1713,6 +2057,12 @@ package dtb_bench_pkg;
       settle();
       traffic_on = 1'b1;
       idle(300);
+      traffic_on = 1'b0;
+      wait_idle(20);
+      check_counters();
+
+      // configuration transfer against a core reset at every step of its handshake
+      for (int delay = 0; delay < 12; delay++) case_config_reset(delay);
       end_checks();
     endtask
 

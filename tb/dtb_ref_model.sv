@@ -501,6 +501,17 @@ package dtb_ref_pkg;
       candidate_watermark.push_back(fabric_watermark);
     endfunction
 
+    // A fabric reset that starts before the fabric can have seen the flag of a core reset
+    // leaves nothing to send but the defaults, so the core keeps its own defaults.
+    function void fabric_reset_after_core_reset();
+      fabric_enable = RESET_ENABLE;
+      fabric_watermark = RESET_WATERMARK;
+      candidate_enable.delete();
+      candidate_watermark.delete();
+      candidate_enable.push_back(RESET_ENABLE);
+      candidate_watermark.push_back(RESET_WATERMARK);
+    endfunction
+
     function void config_settled();
       candidate_enable.delete();
       candidate_watermark.delete();
