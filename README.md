@@ -24,9 +24,9 @@ run are the next work. RTL freeze has not been declared.
 | specification, interface, integration notes, design review | written (`doc/`) |
 | protocol models (`make model`) | see `model/README.rst` |
 | RTL of both levels | written; lint clean |
-| testbench (eleven runs, about 9 s in Verilator) | passes on the RTL |
+| testbench (eleven runs, about 11 s in Verilator) | passes on the RTL |
 | coverage of lines and branches | passes |
-| mutants | open: 25 of 30 and 13 of 20 caught on `dtb_top`, bars 26 and 14 |
+| mutants | pass: 30 of 30 and 19 of 20 on `dtb_top`, 28 of 30 and 19 of 20 on `dtb_thread` (bars 26 and 14) |
 | synthesis, floorplan, scan, placement of both levels | done; timing within target |
 | equivalence of the placed partition netlist with the RTL | proved |
 | clock trees, routing, GDS, views, whole sign-off, flat timing, IR | not started |
