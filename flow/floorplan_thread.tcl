@@ -45,7 +45,7 @@ dict for {column wrappers} $sram_columns {
         set inst [dict get $srams $wrapper]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
-        set y [expr {$y + $sram_height}]
+        set y [expr {$y + $sram_pitch}]
     }
 }
 
@@ -64,7 +64,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # taps
-# The halo cuts the rows around each column: the SRAMs abut, so the cut is one keep-out around
+# The halo cuts the rows around each column: the SRAMs stand 0.08 um apart, so the cut is one keep-out around
 # the whole column, and the rows beside it reach the core edge on the far side.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $sram_halo -halo_width_y $sram_halo

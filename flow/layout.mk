@@ -1,9 +1,12 @@
-# Layout from the synthesized netlist through detailed placement, for both levels.
-# The router is $(PNR) from tools/tools.mk; pictures and the floorplan check run in $(OPENROAD).
+# Layout from the synthesized netlist through detailed placement for both levels, and on to the
+# routed, filled partition with its GDS and views.
+# The router is $(PNR) from tools/tools.mk; pictures and the floorplan check run in $(OPENROAD),
+# and the GDS is streamed in $(KLAYOUT).
 
 BUILD ?= build
 STAMP ?= scripts/stamp
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 LAYOUT_THREADS ?= 4
 LAYOUT_LEVELS := dtb_thread dtb_top
 LAYOUT_TOOL_VERSION := $(PNR_VERSION)
@@ -12,7 +15,8 @@ LAYOUT_TOOL_VERSION := $(PNR_VERSION)
 layout-always:
 
 # stages of each level in order, and the script of each
-LAYOUT_STAGES_dtb_thread := 2_floorplan 3_1_scan 3_2_gpl 3_2_spare 3_3_stitch 3_4_place
+LAYOUT_STAGES_dtb_thread := 2_floorplan 3_1_scan 3_2_gpl 3_2_spare 3_3_stitch 3_4_place \
+	4_cts 5_1_grt 5_route 6_final
 LAYOUT_STAGES_dtb_top := 2_floorplan 3_1_scan 3_2_gpl 3_3_stitch 3_4_place
 layout_script_2_floorplan = flow/floorplan_$(patsubst dtb_%,%,$1).tcl flow/pins.tcl
 layout_script_3_1_scan = flow/scan_swap.tcl
@@ -20,11 +24,16 @@ layout_script_3_2_gpl = flow/global_place.tcl
 layout_script_3_2_spare = flow/spares.tcl
 layout_script_3_3_stitch = flow/scan_stitch.tcl
 layout_script_3_4_place = flow/detail_place.tcl
+layout_script_4_cts = flow/clock_tree.tcl flow/corners.tcl
+layout_script_5_1_grt = flow/global_route.tcl flow/corners.tcl
+layout_script_5_route = flow/detail_route.tcl flow/corners.tcl
+layout_script_6_final = flow/final.tcl
 
 # What every stage of a level reads besides its script and the stage before it. The top reads
 # the partition's views.
 layout_common = flow/open.tcl flow/settings/$1.tcl $(SDC_$1) /opt/signoff/sdc.tcl
 layout_views := $(BUILD)/dtb_thread/views/dtb_thread.lef $(BUILD)/dtb_thread/views/dtb_thread_ss.lib
+layout_other_views := $(BUILD)/dtb_thread/views/dtb_thread_tt.lib $(BUILD)/dtb_thread/views/dtb_thread_ff.lib
 layout_extra_dtb_thread :=
 layout_extra_dtb_top := $(layout_views)
 
@@ -33,12 +42,13 @@ layout_upto = $(if $(filter $1,$(firstword $2)),x,x $(call layout_upto,$1,$(word
 layout_before = $(word $(words $(call layout_upto,$1,$2)),x $2)
 layout_input = $(if $(filter 2_floorplan,$2),$(BUILD)/$1/synth/$1.v,$(BUILD)/$1/$(call layout_before,$2,$(LAYOUT_STAGES_$1)).odb)
 
-# One run of the router: level, script, log name. Run times go to logs/times.txt.
+# One run of the router: level, script, log name, and any more variables for the script. Run
+# times go to logs/times.txt.
 define layout_run
 	@mkdir -p $(BUILD)/$1/logs
 	@echo "layout: $1 $3"
 	@start=$$(date +%s); \
-	LEVEL=$1 NUM_CORES=$(LAYOUT_THREADS) $(call route_script,$2) > $(BUILD)/$1/logs/$3.log 2>&1 \
+	$4 LEVEL=$1 NUM_CORES=$(LAYOUT_THREADS) $(call route_script,$2) > $(BUILD)/$1/logs/$3.log 2>&1 \
 		|| { tail -20 $(BUILD)/$1/logs/$3.log; exit 1; }; \
 	echo "$3 $$(( $$(date +%s) - start )) s" >> $(BUILD)/$1/logs/times.txt
 endef
@@ -97,12 +107,51 @@ LAYOUT_PICTURE_WIDTH_dtb_top := 3000
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
-# partition views for the top, from the placed partition
-$(BUILD)/dtb_thread/stamps/views: flow/abstract.tcl $(call layout_common,dtb_thread) $(BUILD)/dtb_thread/3_4_place.odb layout-always
-	@$(STAMP) $@ flow/abstract.tcl $(call layout_common,dtb_thread) $(BUILD)/dtb_thread/3_4_place.odb -- $(LAYOUT_TOOL_VERSION)
+# clock tree, routes and the final partition
+.PHONY: cts-dtb_thread route-dtb_thread final-dtb_thread
 
-$(layout_views) &: $(BUILD)/dtb_thread/stamps/views
-	$(call layout_run,dtb_thread,flow/abstract.tcl,views)
+cts-dtb_thread: $(BUILD)/dtb_thread/4_cts.odb
+	@grep -h "^timing: 4_cts \|^clock:" $(BUILD)/dtb_thread/logs/4_cts.log
+
+route-dtb_thread: $(BUILD)/dtb_thread/5_route.odb
+	@grep -h "^timing: 5_1_grt \|^timing: 5_route " $(BUILD)/dtb_thread/logs/5_1_grt.log $(BUILD)/dtb_thread/logs/5_route.log
+
+final-dtb_thread: $(BUILD)/dtb_thread/6_final.odb $(BUILD)/dtb_thread/6_final.gds $(layout_views) $(layout_other_views) \
+		$(BUILD)/dtb_thread/reports/6_final.png
+	@grep -h "^timing: 5_route " $(BUILD)/dtb_thread/logs/5_route.log
+	@cat $(BUILD)/dtb_thread/logs/times.txt
+
+# GDS of the partition, streamed from its final DEF with the kit's cell layouts
+# The SRAM has no layout in the kit and stays an empty cell.
+LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,R L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(LAYOUT_PLATFORM)/lef/fakeregfile_64x64.lef
+LAYOUT_CELL_GDS := $(foreach flavour,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+LAYOUT_GDS_EMPTY := fakeregfile_64x64
+KLAYOUT_VERSION := $(shell $(KLAYOUT) -v 2>/dev/null)
+
+$(BUILD)/dtb_thread/stamps/6_final.gds: flow/stream_gds.py $(BUILD)/dtb_thread/6_final.odb layout-always
+	@$(STAMP) $@ flow/stream_gds.py $(BUILD)/dtb_thread/6_final.def -- $(LAYOUT_GDS_EMPTY) $(KLAYOUT_VERSION)
+
+$(BUILD)/dtb_thread/6_final.gds: $(BUILD)/dtb_thread/stamps/6_final.gds
+	@echo "layout: dtb_thread GDS"
+	@$(KLAYOUT) -zz -r flow/stream_gds.py -rd def_file=$(BUILD)/dtb_thread/6_final.def -rd gds_file=$@ \
+		-rd top=dtb_thread -rd tech=$(LAYOUT_PLATFORM)/KLayout/asap7.lyt -rd lefs="$(LAYOUT_LEFS)" \
+		-rd cells="$(LAYOUT_CELL_GDS)" -rd allow_empty="$(LAYOUT_GDS_EMPTY)" \
+		> $(BUILD)/dtb_thread/logs/6_final.gds.log 2>&1 || { tail -20 $(BUILD)/dtb_thread/logs/6_final.gds.log; exit 1; }
+	@grep -h "^stream:" $(BUILD)/dtb_thread/logs/6_final.gds.log
+
+# partition views for the top, from the routed partition, one session for each corner
+$(BUILD)/dtb_thread/stamps/views: flow/abstract.tcl flow/corners.tcl $(call layout_common,dtb_thread) \
+		$(BUILD)/dtb_thread/6_final.odb layout-always
+	@$(STAMP) $@ flow/abstract.tcl flow/corners.tcl $(call layout_common,dtb_thread) $(BUILD)/dtb_thread/6_final.odb \
+		-- $(LAYOUT_TOOL_VERSION)
+
+$(layout_views) $(layout_other_views) &: $(BUILD)/dtb_thread/stamps/views
+	$(call layout_run,dtb_thread,flow/abstract.tcl,views_ss,CORNER=ss)
+	$(call layout_run,dtb_thread,flow/abstract.tcl,views_tt,CORNER=tt)
+	$(call layout_run,dtb_thread,flow/abstract.tcl,views_ff,CORNER=ff)
 
 # The floorplan check must reject a bad floorplan: this case has a turned SRAM, an SRAM off the
 # core edge, a cell in a keep-out, pins on the wrong edges and unbalanced chains.

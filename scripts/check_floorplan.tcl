@@ -181,7 +181,7 @@ if {$over} {
     pass "signals up to $highest ($signal_layers in the flow)"
 }
 
-# SRAM columns: orientation, flush with the core edge, abutting, one keep-out around each
+# SRAM columns: orientation, flush with the core edge, stacked at their pitch, one keep-out around each
 if {$level eq "dtb_thread"} {
     set before $failures
     set srams {}
@@ -211,7 +211,7 @@ if {$level eq "dtb_thread"} {
             if {[$box yMin] != $y} {
                 fail [format "%s starts at y %.3f, its place in the column is %.3f" $wrapper [um [$box yMin]] [um $y]]
             }
-            set y [$box yMax]
+            set y [expr {[$box yMin] + round($sram_pitch * $dbu)}]
             if {$column_box eq ""} {
                 set column_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             } else {

@@ -58,6 +58,11 @@ set sram_halo 2.0
 # edge at 1.08) and M4 tracks (0.048) meet, so that the SRAMs' M4 pins lie on tracks. This
 # centres the column in the core within a row or two.
 set sram_column_bottom 8.64
+# The SRAMs of a column stand 28.08 um apart, 0.08 um more than their height. Their M4 pins then
+# lie on the 0.048 um M4 tracks in all four (abutted at 28 um, two of each column lay a third of
+# a pitch off, and the router finds no access to off-track pins), and the gap clears the 0.072 um
+# that wide M4 needs between the SRAMs' obstructions.
+set sram_pitch 28.08
 
 # pins
 # The pins use the middle span, between the keep-outs of the two columns. North: the enqueue
@@ -135,4 +140,37 @@ set spare_cells {
     AO21x1_ASAP7_75t_R 2
     INVx1_ASAP7_75t_R 4
     BUFx2_ASAP7_75t_R 4
+}
+
+# ports
+set port_buffer BUFx2_ASAP7_75t_R
+
+# clock tree
+set clock_port core_clk
+set sram_clock_pins {wclk rclk}
+set sram_clock_lead 80
+set sram_clock_buffer BUFx8_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+
+# timing repair after the tree
+# Hold is aimed 10 ps past zero at both corners: flat timing across the two levels read a
+# block's hold 4 to 6 ps worse than the block alone, and extraction moves it a few more.
+set hold_margin 10
+
+# global route
+# Against the flat 0.25 of placement, M2 keeps half its tracks for pin access (it carried only
+# 16% of the demand), M3 (54% used, most of it the north-south buses) is held back so that its
+# wires spread out of the crowds at the SRAM pins, and the little-used M6 is freed. At the
+# global route of the tree this cut the tightest spot from 107% of what detailed routing can
+# fill to 101%, and the share of the die above 100% from 1.0% to 0.1%.
+set layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.1}
+
+# fill
+# Plain fill only: decap cells bring M1 shapes that can break spacing to the routed wires. Each
+# threshold voltage has its own fill, which the gaps beside its cells take.
+set fill_cells {}
+foreach flavour {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }

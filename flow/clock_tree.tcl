@@ -1,0 +1,164 @@
+# Clock tree, then setup and hold repair at the slow and fast corners
+
+source flow/open.tcl
+source flow/corners.tcl
+load_scenes
+read_db [file join $build 3_4_place.odb]
+read_constraints 1
+set_layout_rules
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# SRAM clock pins off the tree
+# The tree builder would put the SRAMs on a macro tree of their own, clocked apart from the
+# registers that write and read them. They join the register tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        lappend srams $inst
+        foreach pin $sram_clock_pins {
+            [$inst findITerm $pin] disconnect
+        }
+    }
+}
+
+# clock tree
+# The platform prices clock wires at 51 ohm/um; the trunks go on M5, which has 19. The tree
+# keeps to the stronger SLVT buffers, which took the slow corner's mean latency from 272 to 185 ps
+# on this block against the builder's own choice.
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# SRAMs on the register tree
+# Each SRAM gets a buffer of its own, fed from the nearest net of the ungated tree that the
+# clock reaches well ahead of the registers, so that the SRAM is clocked a little before them.
+# Its write ports need 50 ps of hold, which the registers that feed them then meet without
+# delay cells, and its read data has over 150 ps of hold slack to give.
+proc tree_nets {root} {
+    set found {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                lappend found $output
+                lappend queue $output
+            }
+        }
+    }
+    return $found
+}
+
+proc driver_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+        }
+    }
+    return 0.0
+}
+
+set ::clock_tree_built 1
+read_constraints 1
+estimate_parasitics -placement
+set mean [mean_clock_arrival $clock_port ss]
+set taps {}
+foreach net [tree_nets [$block findNet $clock_port]] {
+    if {[driver_arrival $net] <= $mean - $sram_clock_lead} {
+        lappend taps $net
+    }
+}
+if {![llength $taps]} {
+    error "no net of the $clock_port tree is reached $sram_clock_lead ps ahead of the registers"
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffers {}
+foreach sram $srams {
+    regexp {(u_sram_\d+)\.} [$sram getName] -> wrapper
+    lassign [centre [[$sram findITerm [lindex $sram_clock_pins 0]] getBBox]] x y
+    set nearest ""
+    set best 0
+    foreach tap $taps {
+        foreach iterm [$tap getITerms] {
+            lassign [centre [[$iterm getInst] getBBox]] pin_x pin_y
+            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $tap
+                set best $distance
+            }
+        }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] "sram_clock_buffer_$wrapper"]
+    set net [odb::dbNet_create $block "sram_clock_$wrapper"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $nearest
+    [$buffer findITerm Y] connect $net
+    foreach pin $sram_clock_pins {
+        [$sram findITerm $pin] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend sram_buffers [$sram getName] $nearest $best
+}
+global_connect
+detailed_placement
+
+# Port budgets count from the registers' mean clock arrival, which the SRAMs' buffers moved, so
+# the SDC is read again before the repair.
+read_constraints 1
+estimate_parasitics -placement
+set mean [mean_clock_arrival $clock_port ss]
+foreach {name tap distance} $sram_buffers {
+    set pin [get_pins $name/[lindex $sram_clock_pins 0]]
+    puts [format "clock: %s on %s, %.1f um away, clocked at %.1f ps against the registers' %.1f (slow corner)" \
+        $name [$tap getName] [expr {double($distance) / $dbu}] [get_property $pin arrival_max_rise] $mean]
+}
+
+# port buffers
+# Sign-off wants a buffer or an inverter between every port that switches and the logic behind
+# it. A port that meets logic gets a buffer next to its pin, under dont_touch so that the repair
+# neither removes nor resizes it.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq $clock_port} {
+        continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {($input ? [$iterm isInputSignal] : [$iterm isOutputSignal])
+                && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        lassign [centre [$bterm getBBox]] x y
+        set buffer [insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+            -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+        set_dont_touch $buffer
+        incr port_buffers
+    }
+}
+puts "ports: $port_buffers ports get a buffer"
+detailed_placement
+
+estimate_parasitics -placement
+report_corners 4_cts_before_repair
+repair_timing -setup -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners 4_cts
+save_stage 4_cts 1
