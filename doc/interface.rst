@@ -564,9 +564,13 @@ Flush to replay timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The first group of a memory-ordering flush on the port in cycle c is on
-``rpl_`` in cycle c+6 (L = 6), empty groups included. Only a flush that names
+``rpl_`` in cycle c+6 (L = 6), empty groups included. A flush that names
 several threads delays some of them, because one first group wins the arbiter
-in c+4 and the others follow (see `Arbiter`_).
+in c+4 and the others follow (see `Arbiter`_). The first group also leaves one
+cycle later when the thread granted for it in c+4 is flushed again in c+4,
+since that grant is cut at the south register, and one more cycle for each
+further such cut (found by the protocol model; see `Arbiter`_ on the
+8-cycle bound).
 
 .. list-table:: Flush to first replayed group, flush on the port in cycle c
    :header-rows: 1
@@ -998,6 +1002,10 @@ of that row valid, the replay then starts inside the freed row at (m, s+1). In
 all other cases the result equals that of a flush of the last freed row,
 because the start falls on the new head. A misprediction gives the same
 buffer either way, because the rows from the new head are freed in both.
+So a test of the collision must use a memory-ordering flush whose slot has a
+younger valid slot in the retiring row, for example slot 0 of a full row; at
+the last valid slot, or as a misprediction, the frozen and the fixed design
+give the same result.
 
 Example. Thread 2 as above, with a retirement of thread 2 and (R, ``0x0A0``,
 1) on the port in cycle 100. Row 10 is freed and the head moves to 11 in 102.
