@@ -43,3 +43,11 @@ endef
 
 # simulation of bench $1 with files $2 and plusargs $3, seed $4
 simulate = $(SIM) sim $2 --top $1 --threads 4 --seed $4 $3
+
+# gate-level runs of the project's own checks: bench $1, file list $2, plusargs $3
+# Four states, with the cell models' timing off.
+simulate_netlist = $(SIM) sim -f $2 --top $1 --threads 4 --seed 1 -nospecify $3
+# Compiled in build folder $4, for the scan shift: the top's 4,667 shift cycles took 450 s in
+# four states and 60 s compiled.
+simulate_netlist_compiled = $(SIM) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	--top-module $1 -Mdir $4 -f $2 && $4/V$1 $3
