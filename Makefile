@@ -34,6 +34,7 @@ VIEW_dtb_top := $(BUILD)/dtb_thread/views/dtb_thread_ss.lib
 
 include tools/tools.mk
 include flow/layout.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := ci
 
@@ -129,7 +130,8 @@ model:
 # continuous integration
 # Every step runs, and the summary line counts them. A step whose target is missing fails.
 CI_STEPS := function-dtb_thread function-dtb_top place-dtb_thread eq-dtb_thread eq-dtb_top \
-	early-dtb_thread early-dtb_top check-floorplan-dtb_thread check-floorplan-case
+	early-dtb_thread early-dtb_top check-floorplan-dtb_thread check-floorplan-case \
+	scan-shift-dtb_thread scan-shift-case x-after-reset-case
 
 ci:
 	@failed=(); \
@@ -150,6 +152,8 @@ signoff:
 	$(MAKE) eq-dtb_top
 	signoff run signoff/dtb_thread.toml --out $(BUILD)/signoff/dtb_thread
 	signoff run signoff/dtb_top.toml --out $(BUILD)/signoff/dtb_top
+	$(MAKE) scan-shift-dtb_thread scan-shift-dtb_top x-after-reset \
+		CHECK_NETLIST_dtb_thread=$(BUILD)/dtb_thread/6_final.v CHECK_NETLIST_dtb_top=$(BUILD)/dtb_top/6_final.v
 
 # README picture, generated from the placed top by scripts/picture.tcl
 doc/images/dtb_top.png: $(BUILD)/dtb_top/3_4_place.def scripts/picture.tcl
