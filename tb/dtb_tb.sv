@@ -11,8 +11,12 @@ module dtb_tb;
   real reset_hold = 0.0;
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic fab_rst_n = 1'b0;
+
+  // core_rst_n falls before the first clock edge, so that the asynchronous reset acts at
+  // once from any start state, as it does on the chip
+  initial #0.1 core_rst_n = 1'b0;
 
   // decode, flush, retirement
   logic         dec_valid = 1'b0;
