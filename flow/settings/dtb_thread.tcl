@@ -97,8 +97,12 @@ set tap_distance 25
 # M1 rails doubled on M2 along the rows, M5 straps on a 4 um pitch so that each SRAM (8.36 um
 # wide) gets at least two pairs over its M4 supply pins in both columns alike, and M6 straps as
 # the partition's supply pins for the top's M7.
+# The static analysis feeds each SRAM at the middle of its M4 pins, and a 0.096 um M4 pin has
+# about 5 ohm per um. With a strap pair 0.9 um from the middle the drop read 0.80% against the
+# partition's 0.8%, so the offset puts a pair over the middle of every SRAM: the column middles
+# are 4.18 and 52.196 um from the core's west edge, 12 pitches and 16 nm apart.
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 4.0 offset 1.0}
+set m5_strap {width 0.12 spacing 0.072 pitch 4.0 offset 0.024}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # routing
