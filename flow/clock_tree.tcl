@@ -16,10 +16,12 @@ proc centre {box} {
 
 # SRAM clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, clocked apart from the
-# registers that write and read them. They join the register tree once it is built.
+# registers that write and read them. They join the register tree once it is built. The
+# partitions at the top stay on the tree: the builder takes each partition's clock pin as a sink
+# with the clock tree delay of its view, and clocks it that much ahead of the top's registers.
 set srams {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $sram_master} {
+    if {[info exists sram_master] && [[$inst getMaster] getName] eq $sram_master} {
         lappend srams $inst
         foreach pin $sram_clock_pins {
             [$inst findITerm $pin] disconnect
@@ -69,15 +71,17 @@ proc driver_arrival {net} {
 set ::clock_tree_built 1
 read_constraints 1
 estimate_parasitics -placement
-set mean [mean_clock_arrival $clock_port ss]
 set taps {}
-foreach net [tree_nets [$block findNet $clock_port]] {
-    if {[driver_arrival $net] <= $mean - $sram_clock_lead} {
-        lappend taps $net
+if {[llength $srams]} {
+    set mean [mean_clock_arrival $clock_port ss]
+    foreach net [tree_nets [$block findNet $clock_port]] {
+        if {[driver_arrival $net] <= $mean - $sram_clock_lead} {
+            lappend taps $net
+        }
     }
-}
-if {![llength $taps]} {
-    error "no net of the $clock_port tree is reached $sram_clock_lead ps ahead of the registers"
+    if {![llength $taps]} {
+        error "no net of the $clock_port tree is reached $sram_clock_lead ps ahead of the registers"
+    }
 }
 
 set dbu [$block getDbUnitsPerMicron]
@@ -125,12 +129,18 @@ foreach {name tap distance} $sram_buffers {
 
 # port buffers
 # Sign-off wants a buffer or an inverter between every port that switches and the logic behind
-# it. A port that meets logic gets a buffer next to its pin, under dont_touch so that the repair
-# neither removes nor resizes it.
+# it. A port that meets logic or a partition gets a buffer next to its pin, under dont_touch so
+# that the repair neither removes nor resizes it. The clock ports have their trees.
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_sources [get_full_name $source]
+    }
+}
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq $clock_port} {
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_sources} {
         continue
     }
     set input [expr {[$bterm getIoType] eq "INPUT"}]

@@ -1,4 +1,4 @@
-# Detailed route of the signal nets on M2 to M6, then timing on extracted wires
+# Detailed route of the signal nets on the level's layers, then timing on extracted wires
 
 source flow/open.tcl
 source flow/corners.tcl

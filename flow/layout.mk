@@ -1,5 +1,5 @@
-# Layout from the synthesized netlist through detailed placement for both levels, and on to the
-# routed, filled partition with its GDS and views.
+# Layout of both levels from the synthesized netlist to the routed, filled database and its GDS,
+# and the partition's views for the top.
 # The router is $(PNR) from tools/tools.mk; pictures and the floorplan check run in $(OPENROAD),
 # and the GDS is streamed in $(KLAYOUT).
 
@@ -17,7 +17,8 @@ layout-always:
 # stages of each level in order, and the script of each
 LAYOUT_STAGES_dtb_thread := 2_floorplan 3_1_scan 3_2_gpl 3_2_spare 3_3_stitch 3_4_place \
 	4_cts 5_1_grt 5_route 6_final
-LAYOUT_STAGES_dtb_top := 2_floorplan 3_1_scan 3_2_gpl 3_3_stitch 3_4_place
+LAYOUT_STAGES_dtb_top := 2_floorplan 3_1_scan 3_2_gpl 3_3_stitch 3_4_place \
+	4_cts 5_1_grt 5_route 6_final
 layout_script_2_floorplan = flow/floorplan_$(patsubst dtb_%,%,$1).tcl flow/pins.tcl
 layout_script_3_1_scan = flow/scan_swap.tcl
 layout_script_3_2_gpl = flow/global_place.tcl
@@ -36,6 +37,11 @@ layout_views := $(BUILD)/dtb_thread/views/dtb_thread.lef $(BUILD)/dtb_thread/vie
 layout_other_views := $(BUILD)/dtb_thread/views/dtb_thread_tt.lib $(BUILD)/dtb_thread/views/dtb_thread_ff.lib
 layout_extra_dtb_thread :=
 layout_extra_dtb_top := $(layout_views)
+
+# Stages that time the fast corner read the partition's fast view too.
+layout_fast_views_dtb_thread :=
+layout_fast_views_dtb_top := $(BUILD)/dtb_thread/views/dtb_thread_ff.lib
+layout_corner_inputs = $(if $(filter flow/corners.tcl,$(call layout_script_$2,$1)),$(layout_fast_views_$1))
 
 # the stage before a stage, or the netlist for the floorplan
 layout_upto = $(if $(filter $1,$(firstword $2)),x,x $(call layout_upto,$1,$(wordlist 2,$(words $2),$2)))
@@ -63,9 +69,9 @@ $(BUILD)/$1/$2.odb: $(BUILD)/$1/stamps/$2
 endef
 
 define layout_level
-$(foreach stage,$(LAYOUT_STAGES_$1),$(eval $(call layout_stage,$1,$(stage),$(call layout_script_$(stage),$1) $(call layout_common,$1) $(layout_extra_$1) $(call layout_input,$1,$(stage)))))
+$(foreach stage,$(LAYOUT_STAGES_$1),$(eval $(call layout_stage,$1,$(stage),$(call layout_script_$(stage),$1) $(call layout_common,$1) $(layout_extra_$1) $(call layout_corner_inputs,$1,$(stage)) $(call layout_input,$1,$(stage)))))
 
-.PHONY: floorplan-$1 place-$1 picture-$1 check-floorplan-$1
+.PHONY: floorplan-$1 place-$1 cts-$1 route-$1 final-$1 picture-$1 check-floorplan-$1
 
 floorplan-$1: $(BUILD)/$1/2_floorplan.odb $(BUILD)/$1/reports/2_floorplan.png
 
@@ -80,16 +86,42 @@ $(BUILD)/$1/reports/3_4_place.timing.txt: $(BUILD)/$1/stamps/3_4_report
 	$$(call layout_run,$1,flow/report_place.tcl,3_4_report)
 	@grep -h "^timing:" $(BUILD)/$1/logs/3_4_report.log
 
+# clock tree, routes and the final layout with its GDS
+cts-$1: $(BUILD)/$1/4_cts.odb
+	@grep -h "^timing: 4_cts \|^clock:\|^ports:" $(BUILD)/$1/logs/4_cts.log
+
+route-$1: $(BUILD)/$1/5_route.odb
+	@grep -h "^timing: 5_1_grt \|^timing: 5_route " $(BUILD)/$1/logs/5_1_grt.log $(BUILD)/$1/logs/5_route.log
+
+final-$1: $(BUILD)/$1/6_final.odb $(BUILD)/$1/6_final.gds $(BUILD)/$1/reports/6_final.png $(layout_final_extra_$1)
+	@grep -h "^timing: 5_route " $(BUILD)/$1/logs/5_route.log
+	@cat $(BUILD)/$1/logs/times.txt
+
+# GDS streamed from the final DEF with the kit's cell layouts, and the partitions' own GDS at the
+# top
+$(BUILD)/$1/stamps/6_final.gds: flow/stream_gds.py $(BUILD)/$1/6_final.odb $(layout_gds_block_files_$1) layout-always
+	@$(STAMP) $$@ flow/stream_gds.py $(BUILD)/$1/6_final.def $(layout_gds_block_files_$1) \
+		-- $(LAYOUT_GDS_EMPTY) $(layout_gds_blocks_$1) $(KLAYOUT_VERSION)
+
+$(BUILD)/$1/6_final.gds: $(BUILD)/$1/stamps/6_final.gds
+	@echo "layout: $1 GDS"
+	@$(KLAYOUT) -zz -r flow/stream_gds.py -rd def_file=$(BUILD)/$1/6_final.def -rd gds_file=$$@ \
+		-rd top=$1 -rd tech=$(LAYOUT_PLATFORM)/KLayout/asap7.lyt -rd lefs="$(LAYOUT_LEFS) $(layout_gds_lefs_$1)" \
+		-rd cells="$(LAYOUT_CELL_GDS)" -rd blocks="$(layout_gds_blocks_$1)" -rd allow_empty="$(LAYOUT_GDS_EMPTY)" \
+		> $(BUILD)/$1/logs/6_final.gds.log 2>&1 || { tail -20 $(BUILD)/$1/logs/6_final.gds.log; exit 1; }
+	@grep -h "^stream:" $(BUILD)/$1/logs/6_final.gds.log
+
 # pictures from the DEF of a stage
-picture-$1: $(BUILD)/$1/reports/2_floorplan.png $(BUILD)/$1/reports/3_4_place.png
+picture-$1: $(BUILD)/$1/reports/2_floorplan.png $(BUILD)/$1/reports/3_4_place.png $(BUILD)/$1/reports/6_final.png
 
 $(BUILD)/$1/stamps/%.png: scripts/picture.tcl $(BUILD)/$1/%.odb layout-always
-	@$(STAMP) $$@ scripts/picture.tcl $(BUILD)/$1/$$*.def -- $(LAYOUT_PICTURE_LAYERS_$1) $(LAYOUT_PICTURE_WIDTH_$1)
+	@$(STAMP) $$@ scripts/picture.tcl $(BUILD)/$1/$$*.def -- $(LAYOUT_PICTURE_LAYERS_$1) $(LAYOUT_PICTURE_WIDTH_$1) \
+		$$(call layout_picture_routes,$$*)
 
 $(BUILD)/$1/reports/%.png: $(BUILD)/$1/stamps/%.png
 	@mkdir -p $$(@D)
 	QT_QPA_PLATFORM=offscreen LEVEL=$1 DEF=$(BUILD)/$1/$$*.def PICTURE=$$@ LAYERS="$(LAYOUT_PICTURE_LAYERS_$1)" \
-		WIDTH=$(LAYOUT_PICTURE_WIDTH_$1) \
+		WIDTH=$(LAYOUT_PICTURE_WIDTH_$1) ROUTES=$$(call layout_picture_routes,$$*) \
 		$(OPENROAD) -exit -no_splash scripts/picture.tcl > $(BUILD)/$1/logs/$$*.picture.log 2>&1
 
 check-floorplan-$1: $(BUILD)/$1/3_4_place.odb
@@ -99,30 +131,15 @@ check-floorplan-$1: $(BUILD)/$1/3_4_place.odb
 endef
 
 # Pictures show the partition's straps over its cells; the top's cells are too small for its
-# straps to be drawn over them at a readable size.
+# straps to be drawn over them at a readable size. The final layout is shown by its wires.
+layout_picture_routes = $(if $(filter 6_final,$1),1,0)
 LAYOUT_PICTURE_LAYERS_dtb_thread := M5 M6
 LAYOUT_PICTURE_LAYERS_dtb_top := Pad
 LAYOUT_PICTURE_WIDTH_dtb_thread := 1200
 LAYOUT_PICTURE_WIDTH_dtb_top := 3000
 
-$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
-
-# clock tree, routes and the final partition
-.PHONY: cts-dtb_thread route-dtb_thread final-dtb_thread
-
-cts-dtb_thread: $(BUILD)/dtb_thread/4_cts.odb
-	@grep -h "^timing: 4_cts \|^clock:" $(BUILD)/dtb_thread/logs/4_cts.log
-
-route-dtb_thread: $(BUILD)/dtb_thread/5_route.odb
-	@grep -h "^timing: 5_1_grt \|^timing: 5_route " $(BUILD)/dtb_thread/logs/5_1_grt.log $(BUILD)/dtb_thread/logs/5_route.log
-
-final-dtb_thread: $(BUILD)/dtb_thread/6_final.odb $(BUILD)/dtb_thread/6_final.gds $(layout_views) $(layout_other_views) \
-		$(BUILD)/dtb_thread/reports/6_final.png
-	@grep -h "^timing: 5_route " $(BUILD)/dtb_thread/logs/5_route.log
-	@cat $(BUILD)/dtb_thread/logs/times.txt
-
-# GDS of the partition, streamed from its final DEF with the kit's cell layouts
-# The SRAM has no layout in the kit and stays an empty cell.
+# The SRAM has no layout in the kit and stays an empty cell. The partition's GDS holds the kit's
+# cells too, which the top shares.
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,R L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -130,17 +147,16 @@ LAYOUT_LEFS := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 LAYOUT_CELL_GDS := $(foreach flavour,R L SL,$(LAYOUT_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 LAYOUT_GDS_EMPTY := fakeregfile_64x64
 KLAYOUT_VERSION := $(shell $(KLAYOUT) -v 2>/dev/null)
+layout_final_extra_dtb_thread := $(layout_views) $(layout_other_views)
+layout_final_extra_dtb_top :=
+layout_gds_blocks_dtb_thread :=
+layout_gds_blocks_dtb_top := dtb_thread=$(BUILD)/dtb_thread/6_final.gds
+layout_gds_block_files_dtb_thread :=
+layout_gds_block_files_dtb_top := $(BUILD)/dtb_thread/6_final.gds
+layout_gds_lefs_dtb_thread :=
+layout_gds_lefs_dtb_top := $(BUILD)/dtb_thread/views/dtb_thread.lef
 
-$(BUILD)/dtb_thread/stamps/6_final.gds: flow/stream_gds.py $(BUILD)/dtb_thread/6_final.odb layout-always
-	@$(STAMP) $@ flow/stream_gds.py $(BUILD)/dtb_thread/6_final.def -- $(LAYOUT_GDS_EMPTY) $(KLAYOUT_VERSION)
-
-$(BUILD)/dtb_thread/6_final.gds: $(BUILD)/dtb_thread/stamps/6_final.gds
-	@echo "layout: dtb_thread GDS"
-	@$(KLAYOUT) -zz -r flow/stream_gds.py -rd def_file=$(BUILD)/dtb_thread/6_final.def -rd gds_file=$@ \
-		-rd top=dtb_thread -rd tech=$(LAYOUT_PLATFORM)/KLayout/asap7.lyt -rd lefs="$(LAYOUT_LEFS)" \
-		-rd cells="$(LAYOUT_CELL_GDS)" -rd allow_empty="$(LAYOUT_GDS_EMPTY)" \
-		> $(BUILD)/dtb_thread/logs/6_final.gds.log 2>&1 || { tail -20 $(BUILD)/dtb_thread/logs/6_final.gds.log; exit 1; }
-	@grep -h "^stream:" $(BUILD)/dtb_thread/logs/6_final.gds.log
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
 # partition views for the top, from the routed partition, one session for each corner
 $(BUILD)/dtb_thread/stamps/views: flow/abstract.tcl flow/corners.tcl $(call layout_common,dtb_thread) \

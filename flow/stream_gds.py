@@ -1,4 +1,5 @@
-# GDS from a final DEF with the kit's cell layouts merged in, in KLayout (klayout -zz -r)
+# GDS from a final DEF with the kit's cell layouts merged in, and at the top the partitions' own
+# GDS, in KLayout (klayout -zz -r)
 
 import re
 import sys
@@ -24,6 +25,59 @@ for cell in layout.each_cell():
 for path in cells.split():
     layout.read(path)
 
+
+def content(cell):
+    """The shapes and instances of a cell, for a comparison of two cells by value."""
+    shapes = []
+    for layer in cell.layout().layer_indexes():
+        info = cell.layout().get_info(layer)
+        shapes += [f"{info.layer}/{info.datatype} {shape}" for shape in cell.shapes(layer).each()]
+    instances = [f"{cell.layout().cell(inst.cell_index).name} {inst.trans}" for inst in cell.each_inst()]
+    return sorted(shapes), sorted(instances)
+
+
+# Each partition cell, emptied above, takes the content of the partition's own GDS, cell by cell
+# below it. A cell of the partition that the top has too with the same content, such as a kit
+# cell, is shared; any other (its vias, which may share a name with the top's) is added under a
+# name of its own.
+merged = 0
+for entry in blocks.split():
+    name, path = entry.split("=", 1)
+    target = layout.cell(name)
+    if target is None:
+        print(f"stream: the layout has no cell {name}")
+        sys.exit(1)
+    source = pya.Layout()
+    source.read(path)
+    if source.dbu != layout.dbu or source.cell(name) is None:
+        print(f"stream: {path} has no cell {name} at a database unit of {layout.dbu}")
+        sys.exit(1)
+    mapping = {source.cell(name).cell_index(): target.cell_index()}
+    shared = added = 0
+    for index in source.cell(name).called_cells():
+        below = source.cell(index)
+        twin = layout.cell(below.name)
+        if twin is not None and content(twin) == content(below):
+            mapping[index] = twin.cell_index()
+            shared += 1
+        else:
+            fresh = layout.create_cell(f"{name}_{below.name}" if twin is not None else below.name)
+            mapping[index] = fresh.cell_index()
+            added += 1
+    layers = pya.LayerMapping()
+    layers.create_full(layout, source)
+    for index, into in mapping.items():
+        if into == target.cell_index() or layout.cell(into).is_empty():
+            for source_layer, layer in layers.table().items():
+                layout.cell(into).shapes(layer).insert(source.cell(index).shapes(source_layer))
+            for inst in source.cell(index).each_inst():
+                array = inst.cell_inst.dup()
+                array.cell_index = mapping[inst.cell_index]
+                layout.cell(into).insert(array)
+    placed = sum(1 for inst in top_cell.each_inst() if inst.cell_index == target.cell_index())
+    print(f"stream: {name} from {path}, {placed} instances, {shared} cells shared with the top, {added} added")
+    merged += 1
+
 stream = pya.Layout()
 stream.dbu = layout.dbu
 stream.create_cell(top).copy_tree(top_cell)
@@ -41,5 +95,9 @@ for name in orphans:
 if missing or orphans:
     sys.exit(1)
 
-stream.write(gds_file)
+# Without dates in its header the same layout always gives the same file, so the stages that
+# read the GDS by its content are not redone for nothing.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+stream.write(gds_file, save_options)
 print(f"stream: {gds_file} with {stream.cells()} cells")

@@ -139,3 +139,30 @@ set place_density 0.55
 
 # placement repair
 set setup_margin 0
+
+# ports
+set port_buffer BUFx2_ASAP7_75t_R
+
+# clock tree
+# The partition's buffers and clock wire value. The partitions' clock pins stay on the tree,
+# which clocks them ahead of the top's registers by the clock tree delay of their views.
+set clock_port core_clk
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+
+# timing repair after the tree
+# Hold is aimed 10 ps past zero, as in the partition, because the routed clock tree of the top
+# comes out up to 50 ps later than the estimate after the tree, and unevenly so.
+set hold_margin 10
+
+# global route
+# The partition's adjustments, with M7 as free as M6. The overflow stayed at one or two tracks on
+# about a hundred edges of M2 and M4 in the two bands, which detailed routing cleared.
+set layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+
+# fill
+set fill_cells {}
+foreach flavour {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
