@@ -155,8 +155,8 @@ signoff:
 	$(MAKE) scan-shift-dtb_thread scan-shift-dtb_top x-after-reset \
 		CHECK_NETLIST_dtb_thread=$(BUILD)/dtb_thread/6_final.v CHECK_NETLIST_dtb_top=$(BUILD)/dtb_top/6_final.v
 
-# README picture, generated from the placed top by scripts/picture.tcl
-doc/images/dtb_top.png: $(BUILD)/dtb_top/3_4_place.def scripts/picture.tcl
+# README picture, generated from the routed top by scripts/picture.tcl
+doc/images/dtb_top.png: $(BUILD)/dtb_top/6_final.def scripts/picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen LEVEL=dtb_top DEF=$< PICTURE=$@ LAYERS=Pad WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen LEVEL=dtb_top DEF=$< PICTURE=$@ ROUTES=1 WIDTH=900 \
 		$(OPENROAD) -exit -no_splash scripts/picture.tcl > $(BUILD)/dtb_top/logs/readme_picture.log 2>&1

@@ -103,6 +103,26 @@ compare.
      - 61
      - not measured
      - 61,983 (47.7%)
+   * - 006
+     - a1e91e9
+     - ``dtb_thread``
+     - routed, whole sign-off
+     - +82.5 (sign-off, SS)
+     - 0
+     - +3.8 (FF)
+     - 0 over real tracks
+     - 0
+     - 1,660.1 (cells)
+   * - 006
+     - 8af95a1
+     - ``dtb_top``
+     - routed, sign-off timing subset
+     - +72.9 (sign-off, SS)
+     - 0
+     - +2.3 (FF)
+     - 113
+     - 0 (router)
+     - not recorded
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -119,6 +139,9 @@ The records are:
   stages.
 * ``004_placement_after_fixes.rst``: both levels through detailed placement
   with the fixes in.
+* ``006_routed_levels.rst``: both levels routed, the SRAM pitch for pin
+  access, the SRAM strap offset for the partition's IR drop, and the
+  partition's whole sign-off.
 
 Other runs
 ----------
