@@ -262,7 +262,7 @@ begin
 end;
 
 
--- Port events of one thread, applied by the contract's rules
+-- Port events of one thread, applied by the specification's rules
 
 procedure retire_row(t : thread_t; owns_south : boolean; var next_south_row : offset_t);
 begin

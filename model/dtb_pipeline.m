@@ -462,7 +462,7 @@ begin
   endif;
 end;
 
--- port events of this cycle, applied to rename's copy by the contract's rules
+-- port events of this cycle, applied to rename's copy by the specification's rules
 procedure port_cycle(group : 0..4; retire : boolean; kind : 0..2; target : -2..ROWS-1; slot : slot_t);
 var
   index : -1..ROWS-1;

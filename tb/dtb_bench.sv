@@ -353,7 +353,7 @@ package dtb_bench_pkg;
       next_in = port;
     endfunction
 
-    // directed-test helpers
+    // directed-test tasks
 
     task send(port_in_t port);
       next_in = port;

@@ -100,7 +100,7 @@ their inputs changes.
 | `flow/` | layout scripts by stage and their settings |
 | `tools/` | tool command lines, synthesis script, versions |
 | `designs/`, `signoff/` | sign-off design files, configurations, locked limits, pending list |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks and build utilities |
 | `doc/` | plan, interface, integration notes, design review |
 | `runs/` | run table and records |
 | `tests/cases/` | test inputs written by the project |
