@@ -35,6 +35,7 @@ VIEW_dtb_top := $(BUILD)/dtb_thread/views/dtb_thread_ss.lib
 include tools/tools.mk
 include flow/layout.mk
 include scripts/checks.mk
+include scripts/targets.mk
 
 .DEFAULT_GOAL := ci
 
@@ -131,7 +132,7 @@ model:
 # Every step runs, and the summary line counts them. A step whose target is missing fails.
 CI_STEPS := function-dtb_thread function-dtb_top place-dtb_thread eq-dtb_thread eq-dtb_top \
 	early-dtb_thread early-dtb_top check-floorplan-dtb_thread check-floorplan-case \
-	scan-shift-dtb_thread scan-shift-case x-after-reset-case
+	scan-shift-dtb_thread scan-shift-case x-after-reset-case check-targets-case
 
 ci:
 	@failed=(); \
@@ -154,6 +155,7 @@ signoff:
 	signoff run signoff/dtb_top.toml --out $(BUILD)/signoff/dtb_top
 	$(MAKE) scan-shift-dtb_thread scan-shift-dtb_top x-after-reset \
 		CHECK_NETLIST_dtb_thread=$(BUILD)/dtb_thread/6_final.v CHECK_NETLIST_dtb_top=$(BUILD)/dtb_top/6_final.v
+	$(MAKE) flat-timing check-targets
 
 # README picture, generated from the routed top by scripts/picture.tcl
 doc/images/dtb_top.png: $(BUILD)/dtb_top/6_final.def scripts/picture.tcl

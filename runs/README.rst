@@ -103,6 +103,16 @@ compare.
      - 61
      - not measured
      - 61,983 (47.7%)
+   * - 005
+     - 7c26f53
+     - ``dtb_top`` with the eight ``dtb_thread``, flat
+     - routed, flat timing
+     - +82.1 (flat, SS)
+     - 0
+     - +4.9 (FF)
+     - not measured
+     - not measured
+     - not measured
    * - 006
      - a1e91e9
      - ``dtb_thread``
@@ -139,6 +149,8 @@ The records are:
   stages.
 * ``004_placement_after_fixes.rst``: both levels through detailed placement
   with the fixes in.
+* ``005_first_flat_timing.rst``: the first flat timing across both levels,
+  and the port budgets against it.
 * ``006_routed_levels.rst``: both levels routed, the SRAM pitch for pin
   access, the SRAM strap offset for the partition's IR drop, and the
   partition's whole sign-off.

@@ -1,0 +1,430 @@
+# Flat timing of dtb_top with its eight routed partitions, one mode and corner a session, in sta
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set out $::env(OUT)
+set platform [file join $::env(FLOW_HOME) platforms asap7]
+set partition_master dtb_thread
+set partition_count 8
+set clock_port core_clk
+file mkdir $out
+set failures {}
+
+proc fail {text} {
+    lappend ::failures $text
+    puts "FAIL: $text"
+}
+
+set mode_corner "$mode $corner"
+proc say {text} {
+    puts "flat: $::mode_corner $text"
+}
+
+# time in ps from the timer's seconds
+proc ps {seconds} {
+    return [sta::time_sta_ui $seconds]
+}
+
+# libraries of the corner, as the flow loads them
+source flow/corners.tcl
+suppress_msg 1212
+foreach file [concat [corner_libraries $corner] $sram_library] {
+    read_liberty $file
+}
+
+# Port budgets of the partition
+# Its SDC is read on its own netlist in a session of its own, before the clock tree is counted,
+# and written back, so that every port gets plain input or output delay lines.
+if {$::env(STEP) eq "budgets"} {
+    read_verilog $::env(PARTITION_NETLIST)
+    link_design $partition_master
+    read_sdc $::env(PARTITION_SDC)
+    write_sdc -no_timestamp $::env(BUDGETS)
+    exit
+}
+
+# {port {direction in|out max ps min ps}}
+proc read_budgets {file} {
+    set budgets {}
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^set_(input|output)_delay ([-\d.]+) .*-(min|max) .*\[get_ports \{(.+)\}\]$} $line \
+                -> direction value side port]} {
+            dict set budgets $port direction [expr {$direction eq "input" ? "in" : "out"}]
+            dict set budgets $port $side $value
+        }
+    }
+    close $channel
+    return $budgets
+}
+
+# {setup ps hold ps} of a clock
+proc read_uncertainty {file clock} {
+    set channel [open $file]
+    set found {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^set_clock_uncertainty -(setup|hold) ([-\d.]+) (.*)$} $line -> side value clocks]
+                && [regexp "\\m$clock\\M" $clocks]} {
+            dict set found $side $value
+        }
+    }
+    close $channel
+    foreach side {setup hold} {
+        if {![dict exists $found $side]} {
+            error "$file sets no $side uncertainty on $clock"
+        }
+    }
+    return $found
+}
+
+set budgets [read_budgets $::env(BUDGETS)]
+if {![dict size $budgets]} {
+    error "$::env(PARTITION_SDC) gives no port budgets"
+}
+
+# flat netlist
+read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(PARTITION_NETLIST)
+link_design dtb_top
+
+set partitions {}
+foreach cell [get_cells -filter "ref_name == $partition_master" *] {
+    lappend partitions [get_full_name $cell]
+}
+set partitions [lsort -dictionary $partitions]
+set expected {}
+for {set index 0} {$index < $partition_count} {incr index} {
+    lappend expected u_thread_$index
+}
+if {$partitions ne $expected} {
+    fail "the top holds the partitions {$partitions}, not {$expected}"
+}
+
+# Tap cells have no timing view and stay black boxes. Any other cell without one would leave a
+# hole in the paths.
+set missing {}
+foreach cell [get_cells -hierarchical *] {
+    if {[$cell is_leaf] && [$cell liberty_cell] eq "NULL"} {
+        dict incr missing [get_property $cell ref_name]
+    }
+}
+dict for {master count} $missing {
+    if {[string match TAPCELL_* $master]} {
+        say "left out $count $master cells, which have no timing"
+    } else {
+        fail "$count instances of $master have no timing model"
+    }
+}
+
+# parasitics, the partition's once for each placement
+read_spef $::env(TOP_SPEF)
+foreach instance $partitions {
+    read_spef -path $instance $::env(PARTITION_SPEF)
+}
+
+# Every net with a load must have its wires. Spare cells and unused outputs drive no load and
+# are only counted.
+set annotation [file join $out annotation.txt]
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set channel [open $annotation w]
+puts $channel $text
+close $channel
+set section ""
+set unloaded 0
+set unannotated {}
+set partial {}
+foreach line [split $text \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partially]} {
+        set section [expr {$partially eq "" ? "none" : "partial"}]
+        continue
+    }
+    if {![regexp {^( +)(\S.*)$} $line -> indent name] || [string length $indent] != 1} {
+        continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        error "report_parasitic_annotation names $name, which is no pin"
+    }
+    if {$section eq "partial"} {
+        lappend partial $name
+        continue
+    }
+    set net [$pin net]
+    set loads 0
+    if {$net ne "NULL"} {
+        foreach other [sta::net_connected_pins $net] {
+            if {[$other is_load]} {
+                incr loads
+            }
+        }
+    }
+    if {$loads} {
+        lappend unannotated $name
+    } else {
+        incr unloaded
+    }
+}
+say "parasitics: [llength $unannotated] loaded nets without wires, [llength $partial] with part of their wires, $unloaded unloaded drivers without wires"
+if {[llength $unannotated]} {
+    fail "[llength $unannotated] loaded nets have no parasitics, such as [lrange $unannotated 0 4] (see $annotation)"
+}
+if {[llength $partial]} {
+    fail "[llength $partial] nets have only part of their parasitics: $partial (see $annotation)"
+}
+
+# constraints of the top in this mode, after the clock tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set flat_sdc [file join $out constraints.sdc]
+write_sdc -no_timestamp $flat_sdc
+
+# worst setup and hold
+# A list of found paths lasts only until the next search, so each is read out at once.
+foreach {side check} {max setup min hold} {
+    set worst [lindex [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+    if {$worst eq ""} {
+        fail "no $check paths"
+        continue
+    }
+    set slack [get_property $worst slack]
+    set ends "[get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
+    set failing [llength [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]]
+    say [format "worst %s slack %.1f ps, %s, %d failing ends" $check $slack $ends $failing]
+    if {$slack < 0} {
+        fail [format "%s %s slack %.1f ps" $mode_corner $check $slack]
+    }
+    report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+        -fields {slew cap fanout} > [file join $out $check.rpt]
+}
+
+# Paths across a partition boundary, through its data pins
+set boundary {}
+foreach instance $partitions {
+    foreach pin [get_pins $instance/*] {
+        if {[$pin port_name] eq $clock_port} {
+            continue
+        }
+        lappend boundary $pin
+    }
+}
+foreach {side check} {max setup min hold} {
+    set report [file join $out crossing_$check.rpt]
+    report_checks -through $boundary -path_delay $side -group_path_count 10 -endpoint_path_count 1 \
+        -format full_clock_expanded > $report
+    set paths [find_timing_paths -through $boundary -path_delay $side -group_path_count 3 -endpoint_path_count 1 -sort_by_slack]
+    foreach path [lrange $paths 0 2] {
+        say [format "crossing %s slack %.1f ps, %s to %s" $check [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
+
+# Port budgets against the flat paths, in the functional mode only
+if {$mode ne "func"} {
+    say "port budgets are judged in the functional mode"
+} else {
+    sta::find_requireds
+    set period [get_property [get_clocks $clock_port] period]
+    set top_uncertainty [read_uncertainty $flat_sdc $clock_port]
+
+    # The budgets count from the mean rising clock arrival at each partition's registers, as the
+    # partition's SDC does; SRAMs and clock gates are no such registers.
+    foreach instance $partitions {
+        set arrival_sum($instance) 0.0
+        set register_count($instance) 0
+    }
+    set top_sum 0.0
+    set top_count 0
+    foreach pin [all_registers -rise_clock $clock_port -edge_triggered -clock_pins] {
+        if {![string match *_ASAP7_75t_* [get_property [$pin instance] ref_name]]} {
+            continue
+        }
+        set vertex [lindex [$pin vertices] 0]
+        set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+        set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+        if {$early eq "NULL" || $late eq "NULL"} {
+            fail "no clock reaches [get_full_name $pin]"
+            continue
+        }
+        set arrival [expr {([ps [$early arrival]] + [ps [$late arrival]]) / 2}]
+        if {[regexp {^(u_thread_\d+)/} [get_full_name $pin] -> instance] && [info exists arrival_sum($instance)]} {
+            set arrival_sum($instance) [expr {$arrival_sum($instance) + $arrival}]
+            incr register_count($instance)
+        } else {
+            set top_sum [expr {$top_sum + $arrival}]
+            incr top_count
+        }
+    }
+    foreach instance $partitions {
+        set mean($instance) [expr {$arrival_sum($instance) / max($register_count($instance), 1)}]
+    }
+    set means [lmap instance $partitions {format %.1f $mean($instance)}]
+    say [format "%s mean arrival %.1f ps at the top's own %d registers, %s at the partitions'" \
+        $clock_port [expr {$top_sum / max($top_count, 1)}] $top_count [join $means {, }]]
+
+    # port groups, as the partition's SDC sets them
+    set groups {
+        "enq_mask, enq_tag, enq_uop" {enq_mask* enq_tag* enq_uop*}
+        "enq_valid" {enq_valid}
+        "fl_*, ret_valid" {fl_valid fl_replay fl_tag* fl_slot* ret_valid}
+        "rst_n" {rst_n}
+        "rpl_gnt" {rpl_gnt}
+        "occ_rows" {occ_rows*}
+        "fl_nomatch, ret_empty" {fl_nomatch ret_empty}
+        "rpl_req, rpl_more, rpl_first_new, rpl_empty" {rpl_req rpl_more rpl_first_new rpl_empty}
+        "rpl_ stage outputs" {rpl_first rpl_last rpl_mask* rpl_tag* rpl_slot* rpl_uop*}
+    }
+
+    # Top-side delay of one partition port, as {max min}, or {} where no path crosses it. An
+    # input is measured at the partition's first cells after the pin, and an output at its last
+    # cell before it, so both include the few ps of the partition's own wire at the pin.
+    proc top_delay {instance port direction mean} {
+        global period top_uncertainty
+        set outside [sta::find_pin $instance/$port]
+        set inside [sta::net_connected_pins [[$outside term] net]]
+        set ends {}
+        foreach pin $inside {
+            if {[$pin is_hierarchical] || ![string match $instance/* [get_full_name $pin]]} {
+                continue
+            }
+            if {($direction eq "in" && [$pin is_load]) || ($direction eq "out" && [$pin is_driver])} {
+                lappend ends [lindex [$pin vertices] 0]
+            }
+        }
+        set late {}
+        set early {}
+        foreach vertex $ends {
+            if {$direction eq "in"} {
+                set path [sta::vertex_worst_arrival_path $vertex max]
+                if {$path ne "NULL"} {
+                    lappend late [expr {[ps [$path arrival]] - $mean}]
+                }
+                set path [sta::vertex_worst_arrival_path $vertex min]
+                if {$path ne "NULL"} {
+                    lappend early [expr {[ps [$path arrival]] - $mean}]
+                }
+            } else {
+                set path [sta::vertex_worst_slack_path $vertex max]
+                if {$path ne "NULL"} {
+                    lappend late [expr {$period + $mean - [dict get $top_uncertainty setup] - [ps [$path required]]}]
+                }
+                set path [sta::vertex_worst_slack_path $vertex min]
+                if {$path ne "NULL"} {
+                    lappend early [expr {$mean + [dict get $top_uncertainty hold] - [ps [$path required]]}]
+                }
+            }
+        }
+        if {![llength $late] || ![llength $early]} {
+            return {}
+        }
+        return [list [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]
+    }
+
+    set table [open [file join $out budgets.txt] w]
+    puts $table "Partition port budgets against flat timing, $mode_corner, in ps from the mean clock arrival at each"
+    puts $table "partition's registers. Setup: the top's delay to the pin (input) or from the pin to its register"
+    puts $table "(output), at most the budget's -max. Hold: the earliest arrival at the pin (input), or the mean"
+    puts $table "less the time until which the top needs the output held (output), at least the budget's -min."
+    puts $table "Each line gives the worst port of the group in that placement and its margin."
+    puts $table ""
+    foreach {label patterns} $groups {
+        set ports {}
+        foreach port [lsort -dictionary [dict keys $budgets]] {
+            foreach pattern $patterns {
+                if {[string match $pattern $port]} {
+                    lappend ports $port
+                    break
+                }
+            }
+        }
+        if {![llength $ports]} {
+            fail "no budget in $::env(PARTITION_SDC) for $label"
+            continue
+        }
+        set untimed 0
+        set setup_line {}
+        set hold_line {}
+        set setup_worst {}
+        set hold_worst {}
+        foreach instance $partitions {
+            set setup {}
+            set hold {}
+            foreach port $ports {
+                set budget [dict get $budgets $port]
+                set delays [top_delay $instance $port [dict get $budget direction] $mean($instance)]
+                if {![llength $delays]} {
+                    incr untimed
+                    continue
+                }
+                lassign $delays late early
+                set margin [expr {[dict get $budget max] - $late}]
+                if {![llength $setup] || $margin < [lindex $setup 0]} {
+                    set setup [list $margin $late [dict get $budget max] $port]
+                }
+                set margin [expr {$early - [dict get $budget min]}]
+                if {![llength $hold] || $margin < [lindex $hold 0]} {
+                    set hold [list $margin $early [dict get $budget min] $port]
+                }
+            }
+            foreach side {setup hold} {
+                set found [set $side]
+                if {![llength $found]} {
+                    lappend ${side}_line [format "%-12s no path" $instance]
+                    continue
+                }
+                lassign $found margin delay budget port
+                lappend ${side}_line [format "%-12s %8.1f against %6.1f, margin %7.1f at %s" $instance $delay $budget $margin $port]
+                set worst [set ${side}_worst]
+                if {![llength $worst] || $margin < [lindex $worst 0]} {
+                    set ${side}_worst [list $margin $delay $budget $port $instance]
+                }
+                if {$margin < 0} {
+                    fail [format "%s %s budget of %s broken at %s/%s: %.1f ps against %.1f" \
+                        $mode_corner $side $label $instance $port $delay $budget]
+                }
+            }
+        }
+        set count [llength $ports]
+        puts $table "$label ([dict get [dict get $budgets [lindex $ports 0]] direction], $count [expr {$count == 1 ? "port" : "ports"}])"
+        puts $table "  setup"
+        foreach line $setup_line {
+            puts $table "    $line"
+        }
+        puts $table "  hold"
+        foreach line $hold_line {
+            puts $table "    $line"
+        }
+        if {$untimed} {
+            puts $table "  $untimed ports of all placements are crossed by no path"
+        }
+        puts $table ""
+        if {[llength $setup_worst] && [llength $hold_worst]} {
+            lassign $setup_worst margin delay budget port instance
+            set text [format "budget %s: setup %.1f against %.1f at %s/%s" $label $delay $budget $instance $port]
+            lassign $hold_worst margin delay budget port instance
+            say [format "%s, hold %.1f against %.1f at %s/%s" $text $delay $budget $instance $port]
+            foreach side {setup hold} {
+                set worst [set ${side}_worst]
+                if {![info exists least($side)] || [lindex $worst 0] < [lindex $least($side) 0]} {
+                    set least($side) [concat $worst [list $label]]
+                }
+            }
+        }
+    }
+    close $table
+    set margins {}
+    foreach side {setup hold} {
+        if {[info exists least($side)]} {
+            lassign $least($side) margin delay budget port instance label
+            lappend margins [format "%s margin %.1f ps (%s, %.1f against %.1f at %s/%s)" \
+                $side $margin $label $delay $budget $instance $port]
+        }
+    }
+    say "budgets: least [join $margins {, least }]"
+}
+
+if {[llength $failures]} {
+    say "failed, [llength $failures] faults"
+    exit 1
+}
+say passed

@@ -1,0 +1,56 @@
+# Flat timing across both levels and the targets that sign-off does not measure, included by the root Makefile
+
+FLAT_TIMING_BUILD := $(BUILD)/flat_timing
+TARGETS_BUILD := $(BUILD)/check_targets
+
+.PHONY: flat-timing flat-timing-case check-targets check-targets-case
+
+# both modes at the slow and fast corners, four sessions of one thread at once
+flat-timing:
+	python3 scripts/flat_timing.py --build $(BUILD) --out $(FLAT_TIMING_BUILD)
+
+check-targets:
+	python3 scripts/check_targets.py --build $(BUILD)
+
+# bad inputs
+# Each target passes only if the check ran and failed on the parts that were made bad.
+
+# The partition's enqueue budget is cut, in a copy of its SDC, below what the top's wire takes to
+# any placement, so flat timing must find it broken in all eight.
+FLAT_CASE := $(FLAT_TIMING_BUILD)/case
+FLAT_CASE_BUDGET := setup budget of enq_mask, enq_tag, enq_uop broken at
+
+flat-timing-case:
+	@mkdir -p $(FLAT_CASE)
+	sed -f tests/cases/flat_timing_tight_enqueue.sed constraints/dtb_thread.func.sdc > $(FLAT_CASE)/dtb_thread.func.sdc
+	@if cmp -s constraints/dtb_thread.func.sdc $(FLAT_CASE)/dtb_thread.func.sdc; then \
+		echo "flat-timing-case: tests/cases/flat_timing_tight_enqueue.sed no longer changes the partition's SDC"; exit 1; fi
+	@if python3 scripts/flat_timing.py --build $(BUILD) --out $(FLAT_CASE) --modes func --corners SS \
+		--partition-sdc $(FLAT_CASE)/dtb_thread.func.sdc > $(FLAT_CASE)/result.txt; then \
+		cat $(FLAT_CASE)/result.txt; echo "flat-timing-case: flat timing passed a broken budget"; exit 1; fi
+	@cat $(FLAT_CASE)/result.txt
+	@for index in 0 1 2 3 4 5 6 7; do \
+		grep -q "^FAIL: func SS $(FLAT_CASE_BUDGET) u_thread_$$index/" $(FLAT_CASE)/result.txt \
+			|| { echo "flat-timing-case: the cut budget was not found broken at u_thread_$$index"; exit 1; }; \
+	done
+	@echo "flat-timing-case: flat timing failed the cut budget in every placement, as it must"
+
+# Too many SLVT cells in the partition, a top netlist with a statement that is no instance, too
+# much IR drop on VDD and too long a replay latency; the other VSS and latency figures pass.
+TARGETS_CASE_FAILS := "SLVT share of dtb_thread 40.00%" "SLVT share of dtb_top: .*unparsed statement" \
+	"static IR drop on VDD .* = 3.150%" "latency from flush to the first replayed group 9 cycles"
+
+check-targets-case:
+	@mkdir -p $(TARGETS_BUILD)
+	@if python3 scripts/check_targets.py --build $(TARGETS_BUILD) \
+		--netlist dtb_thread=tests/cases/targets_thread.v --netlist dtb_top=tests/cases/targets_top.v \
+		--report dtb_thread=tests/cases/targets_thread.json --report dtb_top=tests/cases/targets_top.json \
+		--bench-logs "tests/cases/targets_bench/*.log" > $(TARGETS_BUILD)/case.txt; then \
+		cat $(TARGETS_BUILD)/case.txt; echo "check-targets-case: the check passed bad inputs"; exit 1; fi
+	@cat $(TARGETS_BUILD)/case.txt
+	@for line in $(TARGETS_CASE_FAILS); do \
+		grep -q "^FAIL: $$line" $(TARGETS_BUILD)/case.txt || { echo "check-targets-case: no failure on $$line"; exit 1; }; \
+	done
+	@grep -qx "2 passed, 4 failed" $(TARGETS_BUILD)/case.txt \
+		|| { echo "check-targets-case: the check did not pass the good parts"; exit 1; }
+	@echo "check-targets-case: the check failed the bad inputs, as it must"
