@@ -13,10 +13,11 @@ PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -1)
 # one layout stage: the router runs script $1 and exits
 route_script = $(PNR) -exit $1
 
-# synthesis of level $1
-synthesize = $(SYNTH_CMD) tools/synth.tcl top=$1 out=$(BUILD)/$1/synth sdc=$(SDC_$1) \
+# synthesis of level $1, into folder $2 from sources $3 (by default the level's own)
+synthesis_dir = $(or $2,$(BUILD)/$1/synth)
+synthesize = $(SYNTH_CMD) tools/synth.tcl top=$1 out=$(synthesis_dir) sdc=$(SDC_$1) \
 	$(addprefix lib=,$(SLOW_LIBS) $(SRAM_LIB)) $(addprefix box=,$(BOXES_$1)) $(addprefix view=,$(VIEW_$1)) \
-	$(RTL_$1) > $(BUILD)/$1/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$1/synth/synth.log; exit 1; }
+	$(or $3,$(RTL_$1)) > $(synthesis_dir)/synth.log 2>&1 || { tail -20 $(synthesis_dir)/synth.log; exit 1; }
 
 # equivalence of level $1, netlist $2
 # The reference leaves out scan_out and the job holds scan_en low, so the proof covers the
