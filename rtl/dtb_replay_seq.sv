@@ -193,8 +193,17 @@ module dtb_replay_seq
     end
   end
 
-  a_grant_staged: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !rpl_gnt || staged);
-  a_grant_after_flush: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !rpl_gnt || !fl_valid);
-  a_request_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) request == (groups != '0) && more == (groups >= 2));
+  // Checks start at the first reset, so that a start from arbitrary state is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_grant_staged: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !rpl_gnt || staged);
+  a_grant_after_flush: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !rpl_gnt || !fl_valid);
+  a_request_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) request == (groups != '0) && more == (groups >= 2));
 
 endmodule

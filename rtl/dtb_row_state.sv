@@ -72,7 +72,7 @@ module dtb_row_state
   logic [ROWS-1:0]     upper;
   logic [ROWS-1:0]     later_slot;
   logic                empty;
-  logic                retire;
+  (* keep *) logic     retire;
   logic                mispredict;
   logic                enqueue;
   logic [ROW_BITS-1:0] head_next;
@@ -96,11 +96,14 @@ module dtb_row_state
   assign head_next = retire ? next_row(head) : head;
 
   // flush compare
+  // The late change gates any_hit, hit_inside and freed_hit with a compare of the flush tag
+  // against the retiring row's tag, as an ECO on the routed layout. They and retire are kept
+  // as named nets, so that the change finds them there.
   logic [ROWS-1:0]     hit;
-  logic                any_hit;
-  logic                freed_hit;
+  (* keep *) logic     any_hit;
+  (* keep *) logic     freed_hit;
   logic                hit_upper;
-  logic                hit_inside;
+  (* keep *) logic     hit_inside;
   logic [SLOTS-1:0]    hit_valid;
   logic [ROW_BITS-1:0] hit_row;
   logic [ROW_BITS-1:0] hit_row_next;
@@ -309,11 +312,20 @@ module dtb_row_state
     end
   end
 
-  a_tags_unique: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !fl_valid || $countones(hit) <= 1);
-  a_enqueue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !enq_valid || mispredict || !full || retire);
-  a_enqueue_mask: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !enq_valid || enq_mask == 4'b0001 || enq_mask == 4'b0011 || enq_mask == 4'b0111 || enq_mask == 4'b1111);
-  a_head_tag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) empty || head_tag == row_tag[head]);
-  a_live_rows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) live == in_range);
-  a_occupancy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) occupancy <= OCC_BITS'(ROWS) && OCC_BITS'(pointer_span) == (full ? '0 : occupancy));
+  // Checks start at the first reset, so that a start from arbitrary state is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_tags_unique: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !fl_valid || $countones(hit) <= 1);
+  a_enqueue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !enq_valid || mispredict || !full || retire);
+  a_enqueue_mask: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !enq_valid || enq_mask == 4'b0001 || enq_mask == 4'b0011 || enq_mask == 4'b0111 || enq_mask == 4'b1111);
+  a_head_tag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) empty || head_tag == row_tag[head]);
+  a_live_rows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) live == in_range);
+  a_occupancy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) occupancy <= OCC_BITS'(ROWS) && OCC_BITS'(pointer_span) == (full ? '0 : occupancy));
 
 endmodule
