@@ -33,44 +33,41 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # reset, from the top's pipeline register next to the pin
-set_input_delay {*}$core -max 400 [get_ports rst_n]
+set_input_delay {*}$core -max 500 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # enqueue, north edge
-set enqueue [get_ports {enq_mask* enq_tag* enq_uop*}]
-set_input_delay {*}$core -max 750 $enqueue
+set enqueue [get_ports {enq_valid enq_mask* enq_tag* enq_uop*}]
+set_input_delay {*}$core -max 850 $enqueue
 set_input_delay {*}$core -min 0 $enqueue
 
-# enq_valid passes the top's drop rules after the decode register, so it
-# arrives later than the group it qualifies
-set_input_delay {*}$core -max 850 [get_ports enq_valid]
-set_input_delay {*}$core -min 0 [get_ports enq_valid]
-
 # occupancy, north edge
+# The top's registers that take partition outputs can be clocked up to 10 ps
+# after the partition's, so outputs hold their value past the edge.
 set_output_delay {*}$core -max 800 [get_ports occ_rows*]
-set_output_delay {*}$core -min 0 [get_ports occ_rows*]
+set_output_delay {*}$core -min -25 [get_ports occ_rows*]
 
 # flush and retirement, south edge
 set flush [get_ports {fl_valid fl_replay fl_tag* fl_slot* ret_valid}]
-set_input_delay {*}$core -max 750 $flush
+set_input_delay {*}$core -max 850 $flush
 set_input_delay {*}$core -min 0 $flush
 
 # flush and retirement events, to the counters at the east end
 set events [get_ports {fl_nomatch ret_empty}]
 set_output_delay {*}$core -max 800 $events
-set_output_delay {*}$core -min 0 $events
+set_output_delay {*}$core -min -25 $events
 
 # replay requests and grant, south edge
 set requests [get_ports {rpl_req rpl_more rpl_first_new rpl_empty}]
 set_output_delay {*}$core -max 850 $requests
-set_output_delay {*}$core -min 0 $requests
+set_output_delay {*}$core -min -15 $requests
 set_input_delay {*}$core -max 550 [get_ports rpl_gnt]
 set_input_delay {*}$core -min 0 [get_ports rpl_gnt]
 
 # replay stage register, through the return chain to the south register
 set stage [get_ports {rpl_first rpl_last rpl_mask* rpl_tag* rpl_slot* rpl_uop*}]
 set_output_delay {*}$core -max 950 $stage
-set_output_delay {*}$core -min 0 $stage
+set_output_delay {*}$core -min -15 $stage
 
 # scan ports carry no functional data, and keep a budget so that the chain
 # ends and scan_en stay timed

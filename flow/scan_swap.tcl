@@ -60,11 +60,12 @@ foreach inst [$block getInsts] {
     }
 
     # No scan flop has an asynchronous reset. These keep their cell and get a scan mux in front
-    # of D (SE SI + !SE D), whose SI input the stitching connects.
+    # of D (SE SI + !SE D), whose SI input the stitching connects. The inverter and its net get
+    # different names: with one name for both, the extracted SPEF left the net's wires out.
     if {[string match DFFASR* $master_name]} {
         set name [$inst getName]
         set data [[$inst findITerm D] getNet]
-        set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] "${name}_scan_en_n"]
+        set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] "${name}_scan_inv"]
         set mux [odb::dbInst_create $block [$db findMaster AO22x1_ASAP7_75t_R] "${name}_scan_mux"]
         set enable_n [odb::dbNet_create $block "${name}_scan_en_n"]
         set mux_out [odb::dbNet_create $block "${name}_scan_d"]

@@ -45,43 +45,37 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["enq_valid"]
+name = ["enq_valid", "enq_mask", "enq_tag", "enq_uop"]
 input_ns = [0.0, 0.850]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["enq_mask", "enq_tag", "enq_uop"]
-input_ns = [0.0, 0.750]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
 name = ["occ_rows"]
-output_ns = [0.0, 0.800]
+output_ns = [-0.025, 0.800]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["fl_valid", "fl_replay", "fl_tag", "fl_slot", "ret_valid"]
-input_ns = [0.0, 0.750]
+input_ns = [0.0, 0.850]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["fl_nomatch", "ret_empty"]
-output_ns = [0.0, 0.800]
+output_ns = [-0.025, 0.800]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["rpl_req", "rpl_more", "rpl_first_new", "rpl_empty"]
-output_ns = [0.0, 0.850]
+output_ns = [-0.015, 0.850]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -93,7 +87,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["rpl_first", "rpl_last", "rpl_mask", "rpl_tag", "rpl_slot", "rpl_uop"]
-output_ns = [0.0, 0.950]
+output_ns = [-0.015, 0.950]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -131,6 +131,11 @@ set place_density 0.55
 # repair at placement aims at that much on every path.
 set setup_margin 100
 
+# nets of the late change, kept by name from the RTL
+set late_change_nets {
+    u_row_state.retire u_row_state.any_hit u_row_state.hit_inside u_row_state.freed_hit
+}
+
 # spare cells for the late change, placed around the compare loop
 # The kit has no two-input mux cell, so AO22 with an inverter stands in for one.
 set spare_region_pattern {u_row_state\.}
@@ -159,9 +164,10 @@ set clock_max_skew 30
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 
 # timing repair after the tree
-# Hold is aimed 10 ps past zero at both corners: flat timing across the two levels read a
-# block's hold 4 to 6 ps worse than the block alone, and extraction moves it a few more.
-set hold_margin 10
+# Hold is aimed 15 ps past zero at both corners: flat timing across the two levels reads a
+# block's hold 4 to 6 ps worse than the block alone, and sign-off's extraction read the worst
+# hold at the fast corner 5 ps below the flow's last report (3.8 against 9.0).
+set hold_margin 15
 
 # global route
 # Against the flat 0.25 of placement, M2 keeps half its tracks for pin access (it carried only
