@@ -158,16 +158,28 @@ layout_gds_lefs_dtb_top := $(BUILD)/dtb_thread/views/dtb_thread.lef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
-# partition views for the top, from the routed partition, one session for each corner
-$(BUILD)/dtb_thread/stamps/views: flow/abstract.tcl flow/corners.tcl $(call layout_common,dtb_thread) \
-		$(BUILD)/dtb_thread/6_final.odb layout-always
-	@$(STAMP) $@ flow/abstract.tcl flow/corners.tcl $(call layout_common,dtb_thread) $(BUILD)/dtb_thread/6_final.odb \
-		-- $(LAYOUT_TOOL_VERSION)
+# Views of each routed level, one session for each corner: the partition's for the top, and the
+# top's for the chip
+layout_view_files = $(BUILD)/$1/views/$1.lef $(foreach corner,ss tt ff,$(BUILD)/$1/views/$1_$(corner).lib)
 
-$(layout_views) $(layout_other_views) &: $(BUILD)/dtb_thread/stamps/views
-	$(call layout_run,dtb_thread,flow/abstract.tcl,views_ss,CORNER=ss)
-	$(call layout_run,dtb_thread,flow/abstract.tcl,views_tt,CORNER=tt)
-	$(call layout_run,dtb_thread,flow/abstract.tcl,views_ff,CORNER=ff)
+define layout_views_rule
+$(BUILD)/$1/stamps/views: flow/abstract.tcl flow/corners.tcl $(call layout_common,$1) $(layout_extra_$1) \
+		$(layout_other_views_$1) $(BUILD)/$1/6_final.odb layout-always
+	@$(STAMP) $$@ flow/abstract.tcl flow/corners.tcl $(call layout_common,$1) $(layout_extra_$1) \
+		$(layout_other_views_$1) $(BUILD)/$1/6_final.odb -- $(LAYOUT_TOOL_VERSION)
+
+$(call layout_view_files,$1) &: $(BUILD)/$1/stamps/views
+	$$(call layout_run,$1,flow/abstract.tcl,views_ss,CORNER=ss)
+	$$(call layout_run,$1,flow/abstract.tcl,views_tt,CORNER=tt)
+	$$(call layout_run,$1,flow/abstract.tcl,views_ff,CORNER=ff)
+
+.PHONY: views-$1
+views-$1: $(call layout_view_files,$1)
+endef
+
+layout_other_views_dtb_thread :=
+layout_other_views_dtb_top := $(layout_other_views)
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_views_rule,$(level))))
 
 # The floorplan check must reject a bad floorplan: this case has a turned SRAM, an SRAM off the
 # core edge, a cell in a keep-out, pins on the wrong edges and unbalanced chains.
