@@ -44,6 +44,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains by location after global placement; the RTL ties the top's scan_out low"
 
+# The top's first chain passes from its fab_clk flops to its core_clk flops through a lockup
+# latch, which holds the last fab_clk flop's value for half a cycle in shift mode.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch of the scan chain that passes from fab_clk to core_clk flops; it is transparent while the clock is low and only shift mode uses it"
+
 # unused AHB-Lite inputs
 [[allow]]
 what = "unread_input"
@@ -63,8 +70,8 @@ reason = "configuration held in the fabric until acknowledged; the core copy loa
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.snap_index*", "u_config_cdc.snapshot*"]
-reason = "the counter index is held in the fabric while the snapshot request is up, and the core loads the snapshot under the synchronized request; the snapshot is held in the core until the fabric has seen its acknowledge, under which the read data register loads it"
+from = ["u_ahb_regs.snap_select*", "u_config_cdc.snapshot*"]
+reason = "the one-hot counter select is held in the fabric while the snapshot request is up, and the core loads the snapshot under the synchronized request; the snapshot is held in the core until the fabric has seen its acknowledge, under which the read data register loads it"
 
 [[crossing]]
 scheme = "reset"
