@@ -36,6 +36,7 @@ include tools/tools.mk
 include flow/layout.mk
 include scripts/checks.mk
 include scripts/targets.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := ci
 
@@ -162,3 +163,23 @@ doc/images/dtb_top.png: $(BUILD)/dtb_top/6_final.def scripts/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen LEVEL=dtb_top DEF=$< PICTURE=$@ ROUTES=1 WIDTH=900 \
 		$(OPENROAD) -exit -no_splash scripts/picture.tcl > $(BUILD)/dtb_top/logs/readme_picture.log 2>&1
+
+# hand-off views of both levels for chip integration: GDS, LEF, Liberty by corner, netlist,
+# SPEF and the constraints of both modes
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff:
+	$(MAKE) final-dtb_thread views-dtb_thread
+	$(MAKE) final-dtb_top views-dtb_top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	for level in $(LEVELS); do \
+		cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/gds/$$level.gds; \
+		cp $(BUILD)/$$level/views/$$level.lef $(HANDOFF)/lef/; \
+		cp $(BUILD)/$$level/views/$${level}_{ss,tt,ff}.lib $(HANDOFF)/lib/; \
+		cp $(BUILD)/$$level/6_final.v $(HANDOFF)/netlist/$$level.v; \
+		cp $(BUILD)/$$level/views_ss.spef $(HANDOFF)/spef/$$level.spef; \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/sdc/; \
+	done
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF)"; cat $(HANDOFF)/SHA256SUMS
