@@ -164,22 +164,26 @@ doc/images/dtb_top.png: $(BUILD)/dtb_top/6_final.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=dtb_top DEF=$< PICTURE=$@ ROUTES=1 WIDTH=900 \
 		$(OPENROAD) -exit -no_splash scripts/picture.tcl > $(BUILD)/dtb_top/logs/readme_picture.log 2>&1
 
-# hand-off views of both levels for chip integration: GDS, LEF, Liberty by corner, netlist,
-# SPEF and the constraints of both modes
+# hand-off views of both levels for chip integration, from the databases with the late change:
+# GDS, LEF, Liberty by corner, netlist, SPEF and the constraints of both modes. The top's own
+# database and netlist are the frozen ones.
 HANDOFF := $(BUILD)/handoff
+handoff_files = \
+	$(ECO)/dtb_thread/6_final.gds:gds/dtb_thread.gds $(ECO)/dtb_top/6_final.gds:gds/dtb_top.gds \
+	$(ECO)/dtb_thread/views/dtb_thread.lef:lef/dtb_thread.lef $(ECO)/dtb_top/views/dtb_top.lef:lef/dtb_top.lef \
+	$(foreach level,$(LEVELS),$(foreach corner,ss tt ff,$(ECO)/$(level)/views/$(level)_$(corner).lib:lib/$(level)_$(corner).lib)) \
+	$(ECO)/dtb_thread/6_final.v:netlist/dtb_thread.v $(BUILD)/dtb_top/6_final.v:netlist/dtb_top.v \
+	$(ECO)/dtb_thread/6_final.spef:spef/dtb_thread.spef $(ECO)/dtb_top/views_ss.spef:spef/dtb_top.spef \
+	$(foreach level,$(LEVELS),$(foreach mode,func shift,constraints/$(level).$(mode).sdc:sdc/$(level).$(mode).sdc))
+
 .PHONY: handoff
 handoff:
-	$(MAKE) final-dtb_thread views-dtb_thread
-	$(MAKE) final-dtb_top views-dtb_top
+	$(MAKE) final-dtb_thread final-dtb_top
+	$(MAKE) eco eco-views
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	for level in $(LEVELS); do \
-		cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/gds/$$level.gds; \
-		cp $(BUILD)/$$level/views/$$level.lef $(HANDOFF)/lef/; \
-		cp $(BUILD)/$$level/views/$${level}_{ss,tt,ff}.lib $(HANDOFF)/lib/; \
-		cp $(BUILD)/$$level/6_final.v $(HANDOFF)/netlist/$$level.v; \
-		cp $(BUILD)/$$level/views_ss.spef $(HANDOFF)/spef/$$level.spef; \
-		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/sdc/; \
+	for pair in $(handoff_files); do \
+		mkdir -p $(HANDOFF)/$$(dirname $${pair#*:}); \
+		cp $${pair%%:*} $(HANDOFF)/$${pair#*:}; \
 	done
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF)"; cat $(HANDOFF)/SHA256SUMS

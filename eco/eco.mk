@@ -77,8 +77,20 @@ $(ECO)/dtb_top/6_final.gds: $(BUILD)/dtb_top/6_final.odb $(ECO)/dtb_thread/6_fin
 		-rd cells="$(LAYOUT_CELL_GDS)" -rd blocks=dtb_thread=$(ECO)/dtb_thread/6_final.gds \
 		-rd allow_empty="$(LAYOUT_GDS_EMPTY)" > $(@D)/logs/6_final.gds.log 2>&1 || { tail -20 $(@D)/logs/6_final.gds.log; exit 1; }
 
+# the top's views with the changed partitions, from a copy of its frozen database
+ECO_TOP_VIEWS := $(ECO)/dtb_top/views/dtb_top.lef $(foreach corner,ss tt ff,$(ECO)/dtb_top/views/dtb_top_$(corner).lib)
+
+$(ECO_TOP_VIEWS) &: $(BUILD)/dtb_top/6_final.odb $(ECO_THREAD_VIEWS) flow/abstract.tcl
+	mkdir -p $(ECO)/dtb_top
+	cp $(BUILD)/dtb_top/6_final.odb $(ECO)/dtb_top/6_final.odb
+	$(call layout_run,dtb_top,flow/abstract.tcl,eco_views_ss,CORNER=ss LAYOUT_BUILD=$(ECO)/dtb_top PARTITION_VIEWS=$(ECO)/dtb_thread/views)
+	$(call layout_run,dtb_top,flow/abstract.tcl,eco_views_tt,CORNER=tt LAYOUT_BUILD=$(ECO)/dtb_top PARTITION_VIEWS=$(ECO)/dtb_thread/views)
+	$(call layout_run,dtb_top,flow/abstract.tcl,eco_views_ff,CORNER=ff LAYOUT_BUILD=$(ECO)/dtb_top PARTITION_VIEWS=$(ECO)/dtb_thread/views)
+
 eco: eco-src $(ECO)/dtb_thread/synth/dtb_thread.v $(ECO)/dtb_thread/6_final.gds $(ECO_THREAD_VIEWS) \
 		$(ECO)/dtb_top/6_final.gds
+
+eco-views: $(ECO_TOP_VIEWS)
 
 # The collision run of the changed bench on the partition's netlists: it must fail on the frozen
 # one and pass on the changed one. The top is its changed RTL, which equals the frozen RTL outside
