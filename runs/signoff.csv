@@ -4,15 +4,15 @@ dtb_thread,bench_flush_to_first_uop_cycles,6
 dtb_thread,bench_flush_to_replay_cycles,6
 dtb_thread,bench_replay_uops_per_cycle,4
 dtb_thread,bench_replay_uops_per_cycle_mid_group,3.974
-dtb_thread,cell_area_um2,1660.06
+dtb_thread,cell_area_um2,1741.49
 dtb_thread,core_area_um2,7108.45
 dtb_thread,die_area_um2,7341.03
 dtb_thread,excepted_endpoints,0
 dtb_thread,exceptions,2
-dtb_thread,hold_slack_ns,0.003843
+dtb_thread,hold_slack_ns,0.012159
 dtb_thread,period_ns,1.25
-dtb_thread,power_mw,48.9427
-dtb_thread,setup_slack_ns,0.082498
-dtb_thread,synth_cells,8909
+dtb_thread,power_mw,49.0983
+dtb_thread,setup_slack_ns,0.102539
+dtb_thread,synth_cells,8805
 dtb_thread,timed_endpoints,11294
-dtb_thread,wire_length_um,141315
+dtb_thread,wire_length_um,142394
