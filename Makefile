@@ -144,19 +144,35 @@ ci:
 	echo "ci: $$(( $(words $(CI_STEPS)) - $${#failed[@]} )) passed, $${#failed[@]} failed"; \
 	if (( $${#failed[@]} )); then echo "failed: $${failed[*]}"; exit 1; fi
 
-# both levels to GDS and the whole sign-off, outside CI
-# The partition comes first, since the top's synthesis and layout read its views.
+# both levels to GDS and the whole sign-off, then the late change and its sign-off, outside CI
+# The partition comes first, since the top's synthesis and layout read its views. Every step runs,
+# and the summary line counts them.
+SIGNOFF_STEPS := final-dtb_thread eq-dtb_thread final-dtb_top eq-dtb_top \
+	signoff-run-dtb_thread signoff-run-dtb_top own-checks flat-timing check-targets \
+	eco eco-views signoff-run-dtb_thread.eco signoff-run-dtb_top.eco eco-collision own-checks-eco \
+	flat-timing-eco check-targets-eco
+
+.PHONY: own-checks own-checks-eco
 signoff:
-	$(MAKE) final-dtb_thread
-	$(MAKE) eq-dtb_thread
-	$(MAKE) $(VIEW_dtb_top)
-	$(MAKE) final-dtb_top
-	$(MAKE) eq-dtb_top
-	signoff run signoff/dtb_thread.toml --out $(BUILD)/signoff/dtb_thread
-	signoff run signoff/dtb_top.toml --out $(BUILD)/signoff/dtb_top
+	@failed=(); \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || failed+=($$step); \
+	done; \
+	echo "signoff: $$(( $(words $(SIGNOFF_STEPS)) - $${#failed[@]} )) passed, $${#failed[@]} failed"; \
+	if (( $${#failed[@]} )); then echo "failed: $${failed[*]}"; exit 1; fi
+
+signoff-run-%:
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
+
+# scan shift and outputs after reset on the final netlists, frozen and changed
+own-checks:
 	$(MAKE) scan-shift-dtb_thread scan-shift-dtb_top x-after-reset \
 		CHECK_NETLIST_dtb_thread=$(BUILD)/dtb_thread/6_final.v CHECK_NETLIST_dtb_top=$(BUILD)/dtb_top/6_final.v
-	$(MAKE) flat-timing check-targets
+
+own-checks-eco:
+	$(MAKE) scan-shift-dtb_thread scan-shift-dtb_top x-after-reset \
+		CHECK_NETLIST_dtb_thread=$(ECO)/dtb_thread/6_final.v CHECK_NETLIST_dtb_top=$(BUILD)/dtb_top/6_final.v
 
 # README picture, generated from the routed top by scripts/picture.tcl
 doc/images/dtb_top.png: $(BUILD)/dtb_top/6_final.def scripts/picture.tcl

@@ -53,8 +53,10 @@ proc new_cell {master name} {
     return $cell
 }
 
+# Nets take names apart from the cells' names: a netlist reader refuses a cell that is named like
+# a net.
 proc new_net {name} {
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block net_$name]
     lappend ::touched $net
     return $net
 }

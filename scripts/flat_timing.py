@@ -45,12 +45,18 @@ def wait_for(paths, limit):
         time.sleep(30)
 
 
-def parasitics(build, level, corner, notes):
+def flow_spef(folder):
+    """The flow's extraction: of the routed database, or of the final one where a change wrote it."""
+    routed = folder / "5_route.spef"
+    return routed if (folder / "5_route.odb").is_file() else folder / "6_final.spef"
+
+
+def parasitics(folder, signoff_folder, level, corner, notes):
     """Sign-off's extraction of this very layout if there is one, else the flow's."""
-    flow = build / level / "5_route.spef"
-    signoff = build / "signoff" / level / "parasitics" / f"{corner}.spef"
-    report = build / "signoff" / level / "report.json"
-    definition = build / level / "6_final.def"
+    flow = flow_spef(folder)
+    signoff = signoff_folder / "parasitics" / f"{corner}.spef"
+    report = signoff_folder / "report.json"
+    definition = folder / "6_final.def"
     if signoff.is_file() and report.is_file() and definition.is_file():
         recorded = json.loads(report.read_text()).get("inputs", {}).get(str(definition))
         if recorded == sha256(definition):
@@ -62,16 +68,19 @@ def parasitics(build, level, corner, notes):
     return flow
 
 
-def route_matches(build, level):
-    """The final netlist must come from the routed database that wrote the flow's SPEF."""
-    stamp = build / level / "stamps" / "6_final"
-    database = build / level / "5_route.odb"
+def route_matches(folder):
+    """The final netlist must come from the routed database that wrote the flow's SPEF. A change
+    writes its netlist and SPEF in one session, which needs no such check."""
+    if not (folder / "5_route.odb").is_file():
+        return None
+    stamp = folder / "stamps" / "6_final"
+    database = folder / "5_route.odb"
     if not stamp.is_file() or not database.is_file():
         return f"{stamp} or {database} is missing, so the SPEF can't be matched to the netlist"
     for line in stamp.read_text().splitlines():
         digest, _, name = line.partition("  ")
         if name == str(database):
-            return None if digest == sha256(database) else f"{build / level / '6_final.v'} is not from the current {database}"
+            return None if digest == sha256(database) else f"{folder / '6_final.v'} is not from the current {database}"
     return f"{stamp} does not name {database}"
 
 
@@ -91,18 +100,27 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--partition-sdc", default=f"constraints/{PARTITION}.func.sdc", type=Path)
+    parser.add_argument("--partition-layout", type=Path, help=f"folder of the partition's layout, default BUILD/{PARTITION}")
+    parser.add_argument("--partition-signoff", type=Path,
+                        help=f"folder of the partition's sign-off run, default BUILD/signoff/{PARTITION}")
+    parser.add_argument("--top-signoff", type=Path,
+                        help=f"folder of the top's sign-off run, default BUILD/signoff/{TOP}")
     parser.add_argument("--jobs", default=4, type=int, help="sessions at once, one thread each")
     parser.add_argument("--wait", default=900, type=int, help="seconds to wait for a layout being written")
     args = parser.parse_args()
     build = args.build
     start = time.time()
 
-    netlists = {level: build / level / "6_final.v" for level in (TOP, PARTITION)}
+    folders = {TOP: build / TOP, PARTITION: args.partition_layout or build / PARTITION}
+    signoff_folders = {TOP: args.top_signoff or build / "signoff" / TOP,
+                       PARTITION: args.partition_signoff or build / "signoff" / PARTITION}
+    netlists = {level: folders[level] / "6_final.v" for level in (TOP, PARTITION)}
     constraints = [Path(f"constraints/{TOP}.{mode}.sdc") for mode in args.modes] + [args.partition_sdc]
-    layout = list(netlists.values()) + [build / level / name for level in (TOP, PARTITION)
-                                        for name in ("6_final.def", "5_route.odb", "5_route.spef")]
+    layout = list(netlists.values()) + [folders[level] / "6_final.def" for level in (TOP, PARTITION)] \
+        + [flow_spef(folders[level]) for level in (TOP, PARTITION)] \
+        + [folders[level] / "5_route.odb" for level in (TOP, PARTITION) if (folders[level] / "5_route.odb").is_file()]
     problems = wait_for(layout, args.wait) + [f"{path} is missing" for path in constraints if not path.is_file()]
-    problems += [problem for problem in (route_matches(build, level) for level in (TOP, PARTITION)) if problem]
+    problems += [problem for problem in (route_matches(folders[level]) for level in (TOP, PARTITION)) if problem]
     if problems:
         for problem in problems:
             print(f"FAIL: {problem}")
@@ -110,7 +128,7 @@ def main():
         return 1
 
     notes = []
-    spefs = {(level, corner): parasitics(build, level, corner, notes)
+    spefs = {(level, corner): parasitics(folders[level], signoff_folders[level], level, corner, notes)
              for level in (TOP, PARTITION) for corner in args.corners}
     inputs = sorted(set(layout + constraints + list(spefs.values())))
     before = state(inputs)

@@ -3,7 +3,7 @@
 FLAT_TIMING_BUILD := $(BUILD)/flat_timing
 TARGETS_BUILD := $(BUILD)/check_targets
 
-.PHONY: flat-timing flat-timing-case check-targets check-targets-case
+.PHONY: flat-timing flat-timing-case check-targets check-targets-case flat-timing-eco check-targets-eco
 
 # both modes at the slow and fast corners, four sessions of one thread at once
 flat-timing:
@@ -11,6 +11,17 @@ flat-timing:
 
 check-targets:
 	python3 scripts/check_targets.py --build $(BUILD)
+
+# the same with the changed partition and the sign-off runs of the late change
+flat-timing-eco:
+	python3 scripts/flat_timing.py --build $(BUILD) --out $(BUILD)/flat_timing_eco \
+		--partition-layout $(BUILD)/eco/dtb_thread --partition-signoff $(BUILD)/signoff/dtb_thread.eco \
+		--top-signoff $(BUILD)/signoff/dtb_top.eco
+
+check-targets-eco:
+	python3 scripts/check_targets.py --build $(BUILD) --netlist dtb_thread=$(BUILD)/eco/dtb_thread/6_final.v \
+		--report dtb_thread=$(BUILD)/signoff/dtb_thread.eco/report.json --report dtb_top=$(BUILD)/signoff/dtb_top.eco/report.json \
+		--bench-logs "$(BUILD)/signoff/*.eco/bench/*.log"
 
 # bad inputs
 # Each target passes only if the check ran and failed on the parts that were made bad.
