@@ -25,9 +25,10 @@ runs of the testbench (``+test=NAME``), and the random run uses seeds 1 to 4.
        from the head. The late change adds the retiring row's tag to the
        compare.
      - ``+test=flush_cases`` (row retired 1 and 5 cycles before the flush,
-       both kinds). The collision itself is ``+test=collision``, which is
-       left out of the run list because it fails on the frozen design and
-       must pass after the late change.
+       both kinds). The collision itself is ``+test=collision``, in the run
+       list of the changed design only. ``make eco-collision`` runs it on
+       both partition netlists: it fails on the frozen one and passes on the
+       changed one.
    * - 2
      - A memory-ordering flush names the youngest micro-op, or matches
        nothing. No group is sent, so neither the decoder nor the stall is ever

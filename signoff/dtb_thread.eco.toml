@@ -9,12 +9,10 @@ def = "build/eco/dtb_thread/6_final.def"
 gds = "build/eco/dtb_thread/6_final.gds"
 
 # The change adds gates next to the compare and keeps the outline, the pins, every placed cell
-# and the clock tree. Fill is taken out for the new cells and put back around them.
+# and the clock tree.
 [frozen]
 start = "build/dtb_thread/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*"]
-reason = "fill cells are removed before the change and placed again after it"
 
 # modes
 [[mode]]
