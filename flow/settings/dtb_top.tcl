@@ -157,9 +157,12 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set hold_margin 10
 
 # global route
-# The partition's adjustments, with M7 as free as M6. The overflow stayed at one or two tracks on
-# about a hundred edges of M2 and M4 in the two bands, which detailed routing cleared.
-set layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+# The partition's adjustments left 110 tracks of overflow on M2 and M4 in the bands, one or two
+# on each edge, which detailed routing cleared with no violation. M2 and M4 carry under a fifth of
+# the demand here, so they keep fewer tracks back than in the partition: 0.4 and 0.15 left 60, and
+# 0.3 and 0.1 left 11 (a halo of six rows along the partitions made no difference there), each routed
+# clean. The 11 lie in the bands at the ends of the partitions' pin spans.
+set layer_adjustments {M2 0.3 M3 0.35 M4 0.1 M5 0.2 M6 0.1 M7 0.1}
 
 # fill
 set fill_cells {}
