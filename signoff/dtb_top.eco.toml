@@ -1,7 +1,7 @@
 # Trace buffer top with the eight changed partitions, signed off after the changed partition
-# with the frozen top's limits. Its database and netlist are the frozen ones; make eco builds
-# the GDS and the partition's views under build/eco. This file repeats the frozen top's
-# configuration apart from this head, the partition's macro entry and [frozen].
+# with the frozen top's limits. Its DEF and netlist are the frozen files themselves, so it needs
+# no [frozen] table; make eco builds the GDS and the partition's views under build/eco. This
+# file repeats the frozen top's configuration apart from this head and the partition's entry.
 include = "signoff/dtb_top.limits.toml"
 design = "build/eco/designs/dtb_top.json"
 
@@ -14,12 +14,6 @@ thread_fast = "build/eco/dtb_thread/views/dtb_thread_ff.lib"
 synth = "build/dtb_top/synth/dtb_top.v"
 def = "build/dtb_top/6_final.def"
 gds = "build/eco/dtb_top/6_final.gds"
-
-# Nothing of the top's own layout changes.
-[frozen]
-start = "build/dtb_top/6_final.def"
-keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 
 # modes
 [[mode]]
