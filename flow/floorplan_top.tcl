@@ -159,6 +159,28 @@ foreach {edge prefix depth} $port_registers {
     puts "registers: [llength $ordered] of $prefix beside the $edge ports"
 }
 
+# Each partition's reset register sits in the first row of the south band under the partition's
+# rst_n pin. Left to the placer, the eight stood near the reset synchronizer at the middle, and
+# flat timing read 504 ps to partition 0 against its budget of 500.
+dict for {thread partition} $partitions {
+    set register [$block findInst "u_reset_ctrl.partition_rst_n\[$thread\]\$_DFF_P_"]
+    if {$register eq "NULL"} {
+        error "no reset register for partition $thread"
+    }
+    set pin [[$partition findITerm rst_n] getBBox]
+    set width [[$register getMaster] getWidth]
+    if {[regexp {^(DFFHQNx\d)_(\S+)$} [[$register getMaster] getName] -> base flavour]} {
+        set width [[[ord::get_db] findMaster "[dict get $scan_flop_map $base]_$flavour"] getWidth]
+    }
+    set x [expr {(([$pin xMin] + [$pin xMax]) / 2 - $width / 2) / $site_step * $site_step}]
+    set y [expr {[[$partition getBBox] yMin] - round($partition_halo_y * $dbu) - $row_step}]
+    set x [free_place $y $x $width]
+    $register setOrient [expr {(($y - $core_bottom) / $row_step) % 2 ? "MX" : "R0"}]
+    $register setLocation $x $y
+    $register setPlacementStatus FIRM
+}
+puts "registers: [dict size $partitions] partition resets under their rst_n pins"
+
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

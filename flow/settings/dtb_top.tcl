@@ -161,7 +161,8 @@ set hold_margin 10
 # on each edge, which detailed routing cleared with no violation. M2 and M4 carry under a fifth of
 # the demand here, so they keep fewer tracks back than in the partition: 0.4 and 0.15 left 60, and
 # 0.3 and 0.1 left 11 (a halo of six rows along the partitions made no difference there), each routed
-# clean. The 11 lie in the bands at the ends of the partitions' pin spans.
+# clean. They lie in the bands at the ends of the partitions' pin spans; with the reset
+# registers under the partitions' pins, 18 remain, and detailed routing is still clean.
 set layer_adjustments {M2 0.3 M3 0.35 M4 0.1 M5 0.2 M6 0.1 M7 0.1}
 
 # fill
