@@ -160,8 +160,8 @@ foreach {edge prefix depth} $port_registers {
 }
 
 # Each partition's reset register sits in the first row of the south band under the partition's
-# rst_n pin. Left to the placer, the eight stood near the reset synchronizer at the middle, and
-# flat timing read 504 ps to partition 0 against its budget of 500.
+# rst_n pin. Left to the placer, partition 0's stood 180 um from its pin, and flat timing read
+# 504 ps there against the budget of 500.
 dict for {thread partition} $partitions {
     set register [$block findInst "u_reset_ctrl.partition_rst_n\[$thread\]\$_DFF_P_"]
     if {$register eq "NULL"} {
