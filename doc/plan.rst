@@ -251,8 +251,9 @@ Sizes and margins
 The sizes below are set from the first synthesis, which ran on the RTL of
 commit 944a473 before synthesis had its timing margin, and checked against the
 placements of both levels at commit f09b348. The outlines stand in the
-flow's settings from commit 2b1dbec on and are fixed at RTL freeze. The few
-figures that still rest on an estimate are marked as such.
+flow's settings from commit 2b1dbec on and were frozen with the RTL (see
+`Frozen outlines`_). The few figures that still rest on an estimate are
+marked as such.
 
 Partition area
 ~~~~~~~~~~~~~~
@@ -446,6 +447,39 @@ Strip outline
 The row of partitions is centred, so that the decode register at the north
 middle and the south register at the south middle are equally far from both
 ends of the row.
+
+Frozen outlines
+~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit 9c01765, and the outlines with it. From then on
+an RTL change needs a reason from a report, a review finding or a failing
+test, and the late change goes in as an ECO on the routed partition
+(``eco/late_change.patch`` and ``flow/eco_thread.tcl``, built by ``make
+eco``). The outlines follow from the derivations above: the partition core
+from 53% utilization and the SRAM columns, the strip from the 4:1 ratio, the
+bands' track counts and the partition pitch. The flow's settings hold them.
+
+.. list-table:: Frozen outlines (um)
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Level
+     - Die
+     - Core
+     - Placed in the top
+   * - ``dtb_thread``
+     - 57.24 x 128.25
+     - 56.376 x 126.09, from (0.432, 1.08)
+     - ``u_thread_t`` at (124.56 + 60.048 t, 28.08), R0
+   * - ``dtb_top``
+     - 726.84 x 181.71
+     - 724.68 x 179.55, from (1.08, 1.08)
+     - south band 100 rows (27.0), north band 90 rows (24.3), channels
+       2.808
+
+The routed partition of the freeze reaches 51.3% utilization, 3,649 um² of
+the 3,766 um² that sized the core at 53% (run 007). The clock tree, the hold
+buffers and the repair after the tree took less than their estimate.
 
 Flush-to-replay latency
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -660,92 +694,200 @@ sign-off. A path between a partition register and its top register has
 1,210 ps (the period less the setup uncertainty), counted from the mean clock
 arrival at the registers. The top's share is the input or output delay in the
 partition's functional SDC, and the partition keeps the rest. For example,
-``enq_uop`` leaves 750 ps to the top's wire from the decode register to the
-partition pin, and 460 ps to the partition from its pin to its input
+``enq_uop`` leaves 850 ps to the top's wire from the decode register to the
+partition pin, and 360 ps to the partition from its pin to its input
 register.
 
-.. list-table:: Partition port budgets (ps), commit b2bcfea
+The budgets come from flat timing across both levels with all eight
+partitions and their parasitics (see `Flat timing`_). Each is the worst of
+the eight placements, the latest arrival for setup and the earliest for hold,
+with room left for the top. A minimum delay is the earliest that the top may
+take a partition input, or the latest that it may take an output. Outputs
+have negative minimum delays, because the top's registers that capture them
+are clocked up to 10 ps after the partition's mean, and a short wire then
+needs the partition to hold its output past the clock edge.
+
+.. list-table:: Partition port budgets (ps) and the flat timing that set them
    :header-rows: 1
-   :widths: 30 22 10 12 13 13
+   :widths: 34 22 10 10 12 12
 
    * - Ports
      - Top end
-     - Top share
-     - Partition share
-     - Partition, measured
-     - Top, measured
-   * - ``enq_mask``, ``enq_tag``, ``enq_uop`` (in)
+     - Maximum
+     - Minimum
+     - Flat, latest
+     - Flat, earliest
+   * - ``enq_valid``, ``enq_mask``, ``enq_tag``, ``enq_uop`` (in)
      - decode input register
-     - 750
-     - 460
-     - 115
-     - 692
-   * - ``enq_valid`` (in)
-     - decode input register, after the drop rules
      - 850
-     - 360
-     - 134
-     - 608
+     - 0
+     - 775.4
+     - 48.7
    * - ``fl_valid``, ``fl_replay``, ``fl_tag``, ``fl_slot``, ``ret_valid``
        (in)
      - west flush register
-     - 750
-     - 460
-     - 135
-     - 978
+     - 850
+     - 0
+     - 763.3
+     - 82.7
    * - ``rst_n`` (in)
      - reset pipeline register
-     - 400
-     - 810
-     - 582
-     - 475
+     - 500
+     - 0
+     - 437.8
+     - 48.7
    * - ``rpl_gnt`` (in)
      - grant register
      - 550
-     - 660
-     - 472
-     - 819, before the grant copies
+     - 0
+     - 464.5
+     - 96.5
    * - ``occ_rows`` (out)
      - stall unit
      - 800
-     - 410
-     - 247
-     - 116
+     - -25
+     - 307.9
+     - -8.5
    * - ``fl_nomatch``, ``ret_empty`` (out)
      - counters
      - 800
-     - 410
-     - 162
-     - 576
+     - -25
+     - 566.0
+     - -8.7
    * - ``rpl_req``, ``rpl_more``, ``rpl_first_new``, ``rpl_empty`` (out)
      - arbiter
      - 850
-     - 360
-     - 226
-     - 971
+     - -15
+     - 755.8
+     - 12.1
    * - ``rpl_first``, ``rpl_last``, ``rpl_mask``, ``rpl_tag``,
        ``rpl_slot``, ``rpl_uop`` (out)
      - south register, through the return chain
      - 950
-     - 260
-     - 179
-     - 1,330, before repair and the kept stages
+     - -15
+     - 720.4
+     - 10.7
 
-The measured columns come from the first placements of both levels, the
-top's before its setup repair (see the run record of the first placements).
-Every partition figure fits its share. Five top figures do not (flush,
-``rst_n``, ``rpl_gnt``, requests and stage outputs). All five were taken
-before detailed placement had setup repair, ``rpl_gnt`` also before the grant
-copies beside each partition, and the stage outputs before the kept return
-stages. The top placement at f09b348 meets setup by 153.4 ps through the
-partition's timing view, which checks the sum of the two shares but not each
-share.
+The flat columns are from the routed layouts of commit ee2e7ad, at SS for the
+latest and at the worse of SS and FF for the earliest. The first budgets,
+750 ps on the enqueue and flush inputs, 400 ps on ``rst_n`` and minimum
+delays of zero, were set from the first placements. Flat timing of the routed
+top broke five of them, by 2 to 38 ps for setup and by up to 8.7 ps for hold,
+and the budgets above replaced them. The partition meets them with room to
+spare: its tightest input paths, from ``enq_valid`` to the enqueue clock gate,
+and its stage outputs keep more than 80 ps of setup slack at SS.
 
-These budgets are therefore first values. They are derived again from a
-repaired top placement, for each port as the worst of the eight placements,
-the far one for setup and the near one for hold. Minimum delays are zero
-until then. Flat timing across both levels must agree with the budgets in all
-eight placements.
+Flat timing
+-----------
+
+The partitions are hardened, so each level's sign-off times the other through
+a view. Flat timing checks the two together: sta reads both final netlists,
+the top's parasitics and the partition's parasitics for each of the eight
+instances, and times every path at SS and FF in both modes (``make
+flat-timing``). It also measures, at the pins of each of the eight partitions,
+what the top gives each port group, and compares that with the budgets above:
+the latest arrival or required time for setup and the earliest for hold. A
+copy of the partition's SDC with the enqueue budget cut makes it fail in all
+eight placements (``make flat-timing-case``). ``make flat-timing-eco`` does the
+same with the changed partition.
+
+With the late change, on the top of commit 95ad8ed and sign-off's extraction
+of both levels (``make flat-timing-eco``), every path meets: setup +83.9 ps at
+SS and hold +10.9 ps at FF in the functional mode, and more in shift mode.
+Every budget holds in all eight placements:
+
+.. list-table:: Flat timing against the budgets (ps), functional mode
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Ports
+     - Latest at SS
+     - Maximum
+     - Earliest
+     - Minimum
+   * - ``enq_mask``, ``enq_tag``, ``enq_uop``
+     - 685.4
+     - 850
+     - 21.7
+     - 0
+   * - ``enq_valid``
+     - 480.1
+     - 850
+     - 41.5
+     - 0
+   * - ``fl_*``, ``ret_valid``
+     - 761.4
+     - 850
+     - 42.3
+     - 0
+   * - ``rst_n``
+     - 247.6
+     - 500
+     - 29.9
+     - 0
+   * - ``rpl_gnt``
+     - 410.6
+     - 550
+     - 76.2
+     - 0
+   * - ``occ_rows``
+     - 789.1
+     - 800
+     - -12.4
+     - -25
+   * - ``fl_nomatch``, ``ret_empty``
+     - 504.6
+     - 800
+     - 25.6
+     - -25
+   * - ``rpl_req``, ``rpl_more``, ``rpl_first_new``, ``rpl_empty``
+     - 775.3
+     - 850
+     - 82.0
+     - -15
+   * - stage outputs (``rpl_uop`` and the rest)
+     - 772.0
+     - 950
+     - 40.3
+     - -15
+
+The tightest is ``occ_rows`` of partition 0, 10.9 ps inside its budget: the
+stall unit sits near the middle of the strip, about 150 um from partition 0.
+
+Late change
+-----------
+
+After sign-off the partition takes one change. A flush that names the row
+retiring in the same cycle replays that freed row in the frozen design. The
+change compares the flush tag with the retiring row's tag (``head_tag``,
+already a register) beside the last freed tag, so that such a flush acts from
+the new head. In the changed RTL (``eco/late_change.patch``)::
+
+    retiring_hit = retire && (head_tag == fl_tag)
+    any_hit      = |hit && !retiring_hit
+    hit_inside   = |(hit & later_slot) && !retiring_hit
+    freed_hit    = (last_freed_valid && last_freed_tag == fl_tag) || retiring_hit
+
+The frozen RTL keeps ``any_hit``, ``hit_inside``, ``freed_hit`` and ``retire``
+as named nets, and the layout leaves them untouched, so that the change finds
+them in the routed database. ``flow/eco_thread.tcl`` adds 20 cells: twelve
+XNOR gates on the QN outputs of ``head_tag`` and ``fl_tag_q``, an AND tree with
+``retire``, an inverter, and one gate right after the driver of each of the
+three nets, which keep their loads and wires. Every other cell is locked while
+the new ones are legalized next to their drivers, and only the touched nets
+are routed again. The outline, the pins, the budgets and the clock tree stay
+as frozen. The spare cells next to the compare loop were not needed, because
+the partition has room for new cells there.
+
+The top's database and netlist stay as frozen, since the partition's pins and
+timing at its ports do not change. Its GDS takes the changed partition's GDS,
+and its sign-off the changed partition's views. ``signoff/dtb_thread.eco.toml``
+and ``signoff/dtb_top.eco.toml`` sign the changed design off with the frozen
+limits. The partition's ``[frozen]`` table holds what must not change there,
+and the top is signed off on its frozen DEF and netlist themselves. The
+testbench's run ``collision`` joins the run list with the patch, and ``make
+eco-collision`` shows it failing on the frozen partition netlist and passing
+on the changed one.
 
 Differences from the first plan
 -------------------------------

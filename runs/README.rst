@@ -133,6 +133,46 @@ compare.
      - 113
      - 0 (router)
      - not recorded
+   * - 007
+     - 9fee2ee
+     - ``dtb_thread``
+     - routed, whole sign-off, SIGNOFF PASS
+     - +102.5 (sign-off, SS)
+     - 0
+     - +12.2 (FF)
+     - 0 over real tracks
+     - 0
+     - 1,741.5 (cells), 51.3%
+   * - 007
+     - f7c5ea8
+     - ``dtb_thread`` with the late change
+     - changed routed database, whole sign-off, SIGNOFF PASS
+     - +100.6 (sign-off, SS)
+     - 0
+     - +12.3 (FF)
+     - not run (the change routes incrementally)
+     - 0
+     - 1,744.3 (cells)
+   * - 007
+     - 95ad8ed
+     - ``dtb_top``
+     - routed, whole sign-off
+     - +109.8 (sign-off, SS)
+     - 0
+     - +10.9 (FF)
+     - 18
+     - 0 (router)
+     - 3,679.1 (cells), 48.1% with the partitions
+   * - 007
+     - 95ad8ed
+     - ``dtb_top`` with the eight changed partitions
+     - whole sign-off
+     - +109.8 (sign-off, SS)
+     - 0
+     - +10.9 (FF)
+     - 18
+     - 0 (router)
+     - 3,679.1 (cells), 48.1% with the partitions
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -154,6 +194,10 @@ The records are:
 * ``006_routed_levels.rst``: both levels routed, the SRAM pitch for pin
   access, the SRAM strap offset for the partition's IR drop, and the
   partition's whole sign-off.
+* ``007_budgets_and_first_top_run.rst``: the partition budgets from flat
+  timing, the top's first whole runs, the top's routing settings and reset
+  registers, RTL freeze, the late change and the sign-off of both levels
+  with and without it.
 
 Other runs
 ----------
