@@ -38,7 +38,7 @@ fails stands in `signoff/pending`.
 | scan shift through all 34 chains, outputs known after reset | pass on the final netlists, frozen and changed (own checks, `scripts/checks.mk`) |
 | flat timing across both levels (`make flat-timing`, `make flat-timing-eco`) | every path meets and every partition budget holds in all eight placements, with sign-off's extraction of both levels: setup +84.0 ps at SS and hold +10.9 ps at FF frozen, +83.9 and +10.9 ps with the late change |
 | SLVT share, IR drop over both levels, latency (`make check-targets`) | SLVT and latency pass; the IR drop added over both levels fails (3.62% on VDD), from the top's drop |
-| hand-off views (`make handoff`) | built in `build/handoff` from the changed databases (GDS, LEF and Liberty by corner of both levels, netlists, SPEF, SDC), with SHA256SUMS; not committed. The top rebuilt from a new checkout gave the signed-off DEF byte for byte |
+| hand-off views (`make handoff`) | built in `build/handoff` from the changed databases (GDS, LEF and Liberty by corner of both levels, netlists, SPEF, SDC), with SHA256SUMS; not committed. Rebuilt by make from the committed scripts, the top's DEF came out byte for byte as signed off |
 
 Open:
 
