@@ -24,3 +24,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# Outline frozen with the RTL: die 57.24 x 128.25 um, the core sized for 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7341.1

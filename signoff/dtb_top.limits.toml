@@ -98,3 +98,13 @@ min = 4.0
 [[goal]]
 figure = "bench_flush_to_replay_cycles"
 max = 8
+
+# Flush to the first replayed group that carries micro-ops, for flushes that replay any
+[[goal]]
+figure = "bench_flush_to_first_uop_cycles"
+max = 8
+
+# Outline frozen with the RTL: die 726.84 x 181.71 um, 4:1, from the partitions at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 132075
