@@ -55,8 +55,15 @@ set_output_delay {*}$core -max 560 [get_ports rpl_*]
 set_output_delay {*}$core -min 0 [get_ports rpl_*]
 
 # core_clk: scan, east edge. The ports carry no functional data and keep a
-# budget so that the chain ends and scan_en stay timed.
-set scan_inputs [get_ports {scan_en scan_in*}]
+# budget so that the chain ends and scan_en stay timed. Chain 32 starts at
+# the fab_clk flops, so its input is timed on fab_clk below.
+set scan_inputs [list scan_en]
+for {set chain 0} {$chain < 34} {incr chain} {
+    if {$chain != 32} {
+        lappend scan_inputs "scan_in\[$chain\]"
+    }
+}
+set scan_inputs [get_ports $scan_inputs]
 set_input_delay {*}$core -max 250 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 250 [get_ports scan_out*]
@@ -76,12 +83,9 @@ set_output_delay {*}$fab -min 0 $ahb_outputs
 set_input_delay {*}$fab -max 1200 [get_ports fab_rst_n]
 set_input_delay {*}$fab -min 0 [get_ports fab_rst_n]
 
-# fab_clk: scan. The top's two chains pass between fab_clk and core_clk flops
-# through a lockup latch, so their ends are timed against both clocks.
-set_input_delay {*}$fab -max 250 -add_delay [get_ports {scan_in[32] scan_in[33]}]
-set_input_delay {*}$fab -min 0 -add_delay [get_ports {scan_in[32] scan_in[33]}]
-set_output_delay {*}$fab -max 250 -add_delay [get_ports {scan_out[32] scan_out[33]}]
-set_output_delay {*}$fab -min 0 -add_delay [get_ports {scan_out[32] scan_out[33]}]
+# fab_clk: scan, the input of chain 32
+set_input_delay {*}$fab -max 250 [get_ports {scan_in[32]}]
+set_input_delay {*}$fab -min 0 [get_ports {scan_in[32]}]
 
 # core_rst_n asserts asynchronously and is released through the reset
 # synchronizer, so only its wire needs a bound. One core period keeps the

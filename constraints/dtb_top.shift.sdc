@@ -54,8 +54,16 @@ set_output_delay {*}$core -max 560 [get_ports rpl_*]
 set_output_delay {*}$core -min 0 [get_ports rpl_*]
 
 # core_clk: scan chains, east edge
-set_input_delay {*}$core -max 2500 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+# Chain 32 starts at the fab_clk flops and ends at core_clk flops, so its input is timed on
+# fab_clk below. Every other chain end is on core_clk.
+set core_scan_inputs {}
+for {set chain 0} {$chain < 34} {incr chain} {
+    if {$chain != 32} {
+        lappend core_scan_inputs "scan_in\[$chain\]"
+    }
+}
+set_input_delay {*}$core -max 2500 [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core -max 2500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
@@ -73,12 +81,9 @@ set_output_delay {*}$fab -min 0 $ahb_outputs
 set_input_delay {*}$fab -max 1200 [get_ports fab_rst_n]
 set_input_delay {*}$fab -min 0 [get_ports fab_rst_n]
 
-# fab_clk: scan. The top's two chains pass between fab_clk and core_clk flops
-# through a lockup latch, so their ends are timed against both clocks.
-set_input_delay {*}$fab -max 2500 -add_delay [get_ports {scan_in[32] scan_in[33]}]
-set_input_delay {*}$fab -min 0 -add_delay [get_ports {scan_in[32] scan_in[33]}]
-set_output_delay {*}$fab -max 2500 -add_delay [get_ports {scan_out[32] scan_out[33]}]
-set_output_delay {*}$fab -min 0 -add_delay [get_ports {scan_out[32] scan_out[33]}]
+# fab_clk: scan, the input of chain 32
+set_input_delay {*}$fab -max 2500 [get_ports {scan_in[32]}]
+set_input_delay {*}$fab -min 0 [get_ports {scan_in[32]}]
 
 # core_rst_n asserts asynchronously and is released through the reset
 # synchronizer, so only its wire needs a bound. The functional bound of one
@@ -88,14 +93,14 @@ set_max_delay -ignore_clock_latency 1250 -from [get_ports core_rst_n]
 # synchronizer flops on their own clock.
 set_false_path -hold -from [get_ports core_rst_n]
 
-# The two clock trees differ in insertion delay, so the clocks stay unrelated
-# as in functional mode. The crossings that matter in shift are the chain
-# links through the lockup latches, which pass the data half a shift period
-# after the launching edge, and the top's chain ends, which are timed against
-# both clocks. A bound of half the shift period holds both.
-set_max_delay -ignore_clock_latency 5000 -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_max_delay -ignore_clock_latency 5000 -from [get_clocks fab_clk] -to [get_clocks core_clk]
-# Hold is not checked across, because a lockup latch holds each chain link for
-# half a shift period.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# Both clocks come from the tester in phase, so they are related here and every path between
+# them is timed, hold included. The chain link from fab_clk to core_clk passes the lockup latch
+# scan_lockup_0, which holds it for half a shift period.
+# The functional crossings keep their functional bound. They end at the D pins of the receiving
+# registers, which scan_en deselects in shift, so their hold is not checked; the scan links end at
+# SI pins and stay timed both ways.
+set functional_ends [get_pins */D]
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks core_clk] -to $functional_ends
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks fab_clk] -to $functional_ends
+set_false_path -hold -from [get_clocks core_clk] -to $functional_ends
+set_false_path -hold -from [get_clocks fab_clk] -to $functional_ends
