@@ -145,25 +145,57 @@ ci:
 	if (( $${#failed[@]} )); then echo "failed: $${failed[*]}"; exit 1; fi
 
 # both levels to GDS and the whole sign-off, then the late change and its sign-off, outside CI
-# The partition comes first, since the top's synthesis and layout read its views. Every step runs,
-# and the summary line counts them.
-SIGNOFF_STEPS := final-dtb_thread eq-dtb_thread final-dtb_top eq-dtb_top \
-	signoff-run-dtb_thread signoff-run-dtb_top own-checks flat-timing check-targets \
-	eco eco-views signoff-run-dtb_thread.eco signoff-run-dtb_top.eco eco-collision own-checks-eco \
-	flat-timing-eco check-targets-eco
+# The layouts are built first, one after the other, since the top reads the partition's views.
+# The sign-off runs then go side by side at fixed core counts: the two partition runs, then the
+# two top runs, whose levels check reads the partition runs' reports, with the equivalence proofs
+# and the gate-level checks beside them, and last flat timing and the targets, which read the
+# top runs' extraction and IR reports. Every step runs, and the summary line counts them.
+SIGNOFF_BUILD := final-dtb_thread final-dtb_top eco eco-views
+# Steps joined by + run one after the other within their phase. The core counts keep each phase
+# at 14 of the 15 cores (the proofs, simulations and flat timing take four each).
+SIGNOFF_PHASES := \
+	"signoff-run-dtb_thread signoff-run-dtb_thread.eco eq-dtb_thread+eq-dtb_top" \
+	"signoff-run-dtb_top signoff-run-dtb_top.eco own-checks+own-checks-eco+eco-collision" \
+	"flat-timing flat-timing-eco" \
+	"check-targets check-targets-eco"
+SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(subst +, ,$(subst ",,$(SIGNOFF_PHASES)))
+SIGNOFF_CORES_dtb_thread := 5
+SIGNOFF_CORES_dtb_thread.eco := 5
+SIGNOFF_CORES_dtb_top := 5
+SIGNOFF_CORES_dtb_top.eco := 5
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
+# SIGNOFF_RELEASE=1 applies the release bars, SIGNOFF_RECORD=1 writes the figures to runs/.
+SIGNOFF_FLAGS = $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record)
 
 .PHONY: own-checks own-checks-eco
 signoff:
-	@failed=(); \
-	for step in $(SIGNOFF_STEPS); do \
+	@failed=(); start=$$SECONDS; mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/failed; \
+	for step in $(SIGNOFF_BUILD); do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed+=($$step); \
 	done; \
-	echo "signoff: $$(( $(words $(SIGNOFF_STEPS)) - $${#failed[@]} )) passed, $${#failed[@]} failed"; \
+	for phase in $(SIGNOFF_PHASES); do \
+		pids=(); names=(); \
+		for job in $$phase; do \
+			( for step in $${job//+/ }; do \
+				echo "== $$step, log in $(SIGNOFF_LOGS)/$$step.log"; \
+				if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+					echo "$$step: passed after $$(( SECONDS - start )) s"; \
+				else \
+					echo "$$step: failed after $$(( SECONDS - start )) s"; echo $$step >> $(SIGNOFF_LOGS)/failed; \
+				fi; \
+				tail -3 $(SIGNOFF_LOGS)/$$step.log; \
+			done ) & \
+			pids+=($$!); \
+		done; \
+		wait $${pids[@]}; \
+	done; \
+	if [[ -f $(SIGNOFF_LOGS)/failed ]]; then failed+=($$(cat $(SIGNOFF_LOGS)/failed)); fi; \
+	echo "signoff: $$(( $(words $(SIGNOFF_STEPS)) - $${#failed[@]} )) passed, $${#failed[@]} failed in $$(( SECONDS - start )) s"; \
 	if (( $${#failed[@]} )); then echo "failed: $${failed[*]}"; exit 1; fi
 
 signoff-run-%:
-	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j $(or $(SIGNOFF_CORES_$*),6) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
 
 # scan shift and outputs after reset on the final netlists, frozen and changed
 own-checks:
