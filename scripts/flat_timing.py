@@ -45,10 +45,16 @@ def wait_for(paths, limit):
         time.sleep(30)
 
 
+def routed_stage(folder):
+    """The last routed stage: the routed hold repair where a level has one."""
+    return "5_hold" if (folder / "5_hold.odb").is_file() else "5_route"
+
+
 def flow_spef(folder):
     """The flow's extraction: of the routed database, or of the final one where a change wrote it."""
-    routed = folder / "5_route.spef"
-    return routed if (folder / "5_route.odb").is_file() else folder / "6_final.spef"
+    stage = routed_stage(folder)
+    routed = folder / f"{stage}.spef"
+    return routed if (folder / f"{stage}.odb").is_file() else folder / "6_final.spef"
 
 
 def parasitics(folder, signoff_folder, level, corner, notes):
@@ -71,10 +77,10 @@ def parasitics(folder, signoff_folder, level, corner, notes):
 def route_matches(folder):
     """The final netlist must come from the routed database that wrote the flow's SPEF. A change
     writes its netlist and SPEF in one session, which needs no such check."""
-    if not (folder / "5_route.odb").is_file():
+    database = folder / f"{routed_stage(folder)}.odb"
+    if not database.is_file():
         return None
     stamp = folder / "stamps" / "6_final"
-    database = folder / "5_route.odb"
     if not stamp.is_file() or not database.is_file():
         return f"{stamp} or {database} is missing, so the SPEF can't be matched to the netlist"
     for line in stamp.read_text().splitlines():
@@ -118,7 +124,8 @@ def main():
     constraints = [Path(f"constraints/{TOP}.{mode}.sdc") for mode in args.modes] + [args.partition_sdc]
     layout = list(netlists.values()) + [folders[level] / "6_final.def" for level in (TOP, PARTITION)] \
         + [flow_spef(folders[level]) for level in (TOP, PARTITION)] \
-        + [folders[level] / "5_route.odb" for level in (TOP, PARTITION) if (folders[level] / "5_route.odb").is_file()]
+        + [folders[level] / f"{routed_stage(folders[level])}.odb" for level in (TOP, PARTITION)
+           if (folders[level] / f"{routed_stage(folders[level])}.odb").is_file()]
     problems = wait_for(layout, args.wait) + [f"{path} is missing" for path in constraints if not path.is_file()]
     problems += [problem for problem in (route_matches(folders[level]) for level in (TOP, PARTITION)) if problem]
     if problems:

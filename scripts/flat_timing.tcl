@@ -262,6 +262,22 @@ if {$mode ne "func"} {
     say [format "%s mean arrival %.1f ps at the top's own %d registers, %s at the partitions'" \
         $clock_port [expr {$top_sum / max($top_count, 1)}] $top_count [join $means {, }]]
 
+    # the partitions' own tree in place, from the clock pin to the registers' mean, against the
+    # clock tree delay that the views give the top
+    set delays {}
+    foreach instance $partitions {
+        set vertex [lindex [[get_pins $instance/$clock_port] vertices] 0]
+        set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+        set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+        if {$early eq "NULL" || $late eq "NULL"} {
+            fail "no clock reaches $instance/$clock_port"
+            continue
+        }
+        set pin_arrival [expr {([ps [$early arrival]] + [ps [$late arrival]]) / 2}]
+        lappend delays [format %.1f [expr {$mean($instance) - $pin_arrival}]]
+    }
+    say "$clock_port tree delay in the partitions, clock pin to registers' mean: [join $delays {, }] ps"
+
     # port groups, as the partition's SDC sets them
     set groups {
         "enq_mask, enq_tag, enq_uop" {enq_mask* enq_tag* enq_uop*}
