@@ -1,8 +1,10 @@
-// Replay arbiter near the south register. First groups win over the others: a first
-// group that became ready in this cycle, then one still waiting in its stage register,
-// non-empty before empty, lowest thread first. Otherwise the partitions take turns after
-// the last granted thread. A partition granted in this cycle stays eligible only with
-// rpl_more, and one whose flush sits in the west register is skipped.
+// Replay arbiter near the south register. The first groups of one flush become ready in
+// the same cycle, so we treat them as a cohort and serve the oldest cohort that has not
+// yet had a group taken, its groups with micro-ops before its empty ones, lowest thread
+// first. A cohort stays ahead of younger ones for three cycles, the last cycle in which
+// a grant still puts its group on rpl_ eight cycles after the flush, and its other first
+// groups then fall back behind new cohorts. Below the cohorts come first groups still
+// waiting, then round-robin after the last granted thread.
 module dtb_replay_arb (
   input  logic       clk,
   input  logic       rst_n,
@@ -19,10 +21,15 @@ module dtb_replay_arb (
 );
 
   logic [7:0] eligible;
+  logic [7:0] cohort_aged;
+  logic [7:0] cohort_due;
+  logic [7:0] early_kept;
+  logic       aged_met;
+  logic       due_met;
   logic [7:0] fresh;
-  logic [7:0] fresh_empty;
+  logic [7:0] aged;
+  logic [7:0] due;
   logic [7:0] waiting;
-  logic [7:0] waiting_empty;
   logic [7:0] last;
   logic [7:0] last_granted;
   logic [7:0] after_last;
@@ -48,28 +55,45 @@ module dtb_replay_arb (
     return mask;
   endfunction
 
-  // priority order
   assign eligible = request & ~(grant & ~more) & ~flush;
-  assign fresh = eligible & first_new & ~empty;
-  assign fresh_empty = eligible & first_new & empty;
 
-  // A first group that lost to another first group waits in its stage register. Its
-  // flush's other first groups may all have been cut by later flushes, so it goes next,
-  // or that flush's first micro-op could leave more than eight cycles after it.
-  assign waiting = eligible & ~first_new & ~grant & stage_first & ~stage_empty;
-  assign waiting_empty = eligible & ~first_new & ~grant & stage_first & stage_empty;
+  // cohort state
+  // A grant is lost when its thread is flushed in the cycle of the grant (the south
+  // register is cleared) or in the next one (rename drops the group). The aged cohort
+  // counts last cycle's grant unless it is cut now. The due cohort counts only a grant
+  // from its first cycle that has outlived both flushes, so that a group dropped at
+  // rename is granted again while the bound can still be met.
+  assign aged_met = (cohort_aged & grant & ~flush) != 8'd0;
+  assign due_met = (early_kept & ~flush) != 8'd0;
+
+  assign fresh = eligible & first_new;
+  assign aged = cohort_aged & eligible & ~grant & {8{~aged_met}};
+  assign due = cohort_due & eligible & ~grant & {8{~due_met}};
+
+  // first groups of cohorts already served, or out of their three cycles
+  assign waiting = eligible & ~first_new & ~grant & stage_first;
+
   assign last_granted = (grant != 8'd0) ? grant : last;
   assign after_last = eligible & above(last_granted);
 
+  // priority order
   always_comb begin
-    if (fresh != 8'd0) begin
+    if ((due & ~stage_empty) != 8'd0) begin
+      grant_next = lowest(due & ~stage_empty);
+    end else if (due != 8'd0) begin
+      grant_next = lowest(due);
+    end else if ((aged & ~stage_empty) != 8'd0) begin
+      grant_next = lowest(aged & ~stage_empty);
+    end else if (aged != 8'd0) begin
+      grant_next = lowest(aged);
+    end else if ((fresh & ~empty) != 8'd0) begin
+      grant_next = lowest(fresh & ~empty);
+    end else if (fresh != 8'd0) begin
       grant_next = lowest(fresh);
+    end else if ((waiting & ~stage_empty) != 8'd0) begin
+      grant_next = lowest(waiting & ~stage_empty);
     end else if (waiting != 8'd0) begin
       grant_next = lowest(waiting);
-    end else if (fresh_empty != 8'd0) begin
-      grant_next = lowest(fresh_empty);
-    end else if (waiting_empty != 8'd0) begin
-      grant_next = lowest(waiting_empty);
     end else if (after_last != 8'd0) begin
       grant_next = lowest(after_last);
     end else begin
@@ -82,6 +106,19 @@ module dtb_replay_arb (
       grant <= '0;
     end else begin
       grant <= grant_next;
+    end
+  end
+
+  // cohorts one and two cycles after their first groups became ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cohort_aged <= '0;
+      cohort_due <= '0;
+      early_kept <= '0;
+    end else begin
+      cohort_aged <= fresh;
+      cohort_due <= cohort_aged & eligible & ~grant;
+      early_kept <= cohort_aged & grant & ~flush;
     end
   end
 
@@ -109,5 +146,20 @@ module dtb_replay_arb (
 
   grant_requested : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant_next & ~eligible) == 8'd0)
     else $error("replay grant to a partition that is not eligible");
+
+  due_cohort_served : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (due == 8'd0) || ((grant_next & due) != 8'd0))
+    else $error("cohort in its last cycle passed over");
+
+  due_data_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((grant_next & due & stage_empty) == 8'd0) || ((due & ~stage_empty) == 8'd0))
+    else $error("empty first group of a cohort ahead of one with micro-ops");
+
+  aged_data_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((grant_next & aged & stage_empty) == 8'd0) || ((aged & ~stage_empty) == 8'd0))
+    else $error("empty first group of a cohort ahead of one with micro-ops");
+
+  cohorts_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((cohort_aged & cohort_due) == 8'd0) && ((fresh & (cohort_aged | cohort_due)) == 8'd0))
+    else $error("thread in two cohorts");
+
+  kept_one_hot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (early_kept & (early_kept - 8'd1)) == 8'd0)
+    else $error("kept grant is not one-hot");
 
 endmodule
