@@ -184,14 +184,19 @@ runs of the testbench (``+test=NAME``), and the random run uses seeds 1 to 4.
        5's first group waits behind the empty groups of threads 2 and 3, and
        the first flush's first micro-op leaves in c+9.
      - serious
-     - Arbiter rules 2 and 4 serve a waiting first group with micro-ops ahead
-       of new empty ones, and a waiting empty first group ahead of
-       round-robin. Thread 5's group now leaves in c+7. A third flush in
-       consecutive cycles together with a cut first group could still take a
-       waiting first group past 8 cycles. That follows from the rules and
-       has not been seen in the testbench.
+     - The first groups of one flush form a cohort, and the oldest cohort
+       that has not been served goes first for three cycles, its groups with
+       micro-ops ahead of its empty ones. A cut grant leaves the cohort
+       unserved, so thread 5's group leaves in c+7 whatever the later flushes
+       are. With a flush in every cycle and cut grants the first group of
+       every flush leaves by c+8. Only a grant of c+6 that is lost to a flush
+       of its thread in c+6 or c+7 can miss the bound, and no grant after c+6
+       could meet it.
      - ``+test=replay_cases`` (a first group cut by a flush of its thread in
-       c+4)
+       c+4), ``+test=flush_latency`` (flushes in every cycle with cut grants
+       and groups dropped at rename, the bound of eight cycles checked for
+       every flush). The protocol model checks the bound for two threads,
+       and for three threads with reduced traffic.
    * - 19
      - A flush names only threads whose first groups are empty while first
        groups of earlier flushes still wait in their stage registers. Waiting
@@ -199,9 +204,9 @@ runs of the testbench (``+test=NAME``), and the random run uses seeds 1 to 4.
        it is served lowest thread first among the waiting empty groups
        (rule 4). The empty first group has left 9 to 11 cycles after its
        flush.
-     - minor, open
-     - None yet. In every run the first micro-op of each flush that replays
-       anything has left within 8 cycles, and an empty group carries no
-       micro-op. Listed as an open point against the latency requirement.
-     - ``+test=replay_cases`` and ``+test=random`` seed 3, which report it
-       without a bound
+     - minor
+     - The same cohort rule. An empty-only flush forms a cohort of its own,
+       which goes ahead of younger cohorts and of waiting first groups, so its
+       empty group leaves by c+8 under the same exception as case 18.
+     - ``+test=replay_cases``, ``+test=flush_latency`` (an empty-only flush
+       between flushes with micro-ops in every cycle)

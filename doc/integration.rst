@@ -83,8 +83,10 @@ Replay to rename
   no ``rpl_last`` of its own. The thread is released by the ``rpl_last`` of
   the latest memory-ordering flush, or by a later misprediction flush.
 * The first group of a memory-ordering flush leaves six cycles after the
-  flush. For a flush that names several threads, the first group with
-  micro-ops leaves then, and the others follow.
+  flush when no first group of an earlier flush is still due, and never more
+  than eight cycles after it, with the exception given in the DTB interface
+  specification, section "Latency bound". For a flush that names several
+  threads, a first group with micro-ops leaves first, and the others follow.
 
 Port timing
 -----------

@@ -564,13 +564,12 @@ Flush to replay timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The first group of a memory-ordering flush on the port in cycle c is on
-``rpl_`` in cycle c+6 (L = 6), empty groups included. A flush that names
-several threads delays some of them, because one first group wins the arbiter
-in c+4 and the others follow (see `Arbiter`_). The first group also leaves one
-cycle later when the thread granted for it in c+4 is flushed again in c+4,
-since that grant is cut at the south register, and one more cycle for each
-further such cut (found by the protocol model; see `Arbiter`_ on the
-8-cycle bound).
+``rpl_`` in cycle c+6 (L = 6) when the arbiter grants it in c+4, empty groups
+included. A flush that names several threads sends one first group then and
+the others later. The first group itself can leave up to two cycles later,
+when first groups of earlier flushes go ahead of it or a grant for it is lost
+to a later flush of its thread. `Latency bound`_ gives the limit of eight
+cycles.
 
 .. list-table:: Flush to first replayed group, flush on the port in cycle c
    :header-rows: 1
@@ -651,43 +650,173 @@ Arbiter
 In each cycle the arbiter considers the partitions that are eligible: those
 with ``rpl_req`` high, leaving out a partition granted in this cycle whose
 ``rpl_more`` is low, and leaving out a thread whose flush is in the west flush
-register. It grants one of them by the first rule that applies.
+register.
 
-1. A partition with ``rpl_first_new`` high and ``rpl_empty`` low, lowest thread
-   first.
-2. A partition whose stage register holds a non-empty first group that is still
-   waiting (``rpl_first`` high, ``rpl_mask`` not zero, ``rpl_first_new`` low,
-   and not granted in this cycle), lowest thread first.
-3. A partition with ``rpl_first_new`` and ``rpl_empty`` high, lowest thread
-   first.
-4. A partition whose stage register holds an empty first group that is still
-   waiting, lowest thread first.
+Every partition raises ``rpl_first_new`` four cycles after its flush, so the
+first groups of one flush become new in the same cycle, and only those. We call
+them a cohort. A cohort is open for three cycles, from c+4 to c+6 for a flush
+in cycle c, because a grant in c+6 is the last one that puts a group on
+``rpl_`` by c+8. A grant is lost when its thread is flushed in the cycle of the
+grant (the south register does not load the group) or in the next cycle
+(rename drops the group, see `Ended replay`_). An open cohort counts as served
+as follows.
+
+* In c+5 it is served when it was granted in c+4 and that thread is not
+  flushed in c+4.
+* In c+6 it is served only when its grant of c+4 has also outlived a flush in
+  c+5. A grant of c+5 cannot be confirmed in time, so the cohort is granted
+  again in c+6 if it still has a first group waiting.
+
+The arbiter grants one eligible partition by the first rule that applies,
+lowest thread first within a rule.
+
+1. A first group of the cohort in its third cycle (c+6), if that cohort is not
+   served: one with micro-ops, and otherwise an empty one.
+2. The same for the cohort in its second cycle (c+5).
+3. A new first group (``rpl_first_new``), one with micro-ops
+   (``rpl_empty`` low) before an empty one.
+4. A first group still waiting in its stage register (``rpl_first`` high, not
+   granted in this cycle) whose cohort is served or closed, with micro-ops
+   (``rpl_mask`` not zero) before an empty one.
 5. Round-robin, starting after the most recently granted thread, whichever rule
    granted it. After a core reset the search starts at thread 0.
 
-The grant register is one-hot. It drives ``rpl_gnt`` of each partition, the
-return mux and ``rpl_thread``. Every partition raises ``rpl_first_new`` four
-cycles after its flush, and rule 1 puts such a group ahead of all other
-requests, so the first group of each flush that replays anything leaves at
-c+6. The other threads of a flush that names several follow, first groups
-before the rest.
+A partition that was flushed again has left its old cohort, because it is
+not eligible for the next three cycles and the cohort registers follow the
+eligible partitions. The grant register is one-hot. It drives ``rpl_gnt`` of
+each partition, the return mux and ``rpl_thread``.
 
-Rule 2 covers a flush whose granted first group is cut by a later flush of the
-same thread. For example, a flush in cycle c names threads 0, 2, 3, 5, 6 and 7,
-of which 0, 5 and 7 have micro-ops to replay, and a flush in c+4 names threads
-0, 6 and 7. Thread 0's first group, granted in c+4, is cut at the south
-register, and in c+5 thread 5's waiting first group goes ahead of the empty
-groups of threads 2 and 3, so the first flush's first micro-ops leave in c+7.
-A waiting first group can still be passed by first groups of flushes in the
-next cycles (rule 1). Two such flushes leave it at c+8; a third, together with
-a cut first group, would take it past the bound of eight cycles. The testbench
-reports the largest latency seen.
+.. list-table:: Registers of the arbiter
+   :header-rows: 1
+   :widths: 22 10 68
 
-The bound of eight cycles covers the first micro-op of every flush that
-replays anything. A flush whose first groups are all empty waits behind the
-first groups of earlier flushes that are still in their stage registers, and
-its empty first group can leave later (9 to 11 cycles after the flush in the
-testbench).
+   * - Register
+     - Width
+     - Contents
+   * - ``grant``
+     - 8
+     - One-hot grant, taken by the south register in the next cycle.
+   * - ``cohort_aged``
+     - 8
+     - The cohort that was new in the previous cycle (eligible partitions
+       with ``rpl_first_new``).
+   * - ``cohort_due``
+     - 8
+     - The same cohort one cycle later: its threads that were still eligible
+       in its second cycle, without the one granted in its first.
+   * - ``early_kept``
+     - 8
+     - The thread granted in the cohort's first cycle, if that grant was not
+       cut. The cohort counts as served in its third cycle when this thread
+       was not flushed in the cycle after the grant either.
+   * - ``last``
+     - 8
+     - Most recently granted thread, for round-robin. Reset to thread 7.
+
+Latency bound
+~~~~~~~~~~~~~
+
+For a memory-ordering flush on the port in cycle c, a first group of the flush
+is on ``rpl_`` by cycle c+8. It carries micro-ops when any named thread that
+is not flushed again by c+7 has micro-ops to replay. A group on ``rpl_`` in the
+cycle after a flush of its thread belongs to an ended replay and does not
+count. The one exception is a flush for which the arbiter's grant in c+6 is
+lost to a flush of the granted thread in c+6 or c+7. No grant after c+6 can
+reach ``rpl_`` by c+8, so no arbiter can keep the bound then, and the flush's
+other first groups follow as waiting first groups.
+
+The bound follows from the rules. In c+6 the cohort of the flush is the oldest
+open one and goes ahead of every other request, so it is granted then unless
+it is already served. Older cohorts are closed by then and cannot take that
+cycle. A cohort is granted a group with micro-ops whenever it has one, so an
+empty group serves it only when none of its threads with micro-ops is
+eligible.
+
+In the worst case every first group leaves exactly eight cycles after its
+flush. The sequence below gets there with flushes in consecutive cycles and two
+cut grants. Threads 0 to 5 have rows to replay, and threads 6 and 7 are
+flushed at their youngest micro-op and send empty groups. R marks a
+memory-ordering flush.
+
+.. list-table:: Flushes in consecutive cycles with two cut grants
+   :header-rows: 1
+   :widths: 10 28 20 42
+
+   * - Cycle
+     - Flush on ``fl_``
+     - Grant
+     - First group on ``rpl_``
+   * - c
+     - R of threads 0, 1 and 2
+     -
+     -
+   * - c+1
+     - R of threads 3 and 4
+     -
+     -
+   * - c+2
+     - R of threads 5 and 6
+     -
+     -
+   * - c+3
+     - R of thread 7
+     -
+     -
+   * - c+4
+     - R of thread 0
+     - 0 (cohort c, new)
+     -
+   * - c+5
+     - R of thread 1
+     - 1 (cohort c, its grant of c+4 cut)
+     -
+   * - c+6
+     -
+     - 2 (cohort c, its grant of c+5 cut)
+     -
+   * - c+7
+     -
+     - 3 (cohort c+1, third cycle)
+     -
+   * - c+8
+     -
+     - 5 (cohort c+2, third cycle)
+     - 2, flush c
+   * - c+9
+     -
+     - 7 (cohort c+3, third cycle)
+     - 3, flush c+1
+   * - c+10
+     -
+     - 0 (cohort c+4, third cycle)
+     - 5, flush c+2
+   * - c+11
+     -
+     - 1 (cohort c+5, third cycle)
+     - 7 (empty), flush c+3
+   * - c+12
+     -
+     - 4 (waiting)
+     - 0, flush c+4
+   * - c+13
+     -
+     - 6 (waiting, empty)
+     - 1, flush c+5
+
+Every flush of the sequence has its first group on ``rpl_`` exactly eight
+cycles after it. The arbiter before the cohort rules granted new first groups
+ahead of waiting ones, so the same sequence put the first micro-ops of the
+flush in c on ``rpl_`` in c+9 and the empty group of the flush in c+3 in
+c+14, eleven cycles after that flush. An empty-only flush could wait there as
+long as flushes with micro-ops followed it in every cycle.
+
+A lost grant in an earlier cycle is retried within the window. A flush in
+cycle c names threads 0, 2, 3, 5, 6 and 7, of which 0, 5 and 7 have micro-ops
+to replay, and a flush in c+4 names threads 0, 6 and 7. Thread 0's first
+group, granted in c+4, is cut at the south register. In c+5 the cohort is not
+served, and thread 5 is its only eligible thread with micro-ops, so its first
+group leaves in c+7 even when flushes in c+1 to c+3 have new first groups
+ready in c+5 to c+7.
 
 Ended replay
 ~~~~~~~~~~~~
@@ -881,14 +1010,15 @@ replay before it raises a request, so the first flush sends no group and no
 rows 12 and 13 in 102. The second flush then finds row 12 neither live nor
 last freed, so it is unmatched, ``fl_nomatch`` pulses in 104, and an empty
 group with tag ``0x0A2`` leaves in 107. Flushes of different threads in
-consecutive cycles do not interact, and each first group leaves six cycles
-after its flush.
+consecutive cycles do not interact while no grant is lost, and each first
+group leaves six cycles after its flush.
 
 A flush naming several threads. In cycle 100 one flush names thread 2 with
 (R, ``0x0A1``, 1), thread 5 with (R, T5, 3) where T5 is the tag of thread 5's
 youngest full row, and thread 7 with a misprediction. In 104 threads 2 and 5
 both raise ``rpl_first_new``, and thread 2 wins because its group has
-micro-ops. From 105 the arbiter is round-robin.
+micro-ops. In 105 the cohort is served, and thread 5's waiting empty group
+goes ahead of round-robin.
 
 .. list-table:: Replay of a flush naming threads 2, 5 and 7
    :header-rows: 1
@@ -935,7 +1065,8 @@ Where requests meet
        unmatched.
    * - Flush of a thread with a replay in progress
      - The replay is ended as in `Ended replay`_. A memory-ordering flush
-       starts a new one, whose first group leaves six cycles after the flush.
+       starts a new one, whose first group leaves as for any other flush
+       (`Latency bound`_).
    * - Misprediction flush of a replaying thread
      - The replay is ended, the replaying state ends from c+1 and the replay
        term of ``dec_stall`` from c+2. No ``rpl_last`` follows.
@@ -946,10 +1077,11 @@ Where requests meet
      - The later one ends the replay of the earlier one before any group is
        sent. One ``rpl_last`` follows, for the later flush.
    * - Flushes of different threads in consecutive cycles
-     - No interaction. Each first group leaves six cycles after its flush.
+     - Each first group leaves six cycles after its flush, unless first
+       groups of the earlier flushes go first (`Arbiter`_).
    * - One flush naming several threads
-     - Each named partition acts on its fields in the same P1. First groups
-       with micro-ops go ahead of empty ones, then round-robin.
+     - Each named partition acts on its fields in the same P1. The first
+       groups form one cohort, those with micro-ops ahead of empty ones.
    * - Flush at the youngest micro-op
      - Nothing is removed. A memory-ordering flush replays the group of its
        port cycle if there is one, and otherwise sends one empty group. A

@@ -517,8 +517,9 @@ rename. The plan takes 6.
      - First group on ``rpl_``.
 
 Raising the request one cycle ahead of the data saves one cycle, and without
-it the latency would be 7. The two spare cycles are kept for one pipeline
-station, if placement needs it. The return chain is the longest one-cycle wire
+it the latency would be 7. The two spare cycles are the arbiter's, as
+described below the figures, so a pipeline station on the return path would
+narrow its window to two cycles. The return chain is the longest one-cycle wire
 of the top.
 
 .. list-table:: Workload run, testbench of commit 0509686 on the RTL of f09b348
@@ -538,11 +539,12 @@ of the top.
    * - ``replay_uops_per_cycle_mid_group``
      - 3.974
 
-The bound of 8 cycles holds for the first micro-op of every flush that
-replays anything. A flush whose first groups are all empty can wait behind
-first groups of earlier flushes, as the DTB interface specification explains
-in its section "Arbiter", and the testbench has seen 9 to 11 cycles to such an
-empty group. This is an open point against the latency requirement.
+The arbiter serves the first groups of each flush as a cohort, oldest first,
+in the three cycles from c+4 to c+6, so the first group of every flush leaves
+within 8 cycles, with micro-ops when the flush has any. The one exception is a
+grant of c+6 that is lost to a flush of its thread, which no arbiter can
+foresee. The DTB interface specification gives the
+rules and the worst case in its sections "Arbiter" and "Latency bound".
 
 IR drop
 ~~~~~~~
@@ -906,11 +908,11 @@ Differences from the first plan
 5. The core domain keeps a reset-seen flag until the fabric acknowledges it,
    so that a core reset of any length makes the fabric send the configuration
    again and realign its handshakes.
-6. The arbiter serves a waiting first group with micro-ops ahead of new empty
-   first groups, and a waiting empty first group ahead of round-robin. When
-   a later flush of a thread cuts a granted first group, the flush's waiting
-   first group with micro-ops goes next. In the example of the DTB interface
-   specification, section "Arbiter", its micro-ops leave in c+7.
+6. The arbiter serves the first groups of one flush as a cohort, the oldest
+   cohort that has not been served first, for the three cycles in which its
+   group can still leave within 8 cycles. A cut grant leaves the cohort
+   unserved, so its next first group goes at once. Waiting first groups of
+   served cohorts come next, then round-robin.
 
 The partition also gained the outputs ``fl_nomatch`` and ``ret_empty``, which
 feed the counters of unmatched flushes and of retirements on an empty thread.
