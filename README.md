@@ -80,8 +80,10 @@ The planned size of the requirements (about 191,000 cells) was an estimate; with
 upper bound of 64 the block measures about 90,700 standard cells and 64 SRAMs, and nothing was
 padded or cut to move that figure.
 
-Known limits of the design are listed in `doc/design_review.rst`, among them the latency of a
-flush whose first groups are all empty, which can wait behind first groups of earlier flushes.
+Known limits of the design are listed in `doc/design_review.rst`. The first group of every
+memory-ordering flush leaves within 8 cycles, with one exception that no arbiter can avoid: a
+first group granted six cycles after its flush and lost to a later flush of its thread (DTB
+interface specification, section "Latency bound").
 
 ## Building and testing
 
