@@ -32,6 +32,10 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
+# Minimum input delays are zero. A top register that launches into the
+# partition may be clocked up to 15 ps before the partition's registers, and
+# its clock-to-output time (over 20 ps at the fast corner) covers that.
+
 # reset, from the top's pipeline register next to the pin
 set_input_delay {*}$core -max 500 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
@@ -42,8 +46,13 @@ set_input_delay {*}$core -max 850 $enqueue
 set_input_delay {*}$core -min 0 $enqueue
 
 # occupancy, north edge
-# The top's registers that take partition outputs can be clocked up to 10 ps
-# after the partition's, so outputs hold their value past the edge.
+# Minimum output delays. The top clocks its registers on partition paths at
+# most 15 ps after the partition's registers (the top's tree takes the
+# partition's mean register delay from its views). An output must therefore
+# hold its value 15 ps past the edge. The occupancy and event outputs go
+# straight into a top register, whose own hold time and uncertainty (10 ps)
+# the partition covers too, so they hold 25 ps. The requests and the stage
+# outputs pass the arbiter's or the return mux's gates first, which cover it.
 set_output_delay {*}$core -max 800 [get_ports occ_rows*]
 set_output_delay {*}$core -min -25 [get_ports occ_rows*]
 
