@@ -24,7 +24,6 @@ package dtb_bench_pkg;
   localparam int AGENT_SETTLE_POLL = 3;
   localparam int AGENT_SETTLE_TAIL = 4;
 
-  localparam int MAX_ERRORS = 30;
 
   typedef struct {
     int        cycle;
@@ -35,6 +34,13 @@ package dtb_bench_pkg;
     bit [11:0] tag;
     int        slot;
   } seen_group_t;
+
+  // one flush of a latency pattern: cycle offset, threads named, threads with micro-ops
+  typedef struct {
+    int       offset;
+    bit [7:0] threads;
+    bit [7:0] uops;
+  } pattern_flush_t;
 
   // AHB pins and fab_rst_n for one fabric cycle
   typedef struct {
@@ -66,6 +72,7 @@ package dtb_bench_pkg;
     bit [11:0] next_tag [THREADS];
     logic [7:0] stall_ring [64];
     seen_group_t seen_log[$];
+    int error_limit;
 
     // core reset requests, carried out by dtb_tb between clock edges
     real reset_offset;
@@ -109,6 +116,7 @@ package dtb_bench_pkg;
       rng = new(seed_value);
       model = new();
       cyc = 100;
+      error_limit = 30;
       checks_on = 1'b0;
       traffic_on = 1'b0;
       stall_before = 8'hFF;
@@ -168,6 +176,7 @@ package dtb_bench_pkg;
     function void finish_run();
       int unsigned totals [COUNTERS];
 
+      model.check_latency(cyc, 1'b1);
       model.check_flushes_resolved(cyc);
       for (int k = 0; k < COUNTERS; k++) begin
         totals[k] = 0;
@@ -180,6 +189,8 @@ package dtb_bench_pkg;
                totals[CNT_UNMATCHED], totals[CNT_EMPTY_RETIRE]);
       $display("largest latency from a memory-ordering flush: %0d cycles to its first group, %0d to its first micro-op",
                model.max_flush_to_replay, model.max_flush_to_first_uop);
+      if (model.max_flush_to_replay >= 0) $display("FIGURE flush_to_replay_cycles %0d", model.max_flush_to_replay);
+      if (model.max_flush_to_first_uop >= 0) $display("FIGURE flush_to_first_uop_cycles %0d", model.max_flush_to_first_uop);
       if (model.errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -206,6 +217,7 @@ package dtb_bench_pkg;
         else if (!model.down && ready !== 1'b1) fail($sformatf("dec_ready %b outside a core reset", ready));
 
         model.check_replay(cyc, seen);
+        model.check_latency(cyc);
         if (seen.valid === 1'b1)
           seen_log.push_back('{cyc, int'(seen.thread), seen.mask, seen.first, seen.last, seen.tag, int'(seen.slot)});
         if (!model.down && ready === 1'b1) model.check_stall(cyc, stall, (cyc - model.up_cycle) < 4);
@@ -217,7 +229,7 @@ package dtb_bench_pkg;
       stall_before = stall;
       next_in = idle_in();
 
-      if (model.errors > MAX_ERRORS) begin
+      if (model.errors > error_limit) begin
         $display("too many errors, run stopped");
         finish_run();
       end
@@ -961,8 +973,6 @@ package dtb_bench_pkg;
 
       $display("FIGURE enqueue_uops_per_cycle %0.3f", enqueue_rate);
       $display("FIGURE replay_uops_per_cycle %0.3f", full_rate);
-      $display("FIGURE flush_to_replay_cycles %0d", model.max_flush_to_replay);
-      $display("FIGURE flush_to_first_uop_cycles %0d", model.max_flush_to_first_uop);
       $display("FIGURE replay_uops_per_cycle_mid_group %0.3f", mid_rate);
       finish_run();
     endtask
@@ -1584,6 +1594,176 @@ package dtb_bench_pkg;
       end_checks();
     endtask
 
+    // flush latency search
+
+    // A memory-ordering flush of each named thread: at row 0 for micro-ops to replay, else
+    // at the youngest micro-op, or at an unmatched tag while rename still waits for that one.
+    function void pattern_flush(ref port_in_t port, input int thread, bit uops);
+      dtb_partition part = model.partition[thread];
+      int youngest = part.count - 1;
+      if (uops) begin
+        add_flush(port, thread, 1'b1, tag_at(thread, 0), (rng.percent(50) && part.nameable(0, 3)) ? 3 : 0);
+      end else if (part.nameable(youngest, part.last_slot(youngest))) begin
+        add_flush(port, thread, 1'b1, tag_at(thread, youngest), part.last_slot(youngest));
+      end else begin
+        add_flush(port, thread, 1'b1, unmatched_tag(thread), rng.below(4));
+      end
+    endfunction
+
+    function string pattern_text(pattern_flush_t flushes[$]);
+      string text = "";
+      foreach (flushes[i]) begin
+        if (i > 0) text = {text, ","};
+        text = {text, $sformatf(" +%0d", flushes[i].offset)};
+        for (int t = 0; t < THREADS; t++)
+          if (flushes[i].threads[t]) text = {text, $sformatf(" %0d%s", t, flushes[i].uops[t] ? "u" : "e")};
+      end
+      return text;
+    endfunction
+
+    // Drives one pattern, waits for its replays and prints it if a flush missed the bound.
+    // Returns 1 for a miss.
+    task run_pattern(string name, pattern_flush_t flushes[$], inout int worst_any, inout int worst_uop,
+                     output bit missed);
+      int first_record = model.records.size();
+      int start = cyc + 1;
+      int last_offset = 0;
+      string result = "";
+
+      foreach (flushes[i]) if (flushes[i].offset > last_offset) last_offset = flushes[i].offset;
+      for (int offset = 0; offset <= last_offset; offset++) begin
+        port_in_t port = idle_in();
+        foreach (flushes[i])
+          if (flushes[i].offset == offset)
+            for (int t = 0; t < THREADS; t++)
+              if (flushes[i].threads[t]) pattern_flush(port, t, flushes[i].uops[t]);
+        send(port);
+      end
+      wait_idle(2);
+
+      missed = 1'b0;
+      for (int i = first_record; i < model.records.size(); i++) begin
+        dtb_flush_record record = model.records[i];
+        int any = (record.first_any < 0) ? -1 : record.first_any - record.cycle;
+        int uop = (record.first_nonempty < 0) ? -1 : record.first_nonempty - record.cycle;
+        if (any > worst_any) worst_any = any;
+        if (uop > worst_uop) worst_uop = uop;
+        if (record.late) missed = 1'b1;
+        if (i > first_record) result = {result, ","};
+        result = {result, $sformatf(" +%0d: %0d/%0d", record.cycle - start, any, uop)};
+        if (record.late) result = {result, " late"};
+      end
+      if (missed) $display("latency miss %s: flushes%s | first group/first micro-op after%s", name, pattern_text(flushes), result);
+    endtask
+
+    function pattern_flush_t pattern_entry(int offset, bit [7:0] threads, bit [7:0] uops);
+      pattern_flush_t entry;
+      entry.offset = offset;
+      entry.threads = threads;
+      entry.uops = uops & threads;
+      return entry;
+    endfunction
+
+    // Flushes in consecutive cycles over overlapping thread sets, some threads with micro-ops
+    // and some without, a later flush that cuts first groups of an earlier one, and
+    // flushes with empty groups alone.
+    function void random_pattern(output pattern_flush_t flushes[$]);
+      int count = 2 + rng.below(3);
+      int offset = 0;
+      bit [7:0] named = '0;
+
+      flushes.delete();
+      for (int i = 0; i < count; i++) begin
+        bit [7:0] threads = '0;
+        bit [7:0] uops = 8'(rng.next());
+        int size = 1 + rng.below(6);
+        for (int k = 0; k < size; k++) threads[rng.below(THREADS)] = 1'b1;
+        if (i > 0 && named != 0 && rng.percent(50)) threads = threads | (named & 8'(rng.next()));
+        case (rng.below(5))
+          0: uops = '0;
+          1: uops = '1;
+          default: ;
+        endcase
+        flushes.push_back(pattern_entry(offset, threads, uops));
+        named = named | threads;
+        offset += rng.percent(75) ? 1 : 2 + rng.below(2);
+      end
+
+      // flushes of earlier threads around their grants cut their first groups
+      repeat (rng.below(3)) begin
+        int cut = 3 + rng.below(5);
+        bit [7:0] threads = named & 8'(rng.next());
+        bit [7:0] uops = 8'(rng.next());
+        bit merged = 1'b0;
+        if (threads == 0) threads = flushes[0].threads;
+        foreach (flushes[i])
+          if (flushes[i].offset == cut) begin
+            flushes[i].uops = (flushes[i].uops & ~threads) | (uops & threads);
+            flushes[i].threads = flushes[i].threads | threads;
+            merged = 1'b1;
+          end
+        if (!merged) flushes.push_back(pattern_entry(cut, threads, uops));
+      end
+      flushes.sort(entry) with (entry.offset);
+    endfunction
+
+    task test_flush_latency();
+      pattern_flush_t flushes[$];
+      int worst_any = -1;
+      int worst_uop = -1;
+      int patterns = 0;
+      int misses = 0;
+      bit missed;
+
+      error_limit = 2000;
+      start_up();
+      enqueue_each(3);
+      idle(4);
+
+      // directed: the two open cases of the design review and their neighbours
+      flushes = '{pattern_entry(0, 8'b1110_1101, 8'b1010_0001), pattern_entry(4, 8'b1100_0001, 8'b1100_0001)};
+      run_pattern("cut in c+4", flushes, worst_any, worst_uop, missed);
+      patterns++;
+      misses += missed;
+      flushes = '{pattern_entry(0, 8'b1110_1101, 8'b1010_0001), pattern_entry(1, 8'b0000_0010, 8'b0000_0010),
+                  pattern_entry(2, 8'b0001_0000, 8'b0001_0000), pattern_entry(4, 8'b0000_0001, 8'b0000_0001)};
+      run_pattern("cut with three flushes", flushes, worst_any, worst_uop, missed);
+      patterns++;
+      misses += missed;
+      flushes = '{pattern_entry(0, 8'b0000_1111, 8'b0000_1111), pattern_entry(1, 8'b0001_0000, 8'b0000_0000)};
+      run_pattern("empty behind three", flushes, worst_any, worst_uop, missed);
+      patterns++;
+      misses += missed;
+      flushes = '{pattern_entry(0, 8'b0111_1111, 8'b0111_1111), pattern_entry(1, 8'b1000_0000, 8'b0000_0000)};
+      run_pattern("empty behind seven", flushes, worst_any, worst_uop, missed);
+      patterns++;
+      misses += missed;
+      flushes = '{pattern_entry(0, 8'b1111_1111, 8'b0000_0001), pattern_entry(1, 8'b1111_1110, 8'b0000_0010),
+                  pattern_entry(2, 8'b1111_1100, 8'b0000_0100)};
+      run_pattern("empty groups in three flushes", flushes, worst_any, worst_uop, missed);
+      patterns++;
+      misses += missed;
+      flushes = '{pattern_entry(0, 8'b1000_0001, 8'b1000_0001), pattern_entry(1, 8'b0100_0010, 8'b0100_0010),
+                  pattern_entry(2, 8'b0010_0100, 8'b0010_0100), pattern_entry(3, 8'b0001_1000, 8'b0001_1000),
+                  pattern_entry(4, 8'b1111_1111, 8'b1111_1111)};
+      run_pattern("cut of every thread", flushes, worst_any, worst_uop, missed);
+      patterns++;
+      misses += missed;
+
+      // seeded search
+      for (int i = 0; i < 320; i++) begin
+        random_pattern(flushes);
+        run_pattern($sformatf("search %0d", i), flushes, worst_any, worst_uop, missed);
+        patterns++;
+        misses += missed;
+      end
+
+      $display("flush_latency: %0d patterns, %0d with a flush past %0d cycles; largest %0d cycles to a first group, %0d to a first micro-op",
+               patterns, misses, LATENCY_BOUND, worst_any, worst_uop);
+      for (int t = 0; t < THREADS; t++) retire_all(t);
+      end_checks();
+    endtask
+
     // link rules, disable, watermark and empty retirement
 
     // misprediction at 'offset' of every thread, then the same flush again, which must match
@@ -2151,15 +2331,16 @@ package dtb_bench_pkg;
 
     task run();
       case (test_name)
-        "workload":     test_workload();
-        "random":       test_random();
-        "flush_cases":  test_flush_cases();
-        "replay_cases": test_replay_cases();
-        "link_rules":   test_link_rules();
-        "config":       test_config();
-        "core_reset":   test_core_reset();
-        "fab_reset":    test_fab_reset();
-        "collision":    test_collision();
+        "workload":      test_workload();
+        "random":        test_random();
+        "flush_cases":   test_flush_cases();
+        "replay_cases":  test_replay_cases();
+        "flush_latency": test_flush_latency();
+        "link_rules":    test_link_rules();
+        "config":        test_config();
+        "core_reset":    test_core_reset();
+        "fab_reset":     test_fab_reset();
+        "collision":     test_collision();
         default: begin
           $display("unknown test %s", test_name);
           model.errors++;

@@ -178,9 +178,8 @@ package dtb_ref_pkg;
     bit [7:0] nonempty;
     bit [7:0] released;
     bit [7:0] superseded;
-    bit [7:0] started;
-    bit       cut;
     bit       cancelled;
+    bit       late;
     int       first_any;
     int       first_nonempty;
 
@@ -190,9 +189,8 @@ package dtb_ref_pkg;
       nonempty = '0;
       released = '0;
       superseded = '0;
-      started = '0;
-      cut = 1'b0;
       cancelled = 1'b0;
+      late = 1'b0;
       first_any = -1;
       first_nonempty = -1;
     endfunction
@@ -422,6 +420,7 @@ package dtb_ref_pkg;
     int max_flush_to_replay;
     int max_flush_to_first_uop;
     int replay_groups_seen;
+    int latency_next;
 
     function new();
       for (int t = 0; t < THREADS; t++) partition[t] = new();
@@ -434,6 +433,7 @@ package dtb_ref_pkg;
       max_flush_to_replay = -1;
       max_flush_to_first_uop = -1;
       replay_groups_seen = 0;
+      latency_next = 0;
       clear_core();
       down = 1'b1;
       up_cycle = 0;
@@ -613,24 +613,22 @@ package dtb_ref_pkg;
       if (group.row >= 0 && group.generation == partition[t].generation)
         partition[t].owed[group.row] = SLOTS;
 
-      // Latency of each flush to its first group and to its first micro-op. A group that
-      // arrives after a later flush of its thread belongs to an ended replay and does not
-      // count. The bound of 8 cycles applies to the first micro-op, and only for flushes of
-      // which no replay was ended before its first group: a lost first grant may delay the
-      // rest, and an empty group may wait behind first groups of earlier flushes.
+      // A group that leaves after a later flush of its thread belongs to the ended replay.
+      // Rename drops it, so it is no first group of its flush.
       if (group.flush_id >= 0) begin
         record = records[group.flush_id];
         if (!record.superseded[t]) begin
-          record.started[t] = 1'b1;
           if (record.first_any < 0) begin
             record.first_any = cycle;
             if (cycle - record.cycle > max_flush_to_replay) max_flush_to_replay = cycle - record.cycle;
+            if (record.late) $display("cycle %0d: late first group of the flush of cycle %0d, after %0d cycles",
+                                      cycle, record.cycle, cycle - record.cycle);
           end
           if (group.mask != 0 && record.first_nonempty < 0) begin
             record.first_nonempty = cycle;
             if (cycle - record.cycle > max_flush_to_first_uop) max_flush_to_first_uop = cycle - record.cycle;
-            if (!record.cut && cycle - record.cycle > LATENCY_BOUND)
-              fail(cycle, $sformatf("first micro-op of the flush in cycle %0d left after %0d cycles", record.cycle, cycle - record.cycle));
+            if (record.late) $display("cycle %0d: late first micro-op of the flush of cycle %0d, after %0d cycles",
+                                      cycle, record.cycle, cycle - record.cycle);
           end
         end
         if (group.last) record.released[t] = 1'b1;
@@ -641,6 +639,40 @@ package dtb_ref_pkg;
         i = latest_mark(t, cycle - 2);
         if (i >= 0 && mark_replay[t][i] && mark_release[t][i] < 0) mark_release[t][i] = cycle;
         else fail(cycle, $sformatf("rpl_last of thread %0d with no open memory-ordering flush", t));
+      end
+    endfunction
+
+    // Every memory-ordering flush must bring its first group to rpl_ within LATENCY_BOUND
+    // cycles: a group with micro-ops if any replay of the flush has some, else its empty
+    // group. A replay ended by a later flush of its thread before the deadline owes nothing,
+    // because rename drops what is left of it. Each flush is judged once, after the group
+    // of its deadline cycle and before the flushes of that cycle; the end of a run judges
+    // the rest with what has arrived.
+    function void check_latency(int cycle, bit run_end = 1'b0);
+      while (latency_next < records.size()) begin
+        dtb_flush_record record = records[latency_next];
+        if (!run_end && record.cycle + LATENCY_BOUND > cycle) break;
+        judge_latency(cycle, record);
+        latency_next++;
+      end
+    endfunction
+
+    function void judge_latency(int cycle, dtb_flush_record record);
+      bit [7:0] running = record.threads & ~record.superseded;
+      bit [7:0] running_uops = record.nonempty & ~record.superseded;
+      string what = $sformatf("memory-ordering flush of cycle %0d (threads %b, with micro-ops %b, ended early %b)",
+                              record.cycle, record.threads, record.nonempty, record.threads & record.superseded);
+
+      if (record.cancelled || running == 0) return;
+      if (record.first_any < 0) begin
+        fail(cycle, $sformatf("%s: no group within %0d cycles", what, LATENCY_BOUND));
+        record.late = 1'b1;
+        if (max_flush_to_replay <= LATENCY_BOUND) max_flush_to_replay = LATENCY_BOUND + 1;
+      end
+      if (running_uops != 0 && record.first_nonempty < 0) begin
+        fail(cycle, $sformatf("%s: no group with micro-ops within %0d cycles", what, LATENCY_BOUND));
+        record.late = 1'b1;
+        if (max_flush_to_first_uop <= LATENCY_BOUND) max_flush_to_first_uop = LATENCY_BOUND + 1;
       end
     endfunction
 
@@ -838,7 +870,6 @@ package dtb_ref_pkg;
 
           if (events[t].flush && open_record[t] >= 0) begin
             records[open_record[t]].superseded[t] = 1'b1;
-            if (!records[open_record[t]].started[t]) records[open_record[t]].cut = 1'b1;
             open_record[t] = -1;
           end
 
