@@ -2032,6 +2032,36 @@ package dtb_bench_pkg;
       ahb_wait(ahb_read(ADDR_ENABLE, CHECK_VALUE, 32'hFF));
       ahb_wait(ahb_read(ADDR_STATUS, CHECK_VALUE, 32'd0));
 
+      // A write that finds no transfer pending starts its transfer at the end of its data
+      // phase. The clocks keep one phase in this testbench, so every such transfer takes
+      // the same time to STATUS bit 1 low, whichever fabric cycle the write falls in.
+      what = "configuration transfer time";
+      begin
+        int reference = -1;
+        for (int gap = 0; gap < 6; gap++) begin
+          dtb_ahb_request write;
+          dtb_ahb_request polls [24];
+          int took = -1;
+          for (int i = 0; i < gap; i++) begin
+            request = ahb_read(ADDR_ENABLE, CHECK_ZERO_WAIT);
+            request.trans = 2'b00;
+          end
+          write = ahb_write(ADDR_ENABLE, 32'hFF);
+          foreach (polls[i]) polls[i] = ahb_read(ADDR_STATUS, CHECK_NONE);
+          ahb_wait(polls[23]);
+          if (write.waits != 0) fail($sformatf("%s: write with no transfer pending had %0d wait states", what, write.waits));
+          foreach (polls[i])
+            if (took < 0 && polls[i].rdata[1] === 1'b0) took = polls[i].address_cycle - write.address_cycle;
+          if (took < 0) fail($sformatf("%s: STATUS bit 1 still high %0d core cycles after the write", what,
+                                       polls[23].address_cycle - write.address_cycle));
+          else if (reference < 0) reference = took;
+          else if (took != reference)
+            fail($sformatf("%s: transfer after %0d idle cycles took %0d core cycles, the first %0d", what, gap, took, reference));
+        end
+        $display("configuration transfer from the write to STATUS bit 1 low: %0d core cycles", reference);
+      end
+      settle();
+
       // a watermark above ROWS stalls every thread for good
       what = "watermark above ROWS";
       configure(8'hFF, 70);
@@ -2121,6 +2151,44 @@ package dtb_bench_pkg;
       check_counters();
     endtask
 
+    // A group whose P1 falls in the first cycle of the partition's reset, at 'row' of thread
+    // row % 8. The reset empties the buffer, so its tag must match nothing afterwards.
+    task case_reset_write(int row);
+      int thread = row % THREADS;
+      dtb_partition part = model.partition[thread];
+      bit [11:0] tag;
+      port_in_t port;
+      int guard = 0;
+
+      // tail to 'row', two rows at most in use
+      while ((part.head + part.count) % ROWS != row) begin
+        port = idle_in();
+        if (may_decode(thread)) add_group(port, thread, 4'b1111);
+        if (part.count > 1 && part.retirable()) add_retire(port, thread);
+        send(port);
+        if (++guard > 400) begin
+          fail($sformatf("thread %0d never reached row %0d", thread, row));
+          return;
+        end
+      end
+      while (!may_decode(thread)) cycle();
+
+      // the group, then core_rst_n low in the next port cycle for one cycle
+      port = idle_in();
+      tag = next_tag[thread];
+      add_group(port, thread, 4'b1111);
+      send(port);
+      reset_offset = 0.3;
+      reset_hold = core_period;
+      idle(2);
+      wait_ready();
+
+      port = idle_in();
+      add_flush(port, thread, 1'b1, tag, 0);
+      send(port);
+      wait_idle(2);
+    endtask
+
     // A glitch on core_rst_n with unmatched flushes and an empty retirement in the cycle
     // before it. The reset clears what they would count.
     task case_glitch_events();
@@ -2170,6 +2238,11 @@ package dtb_bench_pkg;
       // live rows of every thread through a core reset, from rows 0 and 32
       case_reset_rows(0);
       case_reset_rows(32);
+
+      // a group written at every row as the reset starts
+      for (int row = 0; row < ROWS; row++) case_reset_write(row);
+      settle();
+      check_counters();
 
       // long core reset in mid-traffic
       what = "core reset alone";
