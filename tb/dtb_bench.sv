@@ -1596,8 +1596,8 @@ package dtb_bench_pkg;
 
     // flush latency search
 
-    // A memory-ordering flush of each named thread: at row 0 for micro-ops to replay, else
-    // at the youngest micro-op, or at an unmatched tag while rename still waits for that one.
+    // A memory-ordering flush with micro-ops names row 0. Without them it names the youngest
+    // micro-op, or an unmatched tag while rename still waits for that micro-op.
     function void pattern_flush(ref port_in_t port, input int thread, bit uops);
       dtb_partition part = model.partition[thread];
       int youngest = part.count - 1;
@@ -1621,8 +1621,7 @@ package dtb_bench_pkg;
       return text;
     endfunction
 
-    // Drives one pattern, waits for its replays and prints it if a flush missed the bound.
-    // Returns 1 for a miss.
+    // one pattern, printed if a flush misses the bound
     task run_pattern(string name, pattern_flush_t flushes[$], inout int worst_any, inout int worst_uop,
                      output bit missed);
       int first_record = model.records.size();
@@ -1720,7 +1719,7 @@ package dtb_bench_pkg;
       enqueue_each(3);
       idle(4);
 
-      // directed: the two open cases of the design review and their neighbours
+      // directed patterns, the open cases of the design review first
       flushes = '{pattern_entry(0, 8'b1110_1101, 8'b1010_0001), pattern_entry(4, 8'b1100_0001, 8'b1100_0001)};
       run_pattern("cut in c+4", flushes, worst_any, worst_uop, missed);
       patterns++;

@@ -643,11 +643,10 @@ package dtb_ref_pkg;
     endfunction
 
     // Every memory-ordering flush must bring its first group to rpl_ within LATENCY_BOUND
-    // cycles: a group with micro-ops if any replay of the flush has some, else its empty
-    // group. A replay ended by a later flush of its thread before the deadline owes nothing,
-    // because rename drops what is left of it. Each flush is judged once, after the group
-    // of its deadline cycle and before the flushes of that cycle; the end of a run judges
-    // the rest with what has arrived.
+    // cycles, and a group with micro-ops if any of its replays has some. A replay ended by
+    // a later flush of its thread before the deadline owes nothing, because rename drops
+    // what is left of it. A flush is judged after the group of its deadline cycle and
+    // before the flushes of that cycle, and the end of a run judges the rest.
     function void check_latency(int cycle, bit run_end = 1'b0);
       while (latency_next < records.size()) begin
         dtb_flush_record record = records[latency_next];
