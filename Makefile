@@ -115,6 +115,18 @@ define bench_run
 
 endef
 
+# partition testbench, the extra bench of the partition's sign-off
+THREAD_BENCH_TOP := dtb_thread_tb
+THREAD_BENCH_FILES = $(shell jq -r '.files[]' designs/dtb_thread.json) tb/dtb_thread_tb.sv
+THREAD_BENCH_ARGS = +test=reset_pulse +period_ns=$(BENCH_PERIOD)
+
+define thread_bench_run
+	timeout 600 $(BUILD)/bench/thread/V$(THREAD_BENCH_TOP) $(THREAD_BENCH_ARGS) > $(BUILD)/bench/thread.verilator.log 2>&1 \
+		&& echo "exit 0" >> $(BUILD)/bench/thread.verilator.log || echo "exit $$?" >> $(BUILD)/bench/thread.verilator.log
+	timeout 600 $(call simulate,$(THREAD_BENCH_TOP),$(BENCH_MODELS) $(THREAD_BENCH_FILES),$(THREAD_BENCH_ARGS),1) > $(BUILD)/bench/thread.sim.log 2>&1 \
+		&& echo "exit 0" >> $(BUILD)/bench/thread.sim.log || echo "exit $$?" >> $(BUILD)/bench/thread.sim.log
+endef
+
 # Verilator's C++ is built without optimisation: at -Os the largest file of the bench took over
 # half an hour to compile, and the runs take seconds either way.
 bench: $(BENCH_DESIGN)
@@ -124,6 +136,9 @@ bench: $(BENCH_DESIGN)
 		-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" -Mdir $(BUILD)/bench/verilator \
 		$(BENCH_MODELS) $(BENCH_FILES) > $(BUILD)/bench/verilator.log 2>&1
 	$(foreach run,$(BENCH_RUNS),$(call bench_run,$(run),$(call bench_name,$(run))))
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module $(THREAD_BENCH_TOP) \
+		-Mdir $(BUILD)/bench/thread $(BENCH_MODELS) $(THREAD_BENCH_FILES) > $(BUILD)/bench/thread.log 2>&1
+	$(thread_bench_run)
 	scripts/bench_summary $(BUILD)/bench/*.verilator.log $(BUILD)/bench/*.sim.log
 
 model:
