@@ -29,6 +29,35 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Partition clock buffers
+# Each partition's clock pin gets a buffer of its own in the first row over the pin, so that the
+# tree reaches a small sink there and the partition's clock net is a short stub. With two
+# partitions on one leaf net of 80 um, the builder's delay for that net came out 20 to 25 ps
+# below the timer's, and the partitions' registers were clocked that much after the top's.
+if {[info exists partition_master]} {
+    set clock_net [$block findNet $clock_port]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $partition_master} {
+            continue
+        }
+        set name [$inst getName]
+        set pin [$inst findITerm $clock_port]
+        set buffer [odb::dbInst_create $block [$db findMaster $partition_clock_buffer] "partition_clock_buffer_$name"]
+        set net [odb::dbNet_create $block "partition_clock_$name"]
+        $net setSigType CLOCK
+        $pin disconnect
+        [$buffer findITerm A] connect $clock_net
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        lassign [centre [$pin getBBox]] x y
+        set width [[$buffer getMaster] getWidth]
+        $buffer setLocation [expr {$x - $width / 2}] [expr {[[$inst getBBox] yMax] + round($partition_halo_y * [$block getDbUnitsPerMicron])}]
+        $buffer setPlacementStatus PLACED
+        set_dont_touch [get_cells "partition_clock_buffer_$name"]
+    }
+    detailed_placement
+}
+
 # clock tree
 # The platform prices clock wires at 51 ohm/um; the trunks go on M5, which has 19. The tree
 # keeps to the stronger SLVT buffers, which took the slow corner's mean latency from 272 to 185 ps
@@ -153,8 +182,16 @@ foreach bterm [$block getBTerms] {
     }
     if {$bare} {
         lassign [centre [$bterm getBBox]] x y
+        set cell $port_buffer
+        if {$input && [info exists port_delay_inputs]} {
+            foreach pattern $port_delay_inputs {
+                if {[string match $pattern [$bterm getName]]} {
+                    set cell $port_delay_buffer
+                }
+            }
+        }
         set buffer [insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] \
-            -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net \
+            -buffer_cell $cell -buffer_name port_buffer -net_name port_net \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
         set_dont_touch $buffer
         incr port_buffers
@@ -165,7 +202,11 @@ detailed_placement
 
 estimate_parasitics -placement
 report_corners 4_cts_before_repair
-repair_timing -setup -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
+if {$hold_repair eq "placed"} {
+    repair_timing -setup -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
+} else {
+    repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+}
 detailed_placement
 check_placement -verbose
 

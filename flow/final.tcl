@@ -1,7 +1,7 @@
 # Fill, supply connections, and the final database, DEF and netlist
 
 source flow/open.tcl
-read_db [file join $build 5_route.odb]
+read_db [file join $build $routed_stage.odb]
 
 filler_placement $fill_cells
 global_connect

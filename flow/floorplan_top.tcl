@@ -16,6 +16,7 @@ set_layout_rules
 
 # partitions
 set block [ord::get_db_block]
+set db [ord::get_db]
 set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $partition_master} {
@@ -54,6 +55,53 @@ foreach bterm [$block getBTerms] {
         error "port [$bterm getName] has no edge"
     }
 }
+
+# Pin span ends
+# The partitions' north and south pins stand in one span on each edge, and the wires from a span
+# turn along the band at both of its ends. There global route found M2 and M4 full in the band
+# rows next to the partition, among the cells of the return mux and the flush registers. The rows
+# at each span end are kept from global placement (a soft blockage: the taps stay, and
+# legalization may still use them), so that the turning wires find their tracks.
+set master [$db findMaster $partition_master]
+set spans {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set edge [expr {[$box yMin] == 0 ? "south" : ([$box yMax] == [$master getHeight] ? "north" : "")}]
+            if {$edge ne ""} {
+                if {![dict exists $spans $edge]} {
+                    dict set spans $edge [list $x $x]
+                }
+                lassign [dict get $spans $edge] low high
+                dict set spans $edge [list [expr {min($low, $x)}] [expr {max($high, $x)}]]
+            }
+        }
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set blockages 0
+dict for {thread inst} $partitions {
+    set box [$inst getBBox]
+    dict for {edge span} $spans {
+        if {$edge eq "south"} {
+            set y1 [expr {[$box yMin] / double($dbu) - $span_end_depth}]
+            set y2 [expr {[$box yMin] / double($dbu)}]
+        } else {
+            set y1 [expr {[$box yMax] / double($dbu)}]
+            set y2 [expr {$y1 + $span_end_depth}]
+        }
+        foreach end $span {
+            set x [expr {([$box xMin] + $end) / double($dbu)}]
+            create_blockage -region [list [expr {$x - $span_end_width / 2}] $y1 [expr {$x + $span_end_width / 2}] $y2] -soft
+            incr blockages
+        }
+    }
+}
+puts "blockages: $blockages at the ends of the partitions' pin spans, [dict get $spans south] and [dict get $spans north] from the west edge (dbu)"
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -212,9 +260,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# The partitions' M6 supply pins are joined from the M7 straps that cross them.
+# Over each partition a pair is added half way between each two pairs of the core grid. The
+# partitions' M6 supply pins are joined from every M7 strap that crosses them.
+set m7_spacing [dict get $m7_strap spacing]
+set m7_added [expr {$m7_pair_centre - ($m7_width + $m7_spacing) / 2 + $m7_pitch / 2}]
 define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE
+add_pdn_stripe -grid partitions -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+    -offset [format %.3f $m7_added]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 pdngen
 
 save_stage 2_floorplan 1

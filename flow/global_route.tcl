@@ -17,11 +17,20 @@ global_route -congestion_report_file $congestion -verbose
 estimate_parasitics -global_routing
 report_corners 5_1_grt_before_repair
 
-# Cells that the repair adds or moves are routed again in the same session.
-global_route -start_incremental
-repair_timing -setup -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+# Cells that the repair adds or moves are routed again in the same session. Where the repair
+# is for setup alone, every net is routed again after it instead: routing only the changed nets
+# left 30 tracks of overflow where the first route had 5, since the nets around them kept their
+# routes.
+if {$hold_repair eq "placed"} {
+    global_route -start_incremental
+    repair_timing -setup -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+} else {
+    repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+    detailed_placement
+    global_route -congestion_report_file $congestion -verbose
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing

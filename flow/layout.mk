@@ -18,7 +18,7 @@ layout-always:
 LAYOUT_STAGES_dtb_thread := 2_floorplan 3_1_scan 3_2_gpl 3_2_spare 3_3_stitch 3_4_place \
 	4_cts 5_1_grt 5_route 6_final
 LAYOUT_STAGES_dtb_top := 2_floorplan 3_1_scan 3_2_gpl 3_3_stitch 3_4_place \
-	4_cts 5_1_grt 5_route 6_final
+	4_cts 5_1_grt 5_route 5_hold 6_final
 layout_script_2_floorplan = flow/floorplan_$(patsubst dtb_%,%,$1).tcl flow/pins.tcl
 layout_script_3_1_scan = flow/scan_swap.tcl
 layout_script_3_2_gpl = flow/global_place.tcl
@@ -28,6 +28,7 @@ layout_script_3_4_place = flow/detail_place.tcl
 layout_script_4_cts = flow/clock_tree.tcl flow/corners.tcl
 layout_script_5_1_grt = flow/global_route.tcl flow/corners.tcl
 layout_script_5_route = flow/detail_route.tcl flow/corners.tcl
+layout_script_5_hold = flow/route_hold.tcl flow/corners.tcl
 layout_script_6_final = flow/final.tcl
 
 # What every stage of a level reads besides its script and the stage before it. The top reads

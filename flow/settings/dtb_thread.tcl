@@ -168,6 +168,8 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 # block's hold 4 to 6 ps worse than the block alone, and sign-off's extraction read the worst
 # hold at the fast corner 5 ps below the flow's last report (3.8 against 9.0).
 set hold_margin 15
+set hold_repair placed
+set routed_stage 5_route
 
 # global route
 # Against the flat 0.25 of placement, M2 keeps half its tracks for pin access (it carried only

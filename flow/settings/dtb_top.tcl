@@ -66,6 +66,10 @@ set port_registers {
     west u_flush_dist 1
 }
 
+# Rows at the ends of the partitions' pin spans, in both bands, kept from global placement
+set span_end_width 6.0
+set span_end_depth 6.0
+
 # pins
 # decode and stall at the north middle over the decode register, with core_clk and core_rst_n
 # between the two halves; replay at the south middle under the return register; flush and
@@ -98,19 +102,28 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # power grid
-# Rails and M5 and M6 straps feed the top's own cells. M7 straps on the partition pitch over
-# six reach the partitions' M6 pins, placed so that one pair lies over each SRAM column of every
-# partition. M8 and M9 straps run over the whole strip, M9 on 20.016 um for each rail, under the
-# feed pads. Cut pitches keep the upper vias apart as the kit's rules want.
+# Rails and M5 and M6 straps feed the top's own cells, with an M6 pair in the first rows of each
+# band next to the partitions. M7 straps on the partition pitch over six reach the partitions' M6
+# pins, placed so that one pair lies over each SRAM column of every partition, and a partition
+# grid adds a pair between each two of them over the partitions only, where M7 carries no
+# signals; the bands keep their M7 tracks. M8 and M9 carry power alone, so their straps are as
+# wide as the kit allows (2 um). M9 stays on 20.016 um for each rail under the feed pads, and M8
+# comes every 10 um for each rail, so that every pad has two M8 straps of its rail under it.
+#
+# The static drop follows from the feed model. A partition draws about 70 mA, 15 mA for each of
+# the 40 um pad cells over it. With 1.6 um M8 straps every 20 um and M9 straps fed only under
+# the pads, an M8 strap between two pad rows drew its current through 10 to 14 um of M9 (2.5 to
+# 3.5 ohm), and the mesh read 5 ohm a square each way: 19 to 21 mV over the partitions. M8 at
+# 2 um every 10 um reads 2 ohm a square, M9 at 2 um 4 ohm, and M7 with the added pairs 3.7.
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 10.008}
-set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
+set m6_strap {width 0.288 spacing 0.096 pitch 10.85 offset 4.27}
 set m7_strap {width 0.544 spacing 0.5 pitch 10.008}
 # centre of the pair over partition 0, from its west edge: 1 um west of the west column's middle,
 # which puts the pair five pitches on 1 um east of the east column's middle
 set m7_pair_centre 3.6
-set m8_strap {width 1.6 spacing 8.4 pitch 20.0 offset 2.0}
-set m9_strap {width 1.6 spacing 8.408 pitch 20.016}
+set m8_strap {width 2.0 spacing 3.0 pitch 10.0 offset 2.0}
+set m9_strap {width 2.0 spacing 8.008 pitch 20.016}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
@@ -141,7 +154,16 @@ set place_density 0.55
 set setup_margin 0
 
 # ports
+# The decode, flush and retirement inputs end at registers right at their pins, and their
+# minimum input delay is zero. With the clock's spread under the derates (about 45 ps at the
+# fast corner between the reference register's early and a port register's late arrival), each
+# needed about 40 ps of hold delay, which repair built from five or six buffers an input. Their
+# port buffer is the kit's largest delay cell (35 to 40 ps at the fast corner) instead, on the
+# data fields that go straight into their register. The valid, thread and retirement inputs,
+# whose setup paths pass the drop and steering logic first, keep a plain buffer.
 set port_buffer BUFx2_ASAP7_75t_R
+set port_delay_buffer HB4xp67_ASAP7_75t_R
+set port_delay_inputs {dec_uop* dec_tag* dec_mask* fl_tag* fl_slot* fl_replay*}
 
 # clock tree
 # The partition's buffers and clock wire value. The partitions' clock pins stay on the tree,
@@ -150,20 +172,33 @@ set clock_port core_clk
 set clock_wire_layer M5
 set clock_max_skew 30
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set partition_clock_buffer BUFx12f_ASAP7_75t_SL
 
 # timing repair after the tree
-# Hold is aimed 10 ps past zero, as in the partition, because the routed clock tree of the top
-# comes out up to 50 ps later than the estimate after the tree, and unevenly so.
-set hold_margin 10
+# Only setup is repaired after the tree and at global route. Hold is repaired once, on the
+# extracted wires of the routed top (stage 5_hold): the estimates after the tree and at global
+# route put the registers 50 to 60 ps apart from where routing puts them, and unevenly so, and
+# repair against them added 4,951 hold buffers, 3,136 of them at the decode register's inputs.
+# Hold is aimed 12 ps past zero: on the extracted wires the flow's last hold slack at the fast
+# corner equalled sign-off's (10.9 ps both), and the top needs 10.
+set hold_margin 12
+set hold_repair routed
+set routed_stage 5_hold
+# The two largest delay cells, which the libraries' list keeps from every other repair, serve the
+# routed hold repair alone, so that one cell takes the place of two or three buffers. Given the
+# smaller two and the plain buffers as well, the repair took those for nine cells in ten and
+# added 3,057 of them; with these two alone it added 1,617.
+set hold_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # global route
 # The partition's adjustments left 110 tracks of overflow on M2 and M4 in the bands, one or two
 # on each edge, which detailed routing cleared with no violation. M2 and M4 carry under a fifth of
 # the demand here, so they keep fewer tracks back than in the partition: 0.4 and 0.15 left 60, and
-# 0.3 and 0.1 left 11 (a halo of six rows along the partitions made no difference there), each routed
-# clean. They lie in the bands at the ends of the partitions' pin spans; with the reset
-# registers under the partitions' pins, 18 remain, and detailed routing is still clean.
-set layer_adjustments {M2 0.3 M3 0.35 M4 0.1 M5 0.2 M6 0.1 M7 0.1}
+# 0.3 and 0.1 left 11 to 18, each routed clean. With the soft blockages at the pin span ends and a
+# full route after the repair, 16 remained, one track each, all at the M5 strap columns in the
+# band rows next to the partitions: there the M2 to M5 via stacks of every rail already take M2
+# and M4 tracks, which the flat reserve counts a second time. M2 and M4 keep 0.25 and 0.05 back.
+set layer_adjustments {M2 0.25 M3 0.35 M4 0.05 M5 0.2 M6 0.1 M7 0.1}
 
 # fill
 set fill_cells {}
