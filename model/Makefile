@@ -14,7 +14,8 @@ ERRATUM := invariant "no replay of a freed row" failed
 
 # Each run names its model, an edit of the model's constants and the expected
 # result: pass, or the start of the one error that must be reported. Runs that
-# must fail use one thread, so that their traces are the shortest and repeatable.
+# must fail use one thread, so that their traces are the shortest and repeatable,
+# unless they name their threads.
 
 events-frozen.model := dtb_events
 events-frozen.expect := $(ERRATUM)
@@ -37,7 +38,16 @@ events-early-resume.expect := legal group dropped
 
 events-strict-latency.model := dtb_events
 events-strict-latency.edit := $(ECO);s/^  STRICT_LATENCY : false;/  STRICT_LATENCY : true;/
-events-strict-latency.expect := first replay group not at the fixed latency
+events-strict-latency.expect := pass
+
+events-three-threads.model := dtb_events
+events-three-threads.edit := $(ECO);s/^  STRICT_LATENCY : false;/  STRICT_LATENCY : true;/;s/^  THREADS : 2;/  THREADS : 3;/;s/^  SETS : 9;/  SETS : 27;/;s/^  ARBITER_ONLY : false;/  ARBITER_ONLY : true;/
+events-three-threads.expect := pass
+
+events-three-threads-tight.model := dtb_events
+events-three-threads-tight.edit := $(events-three-threads.edit);s/^  BOUND : 8;/  BOUND : 7;/
+events-three-threads-tight.expect := first replay group later than the bound
+events-three-threads-tight.threads := $(THREADS)
 
 pipeline-frozen.model := dtb_pipeline
 pipeline-frozen.expect := $(ERRATUM)
@@ -55,7 +65,8 @@ pipeline-eco.edit := $(ECO)
 pipeline-eco.expect := pass
 
 RUNS := events-frozen events-last-slot events-no-collision events-eco \
-        events-early-resume events-strict-latency \
+        events-early-resume events-strict-latency events-three-threads \
+        events-three-threads-tight \
         pipeline-frozen pipeline-last-slot pipeline-no-collision pipeline-eco
 
 # Deliberate faults on the fixed design, each caught by the named check
@@ -77,7 +88,7 @@ fault-no-empty-group.edit := $(ECO);s/^      s.job_valid := true;/      s.job_va
 fault-no-empty-group.expect := invariant "decoder waits only for a replay in flight" failed
 
 fault-no-first-priority.model := dtb_events
-fault-no-first-priority.edit := $(ECO);s/^    if eligible(u) & first_new(u).*then/    if false then/
+fault-no-first-priority.edit := $(ECO);s/^    return fresh(t) & !thread\[t\].empty;/    return false;/
 fault-no-first-priority.expect := empty group ahead of a first group with data
 
 fault-no-shift.model := dtb_pipeline
@@ -111,7 +122,7 @@ $(RUNS) $(FAULTS):
 	@mkdir -p $(BUILD)
 	@sed -e '$($@.edit)' $($@.model).m > $(BUILD)/$@.m
 	@if [ -n '$($@.edit)' ] && cmp -s $($@.model).m $(BUILD)/$@.m; then echo "$@: edit did not apply"; exit 1; fi
-	$(RUMUR) $(RUMURFLAGS) --threads $(if $(filter pass,$($@.expect))$(filter fault-%,$@),$(THREADS),1) --quiet --output $(BUILD)/$@.c $(BUILD)/$@.m
+	$(RUMUR) $(RUMURFLAGS) --threads $(or $($@.threads),$(if $(filter pass,$($@.expect))$(filter fault-%,$@),$(THREADS),1)) --quiet --output $(BUILD)/$@.c $(BUILD)/$@.m
 	$(CC) $(CFLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
 	@$(BUILD)/$@ > $(BUILD)/$@.log 2>&1; status=$$?; \
 	summary=$$(grep -o '[0-9]* states, [0-9]* rules fired in [0-9]*s' $(BUILD)/$@.log); \

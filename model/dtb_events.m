@@ -16,9 +16,16 @@ const
   -- decoder that takes rpl_last as its release and ignores dec_stall for one cycle
   EARLY_RESUME : false;
 
-  -- first group of a flush at exactly LATENCY even when the thread granted for it
-  -- is flushed again in the cycle of that grant
+  -- first group of every memory-ordering flush within BOUND cycles, with micro-ops
+  -- when a named thread that is not flushed again has any, unless the group granted
+  -- for it LATENCY cycles after the flush is lost to a flush of its thread
   STRICT_LATENCY : false;
+  BOUND : 8;
+
+  -- traffic cut down to what the arbiter sees, for runs with more threads: one
+  -- row in each thread, no retirement, and flushes at an inner slot of that row
+  -- or at a tag that matches nothing
+  ARBITER_ONLY : false;
 
   -- flush options of one thread: none, misprediction at a held row, at the last
   -- retired row or matching nothing, then memory ordering at a held row (last
@@ -31,10 +38,12 @@ const
   ORDERING_FREED : 3*ROWS+3;
   ORDERING_STRANGER : 3*ROWS+4;
 
-  -- flush choices of a cycle: none, one thread alone, or both threads with a
-  -- memory-ordering flush at held row 0 or matching nothing
-  PAIRS : 2*OPTIONS-1;
-  CHOICES : 2*OPTIONS+3;
+  -- flush choices of a cycle: none, one thread alone, or two threads or more with
+  -- a memory-ordering flush each at held row 0 or matching nothing (SETS is
+  -- 3^THREADS, one digit for each thread: none, held row, no match)
+  SINGLES : THREADS*(OPTIONS-1);
+  SETS : 9;
+  CHOICES : 1+SINGLES+SETS;
 
 type
   thread_t : 0..THREADS-1;
@@ -43,7 +52,7 @@ type
   groups_t : 0..ROWS+1;
   option_t : 0..OPTIONS-1;
   choice_t : 0..CHOICES-1;
-  quiet_t : 0..LATENCY+THREADS;
+  quiet_t : 0..LATENCY+2*THREADS;
   kind_t : enum { NONE, MISPREDICT, ORDERING };
   phase_t : enum { IDLE, READ, FIRST, RUN };
 
@@ -63,6 +72,8 @@ type
     expect_row : offset_t;
     quiet : quiet_t;
     released : boolean;
+    met : boolean;
+    excused : boolean;
 
     -- top
     west : kind_t;
@@ -91,6 +102,10 @@ var
   thread : array [thread_t] of thread_state_t;
   grant : 0..THREADS;
   last_granted : thread_t;
+  late_grant : 0..THREADS;
+  cohort_aged : array [thread_t] of boolean;
+  cohort_due : array [thread_t] of boolean;
+  early_kept : array [thread_t] of boolean;
   gated : boolean;
   south : record
     valid : boolean;
@@ -105,21 +120,59 @@ var
 
 -- Flush choices
 
+function set_digit(choice : choice_t; t : thread_t) : 0..2;
+var
+  rest : 0..SETS;
+begin
+  rest := choice - 1 - SINGLES;
+  for u : thread_t do
+    if u < t then
+      rest := rest / 3;
+    endif;
+  endfor;
+  return rest % 3;
+end;
+
 function option_of(choice : choice_t; t : thread_t) : option_t;
 begin
   if choice = 0 then
     return 0;
-  elsif choice < OPTIONS then
-    return t = 0 ? choice : 0;
-  elsif choice < PAIRS then
-    return t = 1 ? choice - OPTIONS + 1 : 0;
+  elsif choice <= SINGLES then
+    return (choice - 1) / (OPTIONS - 1) = t ? (choice - 1) % (OPTIONS - 1) + 1 : 0;
   endif;
 
-  -- both threads, bit t of the pair picks a tag that matches nothing
-  if ((choice - PAIRS) / (t + 1)) % 2 = 1 then
+  -- several threads, digit t picks none, held row 0 or a tag that matches nothing
+  switch set_digit(choice, t)
+  case 1:
+    return ORDERING_ROW + 1;
+  case 2:
     return ORDERING_STRANGER;
+  else
+    return 0;
+  endswitch;
+end;
+
+function arbiter_option(option : option_t) : boolean;
+begin
+  return option = 0 | option = MISPREDICT_STRANGER | option = ORDERING_ROW + 1
+    | option = ORDERING_STRANGER;
+end;
+
+-- a set choice names two threads or more, the others repeat a single flush
+function choice_allowed(choice : choice_t) : boolean;
+var
+  named : 0..THREADS;
+begin
+  if choice <= SINGLES then
+    return true;
   endif;
-  return ORDERING_ROW + 1;
+  named := 0;
+  for u : thread_t do
+    if set_digit(choice, u) != 0 then
+      named := named + 1;
+    endif;
+  endfor;
+  return named >= 2;
 end;
 
 function kind_of(option : option_t) : kind_t;
@@ -196,20 +249,72 @@ begin
   return requesting(t) & (grant != t | more(t)) & thread[t].west = NONE;
 end;
 
--- first groups, non-empty before empty, lowest thread first, else round-robin
+function fresh(t : thread_t) : boolean;
+begin
+  return eligible(t) & first_new(t);
+end;
+
+-- a grant is lost when its thread is flushed in the cycle of the grant or the next
+function aged_met() : boolean;
+begin
+  return exists u : thread_t do cohort_aged[u] & grant = u & thread[u].west = NONE endexists;
+end;
+
+function due_met() : boolean;
+begin
+  return exists u : thread_t do early_kept[u] & thread[u].west = NONE endexists;
+end;
+
+function aged(t : thread_t) : boolean;
+begin
+  return cohort_aged[t] & eligible(t) & grant != t & !aged_met();
+end;
+
+function due(t : thread_t) : boolean;
+begin
+  return cohort_due[t] & eligible(t) & grant != t & !due_met();
+end;
+
+function waiting(t : thread_t) : boolean;
+begin
+  return eligible(t) & !first_new(t) & grant != t & thread[t].first;
+end;
+
+-- priority classes: the cohort in its last cycle, the cohort of the cycle before,
+-- the new cohort, then first groups still waiting, each with micro-ops first
+function in_class(t : thread_t; class : 0..7) : boolean;
+begin
+  switch class
+  case 0:
+    return due(t) & !thread[t].empty;
+  case 1:
+    return due(t);
+  case 2:
+    return aged(t) & !thread[t].empty;
+  case 3:
+    return aged(t);
+  case 4:
+    return fresh(t) & !thread[t].empty;
+  case 5:
+    return fresh(t);
+  case 6:
+    return waiting(t) & !thread[t].empty;
+  else
+    return waiting(t);
+  endswitch;
+end;
+
+-- lowest thread of the first class that has one, else round-robin
 function arbitrate() : 0..THREADS;
 var
   t : thread_t;
 begin
-  for u : thread_t do
-    if eligible(u) & first_new(u) & !thread[u].empty then
-      return u;
-    endif;
-  endfor;
-  for u : thread_t do
-    if eligible(u) & first_new(u) then
-      return u;
-    endif;
+  for class : 0..7 do
+    for u : thread_t do
+      if in_class(u, class) then
+        return u;
+      endif;
+    endfor;
   endfor;
   for step : 1..THREADS do
     t := (last_granted + step) % THREADS;
@@ -218,6 +323,16 @@ begin
     endif;
   endfor;
   return THREADS;
+end;
+
+-- members of the cohort of a flush quiet cycles ago that still wait for a first group
+procedure excuse(quiet : quiet_t);
+begin
+  for u : thread_t do
+    if thread[u].expect_active & thread[u].expect_first & thread[u].quiet = quiet then
+      thread[u].excused := true;
+    endif;
+  endfor;
 end;
 
 
@@ -232,7 +347,16 @@ begin
     assert s.expect_active "replay group that rename does not expect";
     assert south.first = s.expect_first "rpl_first out of place";
     if south.first then
-      assert s.quiet <= LATENCY + THREADS - 1 "first replay group late";
+      assert s.quiet <= LATENCY + THREADS - 1 | s.excused "first replay group late";
+      for u : thread_t do
+        alias o : thread[u] do
+          if u != t & o.expect_active & o.expect_first & o.quiet = s.quiet then
+            o.met := o.met | !south.empty | o.expect_empty;
+          endif;
+        endalias;
+      endfor;
+      undefine s.met;
+      undefine s.excused;
     else
       assert s.quiet <= THREADS "replay group late";
     endif;
@@ -332,6 +456,8 @@ begin
       undefine s.expect_empty;
       undefine s.expect_row;
       undefine s.quiet;
+      undefine s.met;
+      undefine s.excused;
       s.job_valid := false;
       undefine s.job_start;
       undefine s.job_groups;
@@ -359,6 +485,8 @@ begin
     if kind = ORDERING then
       s.waiting := true;
       s.quiet := 0;
+      s.met := false;
+      s.excused := false;
       s.expect_active := true;
       s.expect_first := true;
       s.job_valid := true;
@@ -461,25 +589,38 @@ var
   t : thread_t;
   due : boolean;
   due_data : boolean;
+  older : boolean;
+  next_aged : array [thread_t] of boolean;
+  next_due : array [thread_t] of boolean;
+  next_kept : array [thread_t] of boolean;
 begin
   -- first group of a flush six cycles ago
   due := false;
   due_data := false;
+  older := false;
   for u : thread_t do
     if thread[u].expect_active & thread[u].expect_first & thread[u].quiet = LATENCY then
       due := true;
       due_data := due_data | !thread[u].expect_empty;
     endif;
+    if thread[u].expect_active & thread[u].expect_first & thread[u].quiet > LATENCY then
+      older := true;
+    endif;
   endfor;
   -- A flush of the granted thread in the cycle of its first grant stops the
   -- south register from loading that group, and a group that does reach rpl_
-  -- may belong to a thread flushed in the cycle before.
-  if due & (STRICT_LATENCY | !gated) then
+  -- may belong to a thread flushed in the cycle before. First groups of older
+  -- flushes still on their way may go first.
+  if due & !gated then
     assert south.valid & south.first
-      & (thread[south.thread].west != NONE
+      & (older
+         | thread[south.thread].west != NONE
          | (thread[south.thread].expect_active & thread[south.thread].quiet = LATENCY))
       "first replay group not at the fixed latency";
-    assert !due_data | !south.empty "empty group ahead of a first group with data";
+    if thread[south.thread].west = NONE & thread[south.thread].expect_active
+       & thread[south.thread].quiet = LATENCY then
+      assert !due_data | !south.empty "empty group ahead of a first group with data";
+    endif;
   endif;
 
   -- group on rpl_; one in the cycle after a flush belongs to the ended replay
@@ -490,6 +631,15 @@ begin
     receive_group();
     thread[south.thread].released := EARLY_RESUME & south.last;
   endif;
+
+  -- first group of each flush within BOUND cycles
+  for u : thread_t do
+    alias s : thread[u] do
+      if s.expect_active & s.expect_first & s.quiet >= BOUND then
+        assert s.met | (s.excused & !STRICT_LATENCY) "first replay group later than the bound";
+      endif;
+    endalias;
+  endfor;
 
   -- drop rules
   if decode < THREADS then
@@ -512,6 +662,32 @@ begin
   next_grant := arbitrate();
   if next_grant < THREADS then
     last_granted := next_grant;
+  endif;
+  for u : thread_t do
+    next_aged[u] := fresh(u);
+    next_due[u] := cohort_aged[u] & eligible(u) & grant != u;
+    next_kept[u] := cohort_aged[u] & grant = u & thread[u].west = NONE;
+  endfor;
+
+  -- A first group granted LATENCY cycles after its flush and lost to a flush of
+  -- its thread in this cycle or the next leaves the flush's other first groups
+  -- no cycle within the bound.
+  for u : thread_t do
+    if kind_of(option_of(choice, u)) != NONE then
+      if next_grant = u & thread[u].expect_active & thread[u].expect_first & thread[u].quiet = LATENCY then
+        excuse(LATENCY);
+      endif;
+      if late_grant = u then
+        excuse(LATENCY + 1);
+      endif;
+    endif;
+  endfor;
+  late_grant := THREADS;
+  if next_grant < THREADS then
+    if thread[next_grant].expect_active & thread[next_grant].expect_first
+       & thread[next_grant].quiet = LATENCY then
+      late_grant := next_grant;
+    endif;
   endif;
 
   -- stall and replaying state
@@ -581,14 +757,19 @@ begin
     south.valid := false;
   endif;
   grant := next_grant;
+  cohort_aged := next_aged;
+  cohort_due := next_due;
+  early_kept := next_kept;
 end;
 
 ruleset decode : 0..THREADS; retire : 0..THREADS; choice : choice_t do
   rule "cycle"
     (decode = THREADS | (!thread[decode].waiting & (!thread[decode].stall_seen | thread[decode].released)))
     & (retire = THREADS | thread[retire].held > 0)
-    & option_allowed(0, option_of(choice, 0), retire = 0)
-    & option_allowed(1, option_of(choice, 1), retire = 1)
+    & (!ARBITER_ONLY | ((decode = THREADS | thread[decode].count = 0) & retire = THREADS
+       & forall u : thread_t do arbiter_option(option_of(choice, u)) endforall))
+    & choice_allowed(choice)
+    & forall u : thread_t do option_allowed(u, option_of(choice, u), retire = u) endforall
   ==>
   begin
     cycle(decode, retire, choice);
@@ -619,6 +800,12 @@ begin
   endfor;
   grant := THREADS;
   last_granted := THREADS - 1;
+  late_grant := THREADS;
+  for t : thread_t do
+    cohort_aged[t] := false;
+    cohort_due[t] := false;
+    early_kept[t] := false;
+  endfor;
   gated := false;
   undefine south;
   south.valid := false;
