@@ -1,10 +1,9 @@
 // Replay arbiter near the south register. The first groups of one flush become ready in
-// the same cycle, so we treat them as a cohort and serve the oldest cohort that has not
-// yet had a group taken, its groups with micro-ops before its empty ones, lowest thread
-// first. A cohort stays ahead of younger ones for three cycles, the last cycle in which
-// a grant still puts its group on rpl_ eight cycles after the flush, and its other first
-// groups then fall back behind new cohorts. Below the cohorts come first groups still
-// waiting, then round-robin after the last granted thread.
+// the same cycle, so we treat them as a cohort and serve the oldest cohort without a safe
+// grant first, its groups with micro-ops before its empty ones, lowest thread first. A
+// cohort keeps that place for three cycles, because a grant in the third is the last to
+// reach rpl_ within eight cycles of the flush. First groups left behind then wait below
+// the cohorts, and round-robin after the last granted thread comes last.
 module dtb_replay_arb (
   input  logic       clk,
   input  logic       rst_n,
