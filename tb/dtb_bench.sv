@@ -189,6 +189,7 @@ package dtb_bench_pkg;
                totals[CNT_UNMATCHED], totals[CNT_EMPTY_RETIRE]);
       $display("largest latency from a memory-ordering flush: %0d cycles to its first group, %0d to its first micro-op",
                model.max_flush_to_replay, model.max_flush_to_first_uop);
+      $display("flushes past the bound after their grant of c+6 was lost: %0d", model.excused_flushes);
       if (model.max_flush_to_replay >= 0) $display("FIGURE flush_to_replay_cycles %0d", model.max_flush_to_replay);
       if (model.max_flush_to_first_uop >= 0) $display("FIGURE flush_to_first_uop_cycles %0d", model.max_flush_to_first_uop);
       if (model.errors == 0) begin
@@ -1645,12 +1646,13 @@ package dtb_bench_pkg;
         dtb_flush_record record = model.records[i];
         int any = (record.first_any < 0) ? -1 : record.first_any - record.cycle;
         int uop = (record.first_nonempty < 0) ? -1 : record.first_nonempty - record.cycle;
-        if (any > worst_any) worst_any = any;
-        if (uop > worst_uop) worst_uop = uop;
+        if (!record.excused && any > worst_any) worst_any = any;
+        if (!record.excused && uop > worst_uop) worst_uop = uop;
         if (record.late) missed = 1'b1;
         if (i > first_record) result = {result, ","};
         result = {result, $sformatf(" +%0d: %0d/%0d", record.cycle - start, any, uop)};
         if (record.late) result = {result, " late"};
+        if (record.excused) result = {result, " excused"};
       end
       if (missed) $display("latency miss %s: flushes%s | first group/first micro-op after%s", name, pattern_text(flushes), result);
     endtask
@@ -1712,6 +1714,7 @@ package dtb_bench_pkg;
       int worst_uop = -1;
       int patterns = 0;
       int misses = 0;
+      int first;
       bit missed;
 
       error_limit = 2000;
@@ -1748,6 +1751,20 @@ package dtb_bench_pkg;
       run_pattern("cut of every thread", flushes, worst_any, worst_uop, missed);
       patterns++;
       misses += missed;
+
+      // The grant of c+6 goes to thread 1 because thread 0's group of c+4 was dropped at
+      // rename, and a flush of thread 1 in c+6 takes it. Thread 2 then leaves in c+9, which
+      // the bound allows for this case alone.
+      first = model.records.size();
+      flushes = '{pattern_entry(0, 8'b0000_0111, 8'b0000_0111), pattern_entry(1, 8'b0000_1000, 8'b0000_1000),
+                  pattern_entry(5, 8'b0000_0001, 8'b0000_0001), pattern_entry(6, 8'b0000_0010, 8'b0000_0010)};
+      run_pattern("grant of c+6 lost", flushes, worst_any, worst_uop, missed);
+      patterns++;
+      misses += missed;
+      if (!model.records[first].excused || model.records[first].first_any != model.records[first].cycle + 9)
+        fail($sformatf("grant of c+6 lost: flush of cycle %0d excused %b, first group after %0d cycles, expected 9",
+                       model.records[first].cycle, model.records[first].excused,
+                       model.records[first].first_any - model.records[first].cycle));
 
       // seeded search
       for (int i = 0; i < 320; i++) begin

@@ -182,6 +182,9 @@ package dtb_ref_pkg;
     bit       late;
     int       first_any;
     int       first_nonempty;
+    int       third_grant;
+    bit       third_lost;
+    bit       excused;
 
     function new(int when);
       cycle = when;
@@ -193,6 +196,9 @@ package dtb_ref_pkg;
       late = 1'b0;
       first_any = -1;
       first_nonempty = -1;
+      third_grant = -1;
+      third_lost = 1'b0;
+      excused = 1'b0;
     endfunction
   endclass
 
@@ -393,6 +399,11 @@ package dtb_ref_pkg;
     int last_granted;
     replay_group_t south;
 
+    // arbiter history by cycle: the new cohort, the grant chosen and the eligible threads
+    bit [7:0] cohort_at [HISTORY];
+    int granted_at [HISTORY];
+    bit [7:0] eligible_at [HISTORY];
+
     int last_flush_cycle [THREADS];
     int previous_flush_cycle [THREADS];
     int open_record [THREADS];
@@ -420,6 +431,7 @@ package dtb_ref_pkg;
     int max_flush_to_replay;
     int max_flush_to_first_uop;
     int replay_groups_seen;
+    int excused_flushes;
     int latency_next;
 
     function new();
@@ -433,6 +445,7 @@ package dtb_ref_pkg;
       max_flush_to_replay = -1;
       max_flush_to_first_uop = -1;
       replay_groups_seen = 0;
+      excused_flushes = 0;
       latency_next = 0;
       clear_core();
       down = 1'b1;
@@ -466,6 +479,11 @@ package dtb_ref_pkg;
       activations.delete();
       grant = -1;
       last_granted = THREADS - 1;
+      for (int h = 0; h < HISTORY; h++) begin
+        cohort_at[h] = '0;
+        granted_at[h] = -1;
+        eligible_at[h] = '0;
+      end
       south = '{default: '0};
       south.row = -1;
       foreach (records[i])
@@ -620,13 +638,13 @@ package dtb_ref_pkg;
         if (!record.superseded[t]) begin
           if (record.first_any < 0) begin
             record.first_any = cycle;
-            if (cycle - record.cycle > max_flush_to_replay) max_flush_to_replay = cycle - record.cycle;
+            if (!record.excused && cycle - record.cycle > max_flush_to_replay) max_flush_to_replay = cycle - record.cycle;
             if (record.late) $display("cycle %0d: late first group of the flush of cycle %0d, after %0d cycles",
                                       cycle, record.cycle, cycle - record.cycle);
           end
           if (group.mask != 0 && record.first_nonempty < 0) begin
             record.first_nonempty = cycle;
-            if (cycle - record.cycle > max_flush_to_first_uop) max_flush_to_first_uop = cycle - record.cycle;
+            if (!record.excused && cycle - record.cycle > max_flush_to_first_uop) max_flush_to_first_uop = cycle - record.cycle;
             if (record.late) $display("cycle %0d: late first micro-op of the flush of cycle %0d, after %0d cycles",
                                       cycle, record.cycle, cycle - record.cycle);
           end
@@ -659,18 +677,33 @@ package dtb_ref_pkg;
     function void judge_latency(int cycle, dtb_flush_record record);
       bit [7:0] running = record.threads & ~record.superseded;
       bit [7:0] running_uops = record.nonempty & ~record.superseded;
+      bit miss_any;
+      bit miss_uop;
       string what = $sformatf("memory-ordering flush of cycle %0d (threads %b, with micro-ops %b, ended early %b)",
                               record.cycle, record.threads, record.nonempty, record.threads & record.superseded);
 
       if (record.cancelled || running == 0) return;
-      if (record.first_any < 0) begin
+      miss_any = record.first_any < 0;
+      miss_uop = running_uops != 0 && record.first_nonempty < 0;
+      if (!miss_any && !miss_uop) return;
+
+      // The grant of c+6 was the last one that could reach rpl_ by c+8, and a flush of its
+      // thread took it. The specification leaves this flush without a bound.
+      if (record.third_lost) begin
+        record.excused = 1'b1;
+        excused_flushes++;
+        if (trace) $display("trace %0d: %s past the bound, its grant of cycle %0d lost to a flush of thread %0d",
+                            cycle, what, record.cycle + 6, record.third_grant);
+        return;
+      end
+
+      record.late = 1'b1;
+      if (miss_any) begin
         fail(cycle, $sformatf("%s: no group within %0d cycles", what, LATENCY_BOUND));
-        record.late = 1'b1;
         if (max_flush_to_replay <= LATENCY_BOUND) max_flush_to_replay = LATENCY_BOUND + 1;
       end
-      if (running_uops != 0 && record.first_nonempty < 0) begin
+      if (miss_uop) begin
         fail(cycle, $sformatf("%s: no group with micro-ops within %0d cycles", what, LATENCY_BOUND));
-        record.late = 1'b1;
         if (max_flush_to_first_uop <= LATENCY_BOUND) max_flush_to_first_uop = LATENCY_BOUND + 1;
       end
     endfunction
@@ -727,20 +760,45 @@ package dtb_ref_pkg;
       end
     endfunction
 
+    function int slot_of(int cycle);
+      return ((cycle % HISTORY) + HISTORY) % HISTORY;
+    endfunction
+
+    // first group of the lowest thread in a set, one with micro-ops before an empty one
+    function int pick_first(bit [7:0] candidates, bit [7:0] empty);
+      for (int t = 0; t < THREADS; t++)
+        if (candidates[t] && !empty[t]) return t;
+      for (int t = 0; t < THREADS; t++)
+        if (candidates[t]) return t;
+      return -1;
+    endfunction
+
     // replay arbiter and south register for cycle k
     function void arbiter_step(int cycle);
-      bit request [THREADS];
-      bit more [THREADS];
-      bit first_new [THREADS];
-      bit empty [THREADS];
-      bit waiting [THREADS];
-      bit waiting_empty [THREADS];
-      bit eligible [THREADS];
+      bit [7:0] request;
+      bit [7:0] more;
+      bit [7:0] first_new;
+      bit [7:0] stage_first;
+      bit [7:0] empty;
+      bit [7:0] eligible;
+      bit [7:0] granted;
+      bit [7:0] second_members;
+      bit [7:0] third_members;
+      bit [7:0] second_waiting;
+      bit [7:0] third_waiting;
+      bit [7:0] waiting;
+      bit second_served;
+      bit third_served;
+      int second_grant;
+      int third_grant;
       int chosen = -1;
       replay_group_t taken;
 
       south = '{default: '0};
       south.row = -1;
+      cohort_at[slot_of(cycle)] = '0;
+      granted_at[slot_of(cycle)] = -1;
+      eligible_at[slot_of(cycle)] = '0;
       if (down) return;
 
       // P1 of flushes two cycles old replaces the sequencer state
@@ -749,23 +807,18 @@ package dtb_ref_pkg;
         current[started.thread] = started.replay;
       end
 
+      // partition requests
       for (int t = 0; t < THREADS; t++) begin
         int left = 0;
         first_new[t] = 1'b0;
+        stage_first[t] = 1'b0;
         empty[t] = 1'b0;
-        waiting[t] = 1'b0;
-        waiting_empty[t] = 1'b0;
         if (current[t] != null) begin
           if (cycle >= current[t].request_cycle) left = current[t].groups.size();
           if (left >= 1) begin
-            // a first group still in the stage register, new in this cycle or waiting
-            if (cycle == current[t].request_cycle) begin
-              first_new[t] = 1'b1;
-              empty[t] = current[t].groups[0].mask == 0;
-            end else if (current[t].groups[0].first && grant != t) begin
-              waiting[t] = current[t].groups[0].mask != 0;
-              waiting_empty[t] = current[t].groups[0].mask == 0;
-            end
+            first_new[t] = cycle == current[t].request_cycle;
+            stage_first[t] = current[t].groups[0].first;
+            empty[t] = current[t].groups[0].mask == 0;
           end
         end
         request[t] = left >= 1;
@@ -774,21 +827,46 @@ package dtb_ref_pkg;
           request[t] = 1'b0;
           more[t] = 1'b0;
           first_new[t] = 1'b0;
-          empty[t] = 1'b0;
         end
         eligible[t] = request[t] && (grant != t || more[t]) && !flush_on_port(t, cycle - 1);
       end
+      granted = (grant >= 0) ? 8'(1 << grant) : 8'd0;
 
-      for (int t = 0; t < THREADS && chosen < 0; t++)
-        if (eligible[t] && first_new[t] && !empty[t]) chosen = t;
-      for (int t = 0; t < THREADS && chosen < 0; t++)
-        if (eligible[t] && waiting[t]) chosen = t;
-      for (int t = 0; t < THREADS && chosen < 0; t++)
-        if (eligible[t] && first_new[t]) chosen = t;
-      for (int t = 0; t < THREADS && chosen < 0; t++)
-        if (eligible[t] && waiting_empty[t]) chosen = t;
+      // A cohort in its second cycle is served by its grant of the first cycle, unless a
+      // flush in that cycle cut it at the south register.
+      second_members = cohort_at[slot_of(cycle - 1)];
+      second_grant = granted_at[slot_of(cycle - 1)];
+      second_served = second_grant >= 0 && second_members[second_grant] && !flush_on_port(second_grant, cycle - 1);
+      second_waiting = second_members & eligible & ~granted & stage_first;
+
+      // In its third cycle only the grant of its first cycle counts, and it must also have
+      // outlived a flush in the second cycle, which makes rename drop the group.
+      third_grant = granted_at[slot_of(cycle - 2)];
+      third_members = cohort_at[slot_of(cycle - 2)] & eligible_at[slot_of(cycle - 1)];
+      if (third_grant >= 0) third_members[third_grant] = 1'b0;
+      third_served = third_grant >= 0 && cohort_at[slot_of(cycle - 2)][third_grant]
+                     && !flush_on_port(third_grant, cycle - 2) && !flush_on_port(third_grant, cycle - 1);
+      third_waiting = third_members & eligible & ~granted & stage_first;
+
+      if (second_served) second_waiting = '0;
+      if (third_served) third_waiting = '0;
+      waiting = eligible & stage_first & ~first_new & ~granted & ~second_waiting & ~third_waiting;
+
+      // rules in order, lowest thread first within a rule
+      chosen = pick_first(third_waiting, empty);
+      if (chosen >= 0) begin
+        dtb_replay replay = current[chosen];
+        if (replay.flush_id >= 0) records[replay.flush_id].third_grant = chosen;
+      end
+      if (chosen < 0) chosen = pick_first(second_waiting, empty);
+      if (chosen < 0) chosen = pick_first(eligible & first_new, empty);
+      if (chosen < 0) chosen = pick_first(waiting, empty);
       for (int i = 1; i <= THREADS && chosen < 0; i++)
         if (eligible[(last_granted + i) % THREADS]) chosen = (last_granted + i) % THREADS;
+
+      cohort_at[slot_of(cycle)] = eligible & first_new;
+      granted_at[slot_of(cycle)] = chosen;
+      eligible_at[slot_of(cycle)] = eligible;
 
       // the stage register granted in this cycle goes to the south register
       if (grant >= 0) begin
@@ -850,6 +928,9 @@ package dtb_ref_pkg;
             events[t].flush_slot = port.fl_slot[2*t +: 2];
             counts[t][CNT_FLUSHES]++;
             busy[t] = 1'b1;
+            for (int i = latency_next; i < records.size(); i++)
+              if (records[i].third_grant == t && (cycle == records[i].cycle + 6 || cycle == records[i].cycle + 7))
+                records[i].third_lost = 1'b1;
             if (port.fl_replay[t] && record_index < 0) begin
               dtb_flush_record record = new(cycle);
               records.push_back(record);
