@@ -66,7 +66,6 @@
       "+test=random +seed=4",
       "+test=flush_cases",
       "+test=replay_cases",
-      "+test=flush_latency",
       "+test=link_rules",
       "+test=config",
       "+test=core_reset",

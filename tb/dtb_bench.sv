@@ -1592,6 +1592,11 @@ package dtb_bench_pkg;
       set_mix(60, 60, 40, 15, 85, 50);
       traffic_on = 1'b1;
       idle(1500);
+      traffic_on = 1'b0;
+      wait_idle(20);
+      for (int t = 0; t < THREADS; t++) retire_all(t);
+
+      flush_latency_search();
       end_checks();
     endtask
 
@@ -1708,7 +1713,8 @@ package dtb_bench_pkg;
       flushes.sort(entry) with (entry.offset);
     endfunction
 
-    task test_flush_latency();
+    // The error limit is raised so that the search goes on past a miss and prints them all.
+    task flush_latency_search();
       pattern_flush_t flushes[$];
       int worst_any = -1;
       int worst_uop = -1;
@@ -1718,7 +1724,6 @@ package dtb_bench_pkg;
       bit missed;
 
       error_limit = 2000;
-      start_up();
       enqueue_each(3);
       idle(4);
 
@@ -1774,10 +1779,9 @@ package dtb_bench_pkg;
         misses += missed;
       end
 
-      $display("flush_latency: %0d patterns, %0d with a flush past %0d cycles; largest %0d cycles to a first group, %0d to a first micro-op",
+      $display("flush latency search: %0d patterns, %0d with a flush past %0d cycles; largest %0d cycles to a first group, %0d to a first micro-op",
                patterns, misses, LATENCY_BOUND, worst_any, worst_uop);
       for (int t = 0; t < THREADS; t++) retire_all(t);
-      end_checks();
     endtask
 
     // link rules, disable, watermark and empty retirement
@@ -2424,7 +2428,6 @@ package dtb_bench_pkg;
         "random":        test_random();
         "flush_cases":   test_flush_cases();
         "replay_cases":  test_replay_cases();
-        "flush_latency": test_flush_latency();
         "link_rules":    test_link_rules();
         "config":        test_config();
         "core_reset":    test_core_reset();
