@@ -295,7 +295,16 @@ rtl, tb, sim, doc, designs and model under build/eco/src.
      hit_row = '0;
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -131,13 +131,15 @@
+@@ -46,7 +46,7 @@
+         rtl/*.sv tb/dtb_ref_model.sv tb/dtb_bench.sv tb/dtb_tb.sv -o tb
+     obj_dir/tb +test=random +seed=2 +period_ns=1.25
+ 
+-The eleven runs of the list take about 11 s together in Verilator. The same files
++The twelve runs of the list take about 11 s together in Verilator. The same files
+ run in the four-state simulator (see tools/). A passing run ends with
+ the line ``BENCH PASS``. A failing run prints each error with its core cycle, then
+ ``BENCH FAIL``, and calls ``$error``. ``+trace`` prints every port event that reaches
+@@ -145,13 +145,15 @@
                                    ``fab_rst_n`` rises, registers back at their reset values,
                                    and traffic that shows the values sent to the core. The
                                    counters keep counting through it.
@@ -314,9 +323,9 @@ rtl, tb, sim, doc, designs and model under build/eco/src.
 +head. It fails on the frozen design, whose memory-ordering flush replays from inside the
 +freed row.
  
- Checks in every run
- -------------------
-@@ -222,12 +224,10 @@
+ Flush latency search
+ ~~~~~~~~~~~~~~~~~~~~
+@@ -274,12 +276,10 @@
  What the random traffic leaves out
  ----------------------------------
  
@@ -335,7 +344,7 @@ rtl, tb, sim, doc, designs and model under build/eco/src.
  -----------
 --- a/tb/dtb_bench.sv
 +++ b/tb/dtb_bench.sv
-@@ -299,10 +299,9 @@
+@@ -312,10 +312,9 @@
        end
        if (!found) tag = unmatched_tag(thread);
  
@@ -348,7 +357,7 @@ rtl, tb, sim, doc, designs and model under build/eco/src.
          if (part.last_freed_valid && tag == part.last_freed_tag) return;
        end
        add_flush(port, thread, replay, tag, slot);
-@@ -2106,7 +2105,7 @@
+@@ -2379,7 +2378,7 @@
        end_checks();
      endtask
  
