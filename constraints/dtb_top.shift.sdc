@@ -99,8 +99,15 @@ set_false_path -hold -from [get_ports core_rst_n]
 # The functional crossings keep their functional bound. They end at the D pins of the receiving
 # registers, which scan_en deselects in shift, so their hold is not checked; the scan links end at
 # SI pins and stay timed both ways.
-set functional_ends [get_pins */D]
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks core_clk] -to $functional_ends
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks fab_clk] -to $functional_ends
-set_false_path -hold -from [get_clocks core_clk] -to $functional_ends
-set_false_path -hold -from [get_clocks fab_clk] -to $functional_ends
+foreach clock {core_clk fab_clk} {
+    set functional_ends($clock) {}
+    foreach pin [all_registers -clock $clock -data_pins] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+            lappend functional_ends($clock) $pin
+        }
+    }
+}
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks core_clk] -to $functional_ends(fab_clk)
+set_max_delay -ignore_clock_latency 1250 -from [get_clocks fab_clk] -to $functional_ends(core_clk)
+set_false_path -hold -from [get_clocks core_clk] -to $functional_ends(fab_clk)
+set_false_path -hold -from [get_clocks fab_clk] -to $functional_ends(core_clk)
