@@ -266,7 +266,19 @@ if {$mode ne "func"} {
     # clock tree delay that the views give the top
     set delays {}
     foreach instance $partitions {
-        set vertex [lindex [[get_pins $instance/$clock_port] vertices] 0]
+        # the first cell inside the partition that the clock pin's net reaches
+        set first ""
+        foreach pin [get_pins -of_objects [get_nets $instance/$clock_port]] {
+            if {[get_full_name $pin] ne "$instance/$clock_port" && [get_property $pin direction] eq "input"} {
+                set first $pin
+                break
+            }
+        }
+        if {$first eq ""} {
+            fail "no cell on $instance/$clock_port"
+            continue
+        }
+        set vertex [lindex [$first vertices] 0]
         set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
         set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
         if {$early eq "NULL" || $late eq "NULL"} {
