@@ -54,6 +54,26 @@ proc read_constraints {{scan_enable_free 0}} {
         set ::scan_enable_free 1
     }
     read_sdc $::sdc
+    partition_budgets
+}
+
+# The partitions' input budgets, for the flow alone. Sign-off times the top through the
+# partitions' views, whose setup checks at the pins leave the top more than the budgets give it,
+# so the flow holds the top's paths into the partitions to the budgets, less the skew bound
+# between the levels' registers. The top's sign-off constraints stay as they are, and flat
+# timing checks the budgets themselves.
+proc partition_budgets {} {
+    global partition_input_budgets budget_skew
+    if {![info exists partition_input_budgets]} {
+        return
+    }
+    foreach {pattern budget} $partition_input_budgets {
+        set pins [get_pins -quiet u_thread_*/$pattern]
+        if {![llength $pins]} {
+            error "no partition pin matches $pattern"
+        }
+        set_max_delay -ignore_clock_latency [expr {$budget - $budget_skew}] -to $pins
+    }
 }
 
 # wire values and routing layers, after the design is read

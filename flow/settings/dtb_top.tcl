@@ -153,6 +153,17 @@ set place_density 0.55
 # placement repair
 set setup_margin 0
 
+# partition budgets
+# The maximum input delays of the partition's functional SDC, which the flow holds the top's
+# paths into the partitions to, less the bound on the skew between the levels' registers. Flat
+# timing reads the partition's SDC itself, so a budget changed there and not here shows there.
+set partition_input_budgets {
+    enq_valid 850 enq_mask* 850 enq_tag* 850 enq_uop* 850
+    fl_valid 850 fl_replay 850 fl_tag* 850 fl_slot* 850 ret_valid 850
+    rst_n 500 rpl_gnt 550
+}
+set budget_skew 15
+
 # ports
 # The decode, flush and retirement inputs end at registers right at their pins, and their
 # minimum input delay is zero. With the clock's spread under the derates (about 45 ps at the
