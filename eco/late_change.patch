@@ -126,15 +126,15 @@ rtl, tb, sim, doc, designs and model under build/eco/src.
  ERRATUM := invariant "no replay of a freed row" failed
  
  # Each run names its model, an edit of the model's constants and the expected
-@@ -17,6 +17,7 @@
- # must fail use one thread, so that their traces are the shortest and repeatable.
+@@ -18,6 +18,7 @@
+ # unless they name their threads.
  
  events-frozen.model := dtb_events
 +events-frozen.edit := $(FROZEN)
  events-frozen.expect := $(ERRATUM)
  
  events-last-slot.model := dtb_events
-@@ -28,18 +29,18 @@
+@@ -29,19 +30,18 @@
  events-no-collision.expect := pass
  
  events-eco.model := dtb_events
@@ -149,14 +149,23 @@ rtl, tb, sim, doc, designs and model under build/eco/src.
  events-strict-latency.model := dtb_events
 -events-strict-latency.edit := $(ECO);s/^  STRICT_LATENCY : false;/  STRICT_LATENCY : true;/
 +events-strict-latency.edit := s/^  STRICT_LATENCY : false;/  STRICT_LATENCY : true;/
- events-strict-latency.expect := first replay group not at the fixed latency
+ events-strict-latency.expect := pass
+ 
+ events-three-threads.model := dtb_events
+-events-three-threads.edit := $(ECO);s/^  STRICT_LATENCY : false;/  STRICT_LATENCY : true;/;s/^  THREADS : 2;/  THREADS : 3;/;s/^  SETS : 9;/  SETS : 27;/;s/^  ARBITER_ONLY : false;/  ARBITER_ONLY : true;/
++events-three-threads.edit := s/^  STRICT_LATENCY : false;/  STRICT_LATENCY : true;/;s/^  THREADS : 2;/  THREADS : 3;/;s/^  SETS : 9;/  SETS : 27;/;s/^  ARBITER_ONLY : false;/  ARBITER_ONLY : true;/
+ events-three-threads.expect := pass
+ 
+ events-three-threads-tight.model := dtb_events
+@@ -50,6 +50,7 @@
+ events-three-threads-tight.threads := $(THREADS)
  
  pipeline-frozen.model := dtb_pipeline
 +pipeline-frozen.edit := $(FROZEN)
  pipeline-frozen.expect := $(ERRATUM)
  
  pipeline-last-slot.model := dtb_pipeline
-@@ -51,7 +52,6 @@
+@@ -61,7 +62,6 @@
  pipeline-no-collision.expect := pass
  
  pipeline-eco.model := dtb_pipeline
@@ -164,7 +173,7 @@ rtl, tb, sim, doc, designs and model under build/eco/src.
  pipeline-eco.expect := pass
  
  RUNS := events-frozen events-last-slot events-no-collision events-eco \
-@@ -61,39 +61,39 @@
+@@ -72,39 +72,39 @@
  # Deliberate faults on the fixed design, each caught by the named check
  
  fault-keep-ended-group.model := dtb_events
@@ -188,8 +197,8 @@ rtl, tb, sim, doc, designs and model under build/eco/src.
  fault-no-empty-group.expect := invariant "decoder waits only for a replay in flight" failed
  
  fault-no-first-priority.model := dtb_events
--fault-no-first-priority.edit := $(ECO);s/^    if eligible(u) & first_new(u).*then/    if false then/
-+fault-no-first-priority.edit := s/^    if eligible(u) & first_new(u).*then/    if false then/
+-fault-no-first-priority.edit := $(ECO);s/^    return fresh(t) & !thread\[t\].empty;/    return false;/
++fault-no-first-priority.edit := s/^    return fresh(t) & !thread\[t\].empty;/    return false;/
  fault-no-first-priority.expect := empty group ahead of a first group with data
  
  fault-no-shift.model := dtb_pipeline
