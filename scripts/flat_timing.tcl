@@ -304,25 +304,31 @@ if {$mode ne "func"} {
     }
 
     # Top-side delay of one partition port, as {max min}, or {} where no path crosses it. An
-    # input is measured at the partition's first cells after the pin, and an output at its last
-    # cell before it, so both include the few ps of the partition's own wire at the pin.
+    # input is measured at the partition's first cells after the pin, and an output from its last
+    # cell before the pin to the top's loads on the net, so both include the few ps of the
+    # partition's own wire at the pin. An output's last cell can drive the partition's own logic
+    # too, whose paths are the partition's and are left out.
     proc top_delay {instance port direction mean} {
         global period top_uncertainty
         set outside [sta::find_pin $instance/$port]
-        set inside [sta::net_connected_pins [[$outside term] net]]
-        set ends {}
-        foreach pin $inside {
-            if {[$pin is_hierarchical] || ![string match $instance/* [get_full_name $pin]]} {
+        set inside {}
+        set top_loads {}
+        foreach pin [sta::net_connected_pins [[$outside term] net]] {
+            if {[$pin is_hierarchical]} {
                 continue
             }
-            if {($direction eq "in" && [$pin is_load]) || ($direction eq "out" && [$pin is_driver])} {
-                lappend ends [lindex [$pin vertices] 0]
+            if {[string match $instance/* [get_full_name $pin]]} {
+                if {($direction eq "in" && [$pin is_load]) || ($direction eq "out" && [$pin is_driver])} {
+                    lappend inside [lindex [$pin vertices] 0]
+                }
+            } elseif {[$pin is_load]} {
+                lappend top_loads [lindex [$pin vertices] 0]
             }
         }
         set late {}
         set early {}
-        foreach vertex $ends {
-            if {$direction eq "in"} {
+        if {$direction eq "in"} {
+            foreach vertex $inside {
                 set path [sta::vertex_worst_arrival_path $vertex max]
                 if {$path ne "NULL"} {
                     lappend late [expr {[ps [$path arrival]] - $mean}]
@@ -331,14 +337,27 @@ if {$mode ne "func"} {
                 if {$path ne "NULL"} {
                     lappend early [expr {[ps [$path arrival]] - $mean}]
                 }
-            } else {
-                set path [sta::vertex_worst_slack_path $vertex max]
-                if {$path ne "NULL"} {
-                    lappend late [expr {$period + $mean - [dict get $top_uncertainty setup] - [ps [$path required]]}]
+            }
+        } else {
+            # the driver's required time through the top's loads alone: its arrival plus the
+            # least slack at those loads, whose arrival comes from this driver only
+            foreach vertex $inside {
+                set driver_late [sta::vertex_worst_arrival_path $vertex max]
+                set driver_early [sta::vertex_worst_arrival_path $vertex min]
+                if {$driver_late eq "NULL" || $driver_early eq "NULL"} {
+                    continue
                 }
-                set path [sta::vertex_worst_slack_path $vertex min]
-                if {$path ne "NULL"} {
-                    lappend early [expr {$mean + [dict get $top_uncertainty hold] - [ps [$path required]]}]
+                foreach load $top_loads {
+                    set path [sta::vertex_worst_slack_path $load max]
+                    if {$path ne "NULL"} {
+                        set required [expr {[ps [$driver_late arrival]] + [ps [$path required]] - [ps [$path arrival]]}]
+                        lappend late [expr {$period + $mean - [dict get $top_uncertainty setup] - $required}]
+                    }
+                    set path [sta::vertex_worst_slack_path $load min]
+                    if {$path ne "NULL"} {
+                        set required [expr {[ps [$driver_early arrival]] - ([ps [$path arrival]] - [ps [$path required]])}]
+                        lappend early [expr {$mean + [dict get $top_uncertainty hold] - $required}]
+                    }
                 }
             }
         }
