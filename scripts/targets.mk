@@ -26,25 +26,27 @@ check-targets-eco:
 # bad inputs
 # Each target passes only if the check ran and failed on the parts that were made bad.
 
-# The partition's enqueue budget is cut, in a copy of its SDC, below what the top's wire takes to
-# any placement, so flat timing must find it broken in all eight.
+# The partition's enqueue and occupancy budgets are cut, in a copy of its SDC, below what the top's
+# wires take in any placement, so flat timing must find both broken in all eight.
 FLAT_CASE := $(FLAT_TIMING_BUILD)/case
-FLAT_CASE_BUDGET := setup budget of enq_mask, enq_tag, enq_uop broken at
+FLAT_CASE_BUDGETS := "setup budget of enq_mask, enq_tag, enq_uop broken at" "setup budget of occ_rows broken at"
 
 flat-timing-case:
 	@mkdir -p $(FLAT_CASE)
-	sed -f tests/cases/flat_timing_tight_enqueue.sed constraints/dtb_thread.func.sdc > $(FLAT_CASE)/dtb_thread.func.sdc
+	sed -f tests/cases/flat_timing_tight_budgets.sed constraints/dtb_thread.func.sdc > $(FLAT_CASE)/dtb_thread.func.sdc
 	@if cmp -s constraints/dtb_thread.func.sdc $(FLAT_CASE)/dtb_thread.func.sdc; then \
-		echo "flat-timing-case: tests/cases/flat_timing_tight_enqueue.sed no longer changes the partition's SDC"; exit 1; fi
+		echo "flat-timing-case: tests/cases/flat_timing_tight_budgets.sed no longer changes the partition's SDC"; exit 1; fi
 	@if python3 scripts/flat_timing.py --build $(BUILD) --out $(FLAT_CASE) --modes func --corners SS \
 		--partition-sdc $(FLAT_CASE)/dtb_thread.func.sdc > $(FLAT_CASE)/result.txt; then \
 		cat $(FLAT_CASE)/result.txt; echo "flat-timing-case: flat timing passed a broken budget"; exit 1; fi
 	@cat $(FLAT_CASE)/result.txt
-	@for index in 0 1 2 3 4 5 6 7; do \
-		grep -q "^FAIL: func SS $(FLAT_CASE_BUDGET) u_thread_$$index/" $(FLAT_CASE)/result.txt \
-			|| { echo "flat-timing-case: the cut budget was not found broken at u_thread_$$index"; exit 1; }; \
+	@for budget in $(FLAT_CASE_BUDGETS); do \
+		for index in 0 1 2 3 4 5 6 7; do \
+			grep -q "^FAIL: func SS $$budget u_thread_$$index/" $(FLAT_CASE)/result.txt \
+				|| { echo "flat-timing-case: not found: $$budget u_thread_$$index"; exit 1; }; \
+		done; \
 	done
-	@echo "flat-timing-case: flat timing failed the cut budget in every placement, as it must"
+	@echo "flat-timing-case: flat timing failed both cut budgets in every placement, as it must"
 
 # Too many SLVT cells in the partition, a top netlist with a statement that is no instance, too
 # much IR drop on VDD and too long a replay latency; the other VSS and latency figures pass.
