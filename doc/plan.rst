@@ -554,17 +554,64 @@ along the path from a feed to a cell. We split it into 2.2% for the top, from
 the feeds to the partitions' M6 pins, and 0.8% for a partition, from its pins
 to its cells and SRAM pins.
 
-The SRAMs are counted at 1.5 mW each, so the 64 SRAMs draw 96 mW. With about
-30 mW of logic (estimate, replaced by the power report of the first routed
-run) the block draws about 126 mW, or 180 mA at the nominal 0.7 V. All of it
-passes through the top's M9, M8 and M7 straps, and the SRAM current is
-concentrated under the columns. A partition carries only its current
-(12 mW of SRAMs and about 3.5 mW of logic, estimate) over short M5 and M6
-straps. A hand estimate puts its drop near 0.2%, which leaves a margin of four
-within its share, so the top gets the larger share. Each level is checked
-against its share at sign-off, and the project's script adds the worst drop of
-both levels per rail. The top's share must hold for both feed positions of the
-partitions (see `Power`_), which no run has checked yet.
+The first plan counted the SRAMs at 1.5 mW each and about 30 mW of logic, so
+126 mW in all. The routed block draws 403 mW at the workload, 49 mW in each
+partition, so each partition takes about 70 mA, or about 15 mA for each 40 um
+pad cell over it. A partition's own drop is 0.68% at sign-off. The top's first
+grid (M8 and M9 straps of 1.6 um every 20 um for each rail) read 2.94% on VDD
+and 2.84% on VSS at its sign-off, 18 to 21 mV over the partitions and 3 mV at
+the ends of the strip.
+
+We split that drop by layer with the sign-off run's own IR script, run again
+with the resistance of one group of layers set near zero. The share of a
+group is the worst drop less the drop without that group's resistance, so the
+shares overlap and do not add up to the total. On the first grid M8 and M9
+held most of it: an M8 strap between two pad rows drew its current through
+10 to 14 um of M9 (2.5 to 3.5 ohm), and the M8 and M9 mesh read about 5 ohm a
+square each way. The worst point was a top cell in the north band right above
+a partition, far from the M6 straps, hence the share of M6 and the layers
+below it.
+
+.. list-table:: Worst VDD drop and the share of each group of layers (mV)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - First grid
+     - Present grid
+   * - All layers (worst drop)
+     - 20.6
+     - 9.7
+   * - M9
+     - 5.6
+     - 3.1
+   * - V8 (M8 to M9)
+     - 0.8
+     - 0.4
+   * - M8
+     - 6.7
+     - 4.7
+   * - V7 (M7 to M8)
+     - 0.3
+     - 0.4
+   * - M7
+     - 3.9
+     - 3.0
+   * - V6 (M6 to M7)
+     - 0.1
+     - 0.3
+   * - M6
+     - 5.1
+     - 5.4
+   * - M1 to M5 and their vias
+     - 7.0
+     - 0.3
+
+The present grid is described under `Power`_. Its figures above are from the
+layout of run 008 with the power of the previous sign-off run, and the sign-off
+figures are in the README. On the present grid the worst point is a
+partition's supply, and most of the M6 share is the partitions' own M6 supply
+pins, along which the top's analysis spreads each partition's current.
 
 Power
 -----
@@ -577,10 +624,15 @@ macro, and connect to them. The partition's supply pins are its M6 straps.
 The top has M7 straps running north and south on a pitch of 10.008 um, which
 land on the partitions' M6 pins. The SRAM columns of a partition stand
 48.016 um apart, 2.024 um short of five M7 pitches, so one VDD and VSS pair
-lies over each column, 1 um from its middle, in every placement. M8 and M9
-straps cover the whole strip, and the M9 straps of each rail are 20.016 um
-apart. The partition pitch of 60.048 um is six M7 pitches and three M9
-pitches, so every placement sees the same grid.
+lies over each column, 1 um from its middle, in every placement. Over each
+partition a grid of its own adds a pair half way between each two of these,
+so the partition sees a pair every 5.004 um, while the bands keep their M7
+tracks for signals. M8 and M9 carry power alone, so their straps are 2 um
+wide, the widest the kit allows. The M9 straps of each rail are 20.016 um
+apart, and the M8 straps of each rail 10 um apart, so that every pad has two
+M8 straps of its rail under it. In the bands an M6 pair runs in the first rows
+next to the partitions. The partition pitch of 60.048 um is six M7 pitches and
+three M9 pitches, so every placement sees the same grid.
 
 The block is fed from the core's grid above it through pads of 16 um on a
 40 um grid for each rail. Each feed is the set of M9 strap segments under its
@@ -626,12 +678,85 @@ come from the tester in phase. Timing is signed off at SS (0.63 V, 100 C) with
 slack figures on paths through an SRAM are estimates.
 
 ``core_clk`` enters at the middle of the north edge. The top's tree reaches
-its registers and the clock pin of each partition. Each partition pin
-counts as a sink with the insertion delay taken from that partition's timing
-views, so the top's tree balances its registers against the partitions'
-registers. Inside a partition the SRAM clock pins hang on the register tree,
-not on a separate macro tree. ``fab_clk`` stays at the east end, where all its
-registers are.
+its registers and, through a buffer of its own in the first row over each
+pin, the clock pin of each partition. Each partition counts as a sink with
+the clock tree delay of its timing views, so the top's tree balances its
+registers against the partitions' registers. Inside a partition the SRAM
+clock pins hang on the register tree, not on a separate macro tree.
+``fab_clk`` stays at the east end, where all its registers are.
+
+The views give as clock tree delay the mean of the partition's registers after
+its clock pin (172.3 ps at SS and 112.6 ps at FF at an ideal pin, rising with
+the pin's slew), since port budgets count from that mean. They are written
+without the on-chip derates, which the top applies to the view's arcs itself,
+and without a driving cell on the clock pin. Flat timing shows what the
+partition's tree does in place (see `Flat timing`_). The first views gave the
+latest register instead, derated a second time at the top, and the two
+partitions on one leaf net of 80 um were estimated 20 to 25 ps early by the
+tree builder, so the partitions' registers were clocked 23 to 28 ps after the
+top's. With the pin buffers, flat timing of run 008's layout puts the
+partitions' registers 4.9 to 19.1 ps after the top's mean at SS and 2.6 to
+9.6 ps after it at FF, and the partitions' own tree in place 2.6 ps at most
+above the views, within the bound that the partition's budgets assume (see
+`Partition port budgets`_).
+
+Hold at the top
+~~~~~~~~~~~~~~~
+
+The top repairs setup alone after the tree and at global route, and repairs
+hold once, on the extracted wires of the routed top (stage ``5_hold``). The
+estimates after the tree and at global route put the top's registers 50 to
+60 ps away from where routing put them, and unevenly so, and the first flow,
+which repaired hold at both stages, added 4,951 hold buffers that stayed: 3,136
+at the decode register's inputs, 690 at the flush registers', 352 on the
+scan chains and the rest spread. The top then had 30,123 cells after
+routing, against its ceiling of 30,000.
+
+The ports whose registers stand right at the pins need hold delay whatever
+the estimates, because their minimum input delay is zero: the clock's spread
+under the derates is about 45 ps at FF between the reference register's early
+arrival and a port register's late one. The data fields of the decode and
+flush ports therefore have the kit's largest delay cell (``HB4xp67``, 35 to
+40 ps at FF) as their port buffer, where the other ports have ``BUFx2``. The
+routed repair builds its delay from the two largest delay cells alone, since
+given the plain buffers it took those for nine cells in ten.
+
+.. list-table:: Hold cells at the top, by the endpoints they pad
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Endpoints
+     - Repair at tree and global route
+     - Routed repair, all buffers
+     - Routed repair, delay cells
+   * - Decode register inputs
+     - 3,136
+     - 1,291
+     - 530
+   * - Flush and retirement registers
+     - 690
+     - 283
+     - 121
+   * - Scan chains (SI)
+     - 352
+     - 597
+     - 394
+   * - Others
+     - 773
+     - 1,034
+     - 572
+   * - All
+     - 4,951
+     - 3,205
+     - 1,617
+
+The middle column counts the routed repair with every buffer and delay cell
+allowed and a hold margin of 15 ps, the right one the present rule with a
+margin of 12 ps (flow runs of run 008). The last layout of run 008 has 2,033
+hold cells and 27,411 cells of the top's own after routing. Of its hold cells,
+654 pad the scan links of the status counters, which are stitched by location
+within 48 clock-gated groups, so most links join two flops of one group at
+nearly no skew and the 12 ps margin asks for a cell on each.
 
 Resets
 ------
@@ -704,10 +829,22 @@ The budgets come from flat timing across both levels with all eight
 partitions and their parasitics (see `Flat timing`_). Each is the worst of
 the eight placements, the latest arrival for setup and the earliest for hold,
 with room left for the top. A minimum delay is the earliest that the top may
-take a partition input, or the latest that it may take an output. Outputs
-have negative minimum delays, because the top's registers that capture them
-are clocked up to 10 ps after the partition's mean, and a short wire then
-needs the partition to hold its output past the clock edge.
+take a partition input, or the latest that it may take an output.
+
+The minimum delays rest on a bound on the skew between the levels. The top's
+tree takes the partition's mean register delay from its views and clocks the
+partition's registers with its own (see `Clocks`_), so a top register on a
+partition path is clocked no more than 15 ps after the partition's registers,
+and no more than 15 ps before them at FF. An output must then hold its value
+15 ps past the edge, so its minimum delay is -15 ps. Where a top register
+takes the output straight into its D pin (``occ_rows`` into the stall unit,
+``fl_nomatch`` and ``ret_empty`` into the counters), the partition also covers
+that register's hold time and uncertainty (10 ps), so the minimum is -25 ps.
+The requests and the stage outputs pass the arbiter's logic or the return
+mux's gates first, which cover it. An input's minimum delay is zero, because
+the launching top register's clock-to-output time, over 20 ps at FF, covers a
+register clocked up to 15 ps early. Flat timing holds every budget in every
+placement, which also checks the bound where it matters.
 
 .. list-table:: Partition port budgets (ps) and the flat timing that set them
    :header-rows: 1
