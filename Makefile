@@ -253,5 +253,8 @@ handoff:
 		mkdir -p $(HANDOFF)/$$(dirname $${pair#*:}); \
 		cp $${pair%%:*} $(HANDOFF)/$${pair#*:}; \
 	done
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "hand-off views in $(HANDOFF)"; cat $(HANDOFF)/SHA256SUMS
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | while read -r file; do \
+		echo "$$(sha256sum < $$file | cut -d' ' -f1)  $$(stat -c %s $$file)  $${file#./}"; \
+	done > MANIFEST
+	@echo "hand-off views in $(HANDOFF), SHA-256, size in bytes and path in $(HANDOFF)/MANIFEST"
+	@cat $(HANDOFF)/MANIFEST
