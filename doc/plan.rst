@@ -754,9 +754,10 @@ The middle column counts the routed repair with every buffer and delay cell
 allowed and a hold margin of 15 ps, the right one the present rule with a
 margin of 12 ps (flow runs of run 008). The last layout of run 008 has 2,033
 hold cells and 27,411 cells of the top's own after routing. Of its hold cells,
-654 pad the scan links of the status counters, which are stitched by location
-within 48 clock-gated groups, so most links join two flops of one group at
-nearly no skew and the 12 ps margin asks for a cell on each.
+654 pad the scan links into the status counters. The chains are stitched by
+location, and the counters of the 48 clock-gated groups are placed together, so
+most of these links join flops of two groups and see the skew between two gated
+branches of the tree.
 
 Resets
 ------

@@ -141,11 +141,14 @@ zero, have a delay cell as their port buffer.
 The first layout of ``5d5b182`` had 1,039 hold cells. The layout of ``5b331cf``,
 with the flow's budget constraint below, has 2,033 and 27,411 cells of the top's
 own after routing (taps, fill and the partitions not counted), against the ceiling
-of 30,000. The difference is almost all on the scan inputs of the status counters,
-whose 48 clock-gated groups are stitched by location, so that most links join two
-flops of one group at nearly zero skew, where the 12 ps margin asks for a cell on
-each. We have not yet changed the stitching. Hold at FF in the flow is +17.5 ps
-after the repair.
+of 30,000. The difference is almost all on the scan inputs of the status counters. The
+chains are stitched by location, and the counters of the 48 clock-gated groups
+(eight threads, six kinds) are placed together, so a link often joins flops of two
+groups and sees the skew between two gated branches of the tree: of the 600
+padded links into counter flops, 561 come from a flop of another group and 39
+from a flop outside the counters. Stitching the counters group by group would
+remove most of them; the stitching was not changed in this run. Hold at FF in the
+flow is +17.5 ps after the repair.
 
 Partition port budgets
 ----------------------
