@@ -30,6 +30,12 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
 model = ["sim/fakeregfile_64x64.sv"]
 
+# The partition at its own pins, with resets of one cycle that the top never makes
+[[extra_bench]]
+top = "dtb_thread_tb"
+files = ["build/eco/src/tb/dtb_thread_tb.sv"]
+plusargs = ["+test=reset_pulse"]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
