@@ -214,9 +214,15 @@ Global route overflow
 Soft placement blockages at the ends of the partitions' pin spans, a full global
 route after the setup repair and smaller M2 and M4 reserves took the overflow from
 18 tracks to 2 on the first layout of ``5d5b182``. On ``5b331cf`` the last global
-route leaves 3: one on M4 and two on M7, at two gcells in the south band under
-partition 2's pins (``rpl_uop`` nets and a clock net, at x = 279 and 287 um).
-Detailed routing clears them. The cause there was not found in this run.
+route leaves 3, at two gcells in the south band under partition 2's replay pins
+(x = 279 and 287 um). Both lie where a clock trunk lands: the tree builder put
+``clkbuf_6_8_0_core_clk`` in the north band and the buffer it drives,
+``clkbuf_7_8_0_core_clk``, in the south band at (286.9, 27.3) um, so the trunk
+wire, with its double-spaced rule, crosses partition 2 on M7 and drops through the
+partition's pin field, where nine ``rpl_uop`` nets leave the pins on M3 and M5.
+Detailed routing clears the overflow with no violation. A trunk that crosses the
+row in a channel between partitions, or a south band fed from the strip's ends,
+would keep it out of the pin field; neither was tried in this run.
 
 Latency
 -------
