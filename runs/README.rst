@@ -173,6 +173,56 @@ compare.
      - 18
      - 0 (router)
      - 3,679.1 (cells), 48.1% with the partitions
+   * - 008
+     - 5b331cf
+     - ``dtb_top``
+     - routed, flow reports
+     - +59.7 (flow, SS)
+     - 0
+     - +17.5 (FF, flow)
+     - 3
+     - 0 (router)
+     - 27,411 cells of its own after routing
+   * - 009
+     - 5b331cf
+     - ``dtb_thread``
+     - routed, whole sign-off, SIGNOFF PASS
+     - +102.5 (sign-off, SS)
+     - 0
+     - +12.2 (FF)
+     - 4 over the router's adjusted capacity (M3)
+     - 0
+     - 1,741.5 (cells), 51.3%
+   * - 009
+     - 5b331cf
+     - ``dtb_thread`` with the late change
+     - changed routed database, whole sign-off, SIGNOFF PASS
+     - +100.6 (sign-off, SS)
+     - 0
+     - +12.3 (FF)
+     - not run (the change routes incrementally)
+     - 0
+     - 1,744.3 (cells)
+   * - 009
+     - 5b331cf
+     - ``dtb_top``
+     - routed, whole sign-off, SIGNOFF PASS
+     - +58.1 (sign-off, SS)
+     - 0
+     - +17.1 (FF)
+     - 3
+     - 0 (router)
+     - 3,412.8 (cells), 47.9% with the partitions
+   * - 009
+     - 5b331cf
+     - ``dtb_top`` with the eight changed partitions
+     - whole sign-off, SIGNOFF PASS
+     - +58.1 (sign-off, SS)
+     - 0
+     - +17.1 (FF)
+     - 3
+     - 0 (router)
+     - 3,412.8 (cells), 47.9% with the partitions
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -198,6 +248,12 @@ The records are:
   timing, the top's first whole runs, the top's routing settings and reset
   registers, RTL freeze, the late change and the sign-off of both levels
   with and without it.
+* ``008_closure_layouts.rst``: the top's grid and IR drop by layer, the
+  views' clock, hold at the top, the partition budgets in the flow and in
+  flat timing, the shift constraints, the remaining overflow and the latency
+  bound.
+* ``009_whole_signoff.rst``: ``make signoff`` from an empty build folder, the
+  four whole sign-off runs in SIGNOFF PASS, and the own checks.
 
 Other runs
 ----------
