@@ -927,14 +927,14 @@ instances, and times every path at SS and FF in both modes (``make
 flat-timing``). It also measures, at the pins of each of the eight partitions,
 what the top gives each port group, and compares that with the budgets above:
 the latest arrival or required time for setup and the earliest for hold. A
-copy of the partition's SDC with the enqueue budget cut makes it fail in all
-eight placements (``make flat-timing-case``). ``make flat-timing-eco`` does the
+copy of the partition's SDC with the enqueue and occupancy budgets cut makes it
+fail in all eight placements (``make flat-timing-case``). ``make flat-timing-eco`` does the
 same with the changed partition.
 
-With the late change, on the top of commit 95ad8ed and sign-off's extraction
-of both levels (``make flat-timing-eco``), every path meets: setup +83.9 ps at
-SS and hold +10.9 ps at FF in the functional mode, and more in shift mode.
-Every budget holds in all eight placements:
+With the late change, on the layouts of commit 5b331cf and sign-off's
+extraction of both levels (``make flat-timing-eco``, run 009), every path meets:
+setup +45.8 ps at SS and hold +12.3 ps at FF in the functional mode, and more in
+shift mode. Every budget holds in all eight placements:
 
 .. list-table:: Flat timing against the budgets (ps), functional mode
    :header-rows: 1
@@ -946,53 +946,57 @@ Every budget holds in all eight placements:
      - Earliest
      - Minimum
    * - ``enq_mask``, ``enq_tag``, ``enq_uop``
-     - 685.4
+     - 667.0
      - 850
-     - 21.7
+     - 31.0
      - 0
    * - ``enq_valid``
-     - 480.1
+     - 527.7
      - 850
-     - 41.5
+     - 60.0
      - 0
    * - ``fl_*``, ``ret_valid``
-     - 761.4
+     - 658.5
      - 850
-     - 42.3
+     - 62.0
      - 0
    * - ``rst_n``
-     - 247.6
+     - 220.8
      - 500
-     - 29.9
+     - 28.9
      - 0
    * - ``rpl_gnt``
-     - 410.6
+     - 248.8
      - 550
-     - 76.2
+     - 46.6
      - 0
    * - ``occ_rows``
-     - 789.1
+     - 353.1
      - 800
-     - -12.4
+     - -7.1
      - -25
    * - ``fl_nomatch``, ``ret_empty``
-     - 504.6
+     - 529.3
      - 800
-     - 25.6
+     - -3.5
      - -25
    * - ``rpl_req``, ``rpl_more``, ``rpl_first_new``, ``rpl_empty``
-     - 775.3
+     - 729.3
      - 850
-     - 82.0
+     - 38.7
      - -15
    * - stage outputs (``rpl_uop`` and the rest)
-     - 772.0
+     - 771.7
      - 950
-     - 40.3
+     - 31.7
      - -15
 
-The tightest is ``occ_rows`` of partition 0, 10.9 ps inside its budget: the
-stall unit sits near the middle of the strip, about 150 um from partition 0.
+The tightest setup margin is 120.7 ps, on the requests of partition 5, and the
+tightest hold margin 17.9 ps at SS and 21.5 ps at FF, on ``occ_rows`` and
+``fl_nomatch``, whose capturing registers take them straight into their D pins.
+An output's top-side figure counts only the top's loads on the pin's net, since
+the partition's last cell before the pin can also feed the partition's own logic.
+The earliest figures are the worse of SS and FF.
 
 Late change
 -----------
