@@ -1,0 +1,239 @@
+DTB hand-off notes
+==================
+
+These notes go with the views of the trace buffer that the core's integration
+receives: the strip ``dtb_top`` with its eight ``dtb_thread`` partitions, placed
+between the decoder and rename of each core. The views come from the databases
+with the late change, that is the frozen RTL with the change as an ECO on the
+routed partition and the eight changed partitions in the top. The rules that the
+decoder, rename and the retirement unit must keep are in the DTB integration
+notes, and the ports, registers and cycle timing in the DTB interface
+specification. The figures below are from the whole sign-off runs of run 009
+unless another run is named.
+
+What is delivered
+-----------------
+
+``make handoff`` writes the views to ``build/handoff`` with a manifest
+(``MANIFEST``: SHA-256, size in bytes and path of each file).
+``doc/handoff_manifest.txt`` is that manifest as ``make handoff`` wrote it for
+the layouts of commit ``5b331cf``. Two builds of those layouts from empty build
+folders (runs 008 and 009) gave the same sums for all 18 files, so every view is
+meant to repeat exactly at a fixed thread count; none is known not to. The kit
+has one extraction corner, so each level has one SPEF, which serves the three
+timing corners.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - View
+     - Files
+     - Source
+   * - GDS
+     - ``gds/dtb_top.gds``, ``gds/dtb_thread.gds``
+     - The changed partition's final database, and the top's final database
+       with the changed partition's GDS merged in
+   * - LEF
+     - ``lef/dtb_top.lef``, ``lef/dtb_thread.lef``
+     - Outline, pins, keep-outs and supply pins of each level
+   * - Liberty
+     - ``lib/dtb_top_{ss,tt,ff}.lib``, ``lib/dtb_thread_{ss,tt,ff}.lib``
+     - Timing views by corner, each written in a session of its own, without
+       on-chip derates
+   * - Netlists
+     - ``netlist/dtb_top.v``, ``netlist/dtb_thread.v``
+     - Final netlists; the top's instantiates ``dtb_thread`` eight times
+   * - SPEF
+     - ``spef/dtb_top.spef``, ``spef/dtb_thread.spef``
+     - Extraction of the routed databases
+   * - SDC
+     - ``sdc/dtb_top.{func,shift}.sdc``, ``sdc/dtb_thread.{func,shift}.sdc``
+     - The constraints of both modes that sign-off used
+
+The corners are SS (0.63 V, 100 C) for setup, FF for hold, and TT for power.
+Figures through an SRAM rest on the kit's typical SRAM model and are estimates.
+
+Outline and pins
+----------------
+
+The strip is 726.84 um wide and 181.71 um tall. It routes signals on M2 to M7,
+and its M8 and M9 carry power alone. The partitions stand in one row at a pitch
+of 60.048 um, 2.808 um apart, each 57.24 um by 128.25 um. A 2 um keep-out
+surrounds each SRAM column inside the partitions.
+
+.. list-table:: Pins of dtb_top by edge
+   :header-rows: 1
+   :widths: 12 30 12 14 32
+
+   * - Edge
+     - Ports
+     - Count
+     - Layers
+     - Placement
+   * - north
+     - ``dec_*``, ``core_clk``, ``core_rst_n``
+     - 543
+     - M3 and M5
+     - 308.5 to 418.3 um from the west edge, about 0.2 um apart
+   * - south
+     - ``rpl_*``
+     - 536
+     - M3 and M5
+     - 308.5 to 418.3 um from the west edge, about 0.2 um apart
+   * - west
+     - ``fl_*``, ``ret_*``
+     - 132
+     - M4 and M6
+     - 2.8 to 178.9 um from the south edge, about 1.3 um apart
+   * - east
+     - ``ahb_*``, ``fab_clk``, ``fab_rst_n``, ``scan_*``
+     - 164
+     - M4 and M6
+     - 2.7 to 179.0 um from the south edge, about 1.1 um apart
+
+Pins are 0.3 um long and alternate between the two layers of their edge. The
+decoder must reach the north pins and rename the south pins in the middle of the
+strip, where the decode and return registers stand.
+
+Port timing
+-----------
+
+The top's budgets by interface are those of the DTB integration notes, section
+"Port timing", with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load. The top's
+sign-off holds them at SS and FF with the slacks of run 009 (see the table of
+figures below). The partition's budgets, which a reuse of the partition in
+another top must keep, are in the DTB design plan, section "Partition port
+budgets". They count from the mean clock arrival at the partition's registers
+and rest on a skew bound of 15 ps between the top's registers and the
+partition's.
+
+.. list-table:: Clock insertion delay to the registers' mean (ps), routed
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Path
+     - SS
+     - FF
+     - Source
+   * - ``dtb_thread`` ``core_clk`` pin to its registers, in its views
+     - 172.3
+     - 112.6
+     - views, ideal pin
+   * - ``dtb_thread`` ``core_clk`` pin to its registers, in place
+     - 174.5 to 174.9
+     - 113.5 to 113.7
+     - flat timing, run 008
+   * - ``dtb_top`` ``core_clk`` port to its own registers
+     - 350.9
+     - 232.5
+     - flow, run 008
+   * - ``dtb_top`` ``fab_clk`` port to its registers
+     - 179.5
+     - 110.8
+     - flow, run 008
+
+Clocks, resets and crossings
+----------------------------
+
+``core_clk`` (1.25 ns) enters at the middle of the north edge and ``fab_clk``
+(2.5 ns, asynchronous to ``core_clk``) at the east end. In shift mode both run
+at 10 ns in phase from the tester. ``core_rst_n`` asserts asynchronously and is
+released through a synchronizer; ``fab_rst_n`` is the AHB-Lite HRESETn and
+must be released synchronously to ``fab_clk``. What each reset does alone is in
+the DTB interface specification, section "Resets", and the integration notes
+give the core's part.
+
+The configuration crosses from ``fab_clk`` to ``core_clk`` by a request and
+acknowledge handshake with its data held, the counters are read through a
+snapshot handshake, and the core's reset state reaches ``fab_clk`` through a
+two-flop synchronizer as the reset-seen flag, which gives the ERROR response
+and sends the configuration again. The integrator sees these only as wait
+states and ERROR responses on ``ahb_``.
+
+The link rules of the decode, flush, retirement and replay interfaces are in
+the DTB integration notes, sections "Decode link", "Flush and retirement" and
+"Replay to rename", and in the DTB interface specification. The ones that break
+the buffer when they are broken:
+
+* one ``ret_valid`` per stored row, after every valid slot of the row completed;
+* no group of thread t in the cycle after ``dec_stall[t]`` was high, and none
+  while t replays;
+* ``fl_slot`` is the stored slot, never a replay lane;
+* decode, flush and retirement reach the block with the same delay, so a
+  station added outside the block goes on all three together.
+
+Scan
+----
+
+The block has 34 chains: four in each partition, on ``scan_in[4t]`` to
+``scan_in[4t+3]`` for partition t, and two at the top on ``scan_in[32]`` and
+``scan_in[33]``. ``scan_en`` selects shift in every scan flop and enables every
+clock gate. Chain 32 starts on ``fab_clk`` flops and passes the lockup latch
+``scan_lockup_0`` before its ``core_clk`` flops.
+
+.. list-table:: Chain lengths (flops)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Chains
+     - Length
+   * - Each partition's four chains
+     - 550, 551, 550 and 551
+   * - Top chain 32
+     - 1,564
+   * - Top chain 33
+     - 1,565
+
+The shift test (``make scan-shift-dtb_thread scan-shift-dtb_top``) shifts a
+pattern through every chain of the final netlists and checks it at
+``scan_out``; ``make signoff`` runs it on the frozen and the changed netlists.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. The partitions' supply pins are
+their M6 straps; the top connects them through M7 to M8 and M9, which carry
+power alone. The IR analysis assumes feeds from the core's grid through pads of
+16 um on a 40 um grid for each rail, over every other M9 strap of the rail (the
+M9 straps of each rail are 20.016 um apart). Each feed is the set of M9 strap
+segments under its pad. The limit of 3% per rail is split into 2.2% for the top
+and 0.8% for a partition.
+
+Late change
+-----------
+
+A memory-ordering flush whose tag names the row that retires in the same cycle
+replayed the freed row in the frozen design. The change feeds the retiring
+row's tag into the one-cycle flush compare beside the last freed row's tag
+(``dtb_row_state``), so such a flush acts from the new head. It was made by
+``flow/eco_thread.tcl`` on the routed partition database: 20 cells added, none
+removed, resized or moved, and 61 nets routed again, with the outline, pins,
+placement and clock tree kept, which the changed partition's sign-off checks
+against the frozen database. The directed test ``collision`` fails on the
+frozen netlist and passes on the changed one (``make eco-collision``), and the
+top was signed off again with the eight changed partitions.
+
+Known limits and open items
+---------------------------
+
+* The first group of a memory-ordering flush can come after 8 cycles when the
+  arbiter's grant in the flush's sixth cycle is lost to a later flush of the
+  granted thread. No arbiter can avoid it (DTB interface specification, section
+  "Latency bound").
+* Global route leaves 3 tracks of overflow at the top under partition 2, where a
+  clock trunk lands in the south band; detailed routing clears them (run 008).
+* Flat timing's timer leaves the lockup latch's paths unconstrained in shift
+  mode; the flow's timer times them (run 008).
+* The planned size of about 191,000 cells was an estimate; the block has 8,805
+  cells in each partition and 19,553 of the top's own at synthesis.
+
+Rebuilding the views
+--------------------
+
+From a clean checkout, ``make handoff`` builds both levels, the late change and
+the views. On a machine of 15 cores, with 4 threads for the layout, the
+partition reaches GDS in about 2 minutes, the top in about 6 and the late change
+in about 2; ``make signoff`` takes about 2 hours 10 minutes in all, with the four whole
+sign-off runs and the project's own checks (run 009). The layouts repeat byte for byte at
+a fixed thread count.
