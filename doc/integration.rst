@@ -165,26 +165,26 @@ Clocks
 ``core_clk`` (1.25 ns) enters at the middle of the north edge and ``fab_clk``
 (2.5 ns) at the east end. In shift mode both run at 10 ns, in phase, from the
 tester. The top's tree balances its registers against the partitions,
-using each partition's insertion delay from its timing views. The insertion
-delays below are measured from the partition and top views and are filled in
-after clock tree synthesis.
+using each partition's insertion delay from its timing views. The delays below
+go to the mean of the registers, on the routed layouts of run 008, with the
+on-chip derates.
 
-.. list-table:: Clock insertion delay
+.. list-table:: Clock insertion delay (ps)
    :header-rows: 1
    :widths: 50 25 25
 
    * - Path
      - SS
      - FF
-   * - ``dtb_thread`` ``core_clk`` pin to its registers and SRAM clock pins
-     - after clock tree synthesis
-     - after clock tree synthesis
+   * - ``dtb_thread`` ``core_clk`` pin to its registers, in its views (no derates, ideal pin)
+     - 172.3
+     - 112.6
    * - ``dtb_top`` ``core_clk`` port to its ``core_clk`` registers
-     - after clock tree synthesis
-     - after clock tree synthesis
+     - 350.9
+     - 232.5
    * - ``dtb_top`` ``fab_clk`` port to its ``fab_clk`` registers
-     - after clock tree synthesis
-     - after clock tree synthesis
+     - 179.5
+     - 110.8
 
 Resets
 ------
