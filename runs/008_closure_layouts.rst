@@ -220,9 +220,15 @@ route leaves 3, at two gcells in the south band under partition 2's replay pins
 ``clkbuf_7_8_0_core_clk``, in the south band at (286.9, 27.3) um, so the trunk
 wire, with its double-spaced rule, crosses partition 2 on M7 and drops through the
 partition's pin field, where nine ``rpl_uop`` nets leave the pins on M3 and M5.
-Detailed routing clears the overflow with no violation. A trunk that crosses the
-row in a channel between partitions, or a south band fed from the strip's ends,
-would keep it out of the pin field; neither was tried in this run.
+Detailed routing clears the overflow with no violation.
+
+A trial after the tree moved both ends of every trunk that crosses the partition
+row to one x between the pin fields (four buffers, by 6.6 to 14.0 um). Global
+route then had no vertical overflow, but three single-track horizontal overflows
+on M2 and M4 appeared elsewhere in the south band (x = 467, 487 and 538 um), so
+the total stayed at 3. The south band's M2 and M4 run near their capacity among
+the return mux's cells, so moving the trunk only moves the overflow. The trial
+was not kept; the band's horizontal track budget is the next thing to fix.
 
 Latency
 -------
