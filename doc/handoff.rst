@@ -221,8 +221,9 @@ Known limits and open items
   arbiter's grant in the flush's sixth cycle is lost to a later flush of the
   granted thread. No arbiter can avoid it (DTB interface specification, section
   "Latency bound").
-* Global route leaves 3 tracks of overflow at the top under partition 2, where a
-  clock trunk lands in the south band; detailed routing clears them (run 008).
+* Global route leaves 3 tracks of overflow at the top in the south band, whose M2
+  and M4 run near their capacity, and 4 in the partition; detailed routing clears
+  them (runs 008 and 009).
 * Flat timing's timer leaves the lockup latch's paths unconstrained in shift
   mode; the flow's timer times them (run 008).
 * The planned size of about 191,000 cells was an estimate; the block has 8,805
