@@ -101,8 +101,11 @@ Port timing
 
 The top's budgets by interface are those of the DTB integration notes, section
 "Port timing", with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load. The top's
-sign-off holds them at SS and FF with the slacks of run 009 (see the table of
-figures below). The partition's budgets, which a reuse of the partition in
+sign-off meets them at every corner in run 009: the worst setup at SS is +58.1 ps
+(``dec_mask[2]`` into the decode stage's drop flag), the worst output setup
++233.2 ps and the worst output hold at FF +58.1 ps (``rpl_thread[2]``), and the
+port registers stand within 19.8 ps of their clock's mean at SS, against 62.5 ps
+allowed. The partition's budgets, which a reuse of the partition in
 another top must keep, are in the DTB design plan, section "Partition port
 budgets". They count from the mean clock arrival at the partition's registers
 and rest on a skew bound of 15 ps between the top's registers and the

@@ -56,8 +56,9 @@ Open and known limits:
   partition, one on each of four M3 gcell edges; detailed routing clears them with no violation
   (runs 008 and 009). Moving the trunk out of the pin field moved the top's overflow elsewhere
   in the south band, whose M2 and M4 run near their capacity (run 008).
-- Flat timing's timer leaves the lockup latch's paths unconstrained in shift mode; the flow's timer
-  times them with +61.7 ps of hold at FF (run 008).
+- Flat timing's timer leaves the lockup latch's paths unconstrained in shift mode. The flow's timer
+  times them with +61.7 ps of hold at FF (run 008), and the top's sign-off finds no unconstrained
+  endpoint in shift mode (run 009).
 - The top's hold repair puts 654 of its 2,033 hold cells on scan links into the status counters,
   which are stitched by location across their clock-gated groups (run 008).
 
