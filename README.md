@@ -100,6 +100,11 @@ sign-off. The tools that run synthesis, the router, the simulator and equivalenc
 `tools/README.rst`. `build/` may be a link to a cache folder; stages rerun when the content of
 their inputs changes.
 
+From a clean checkout, `make ci` runs the test command of CI (about 13 minutes), `make signoff`
+builds both levels and the late change and signs them off (about 2 hours 10 minutes on 15
+cores), and `make handoff` then writes the views. `.ci/run` installs the packages that CI uses
+and calls `make ci`.
+
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: sign-off's lock, design, bench, coverage and mutants checks on both levels, the partition flow through detailed placement, equivalence of the last netlists, early sign-off of both levels, the floorplan check, the scan shift, and the failing cases of the own checks |
