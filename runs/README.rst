@@ -223,6 +223,16 @@ compare.
      - 3
      - 0 (router)
      - 3,412.8 (cells), 47.9% with the partitions
+   * - 010
+     - 6653326
+     - both levels, frozen and changed
+     - release run, four whole sign-offs with ``--release``, SIGNOFF PASS
+     - as in 009
+     - 0
+     - as in 009
+     - as in 009
+     - 0
+     - as in 009 (same layouts)
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -254,6 +264,7 @@ The records are:
   bound.
 * ``009_whole_signoff.rst``: ``make signoff`` from an empty build folder, the
   four whole sign-off runs in SIGNOFF PASS, and the own checks.
+* ``010_release.rst``: the release run of version 1.0, with ``--release``.
 
 Other runs
 ----------
