@@ -32,9 +32,19 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
+# Skew between the levels
+# The top clocks every register that exchanges data with the partition at most
+# level_skew after the mean of the partition's registers, and at most
+# level_skew_early before it. Flat timing measures both in every placement at
+# both corners. The top's flow builds its tree to level_skew and holds its paths
+# into the partition to each input budget less it.
+set level_skew 15
+set level_skew_early 40
+
 # Minimum input delays are zero. A top register that launches into the
-# partition may be clocked up to 15 ps before the partition's registers, and
-# its clock-to-output time (over 20 ps at the fast corner) covers that.
+# partition may be clocked up to level_skew_early before the partition's
+# registers, and its clock-to-output time and wire to the pin cover that, which
+# flat timing checks against these minima in every placement.
 
 # reset, from the top's pipeline register next to the pin
 set_input_delay {*}$core -max 500 [get_ports rst_n]
@@ -46,15 +56,14 @@ set_input_delay {*}$core -max 850 $enqueue
 set_input_delay {*}$core -min 0 $enqueue
 
 # occupancy, north edge
-# Minimum output delays. The top clocks its registers on partition paths at
-# most 15 ps after the partition's registers (the top's tree takes the
-# partition's mean register delay from its views). An output must therefore
-# hold its value 15 ps past the edge. The occupancy and event outputs go
-# straight into a top register, whose own hold time and uncertainty (10 ps)
-# the partition covers too, so they hold 25 ps. The requests and the stage
-# outputs pass the arbiter's or the return mux's gates first, which cover it.
+# Minimum output delays. A top register that takes an output may be clocked up
+# to level_skew after the partition's registers, so an output holds its value
+# that long past the edge. The occupancy and event outputs go straight into a
+# top register, whose own hold time and uncertainty (10 ps) the partition
+# covers too. The requests and the stage outputs pass the arbiter's or the
+# return mux's gates first, which cover it.
 set_output_delay {*}$core -max 800 [get_ports occ_rows*]
-set_output_delay {*}$core -min -25 [get_ports occ_rows*]
+set_output_delay {*}$core -min [expr {-($level_skew + 10)}] [get_ports occ_rows*]
 
 # flush and retirement, south edge
 set flush [get_ports {fl_valid fl_replay fl_tag* fl_slot* ret_valid}]
@@ -64,22 +73,23 @@ set_input_delay {*}$core -min 0 $flush
 # flush and retirement events, to the counters at the east end
 set events [get_ports {fl_nomatch ret_empty}]
 set_output_delay {*}$core -max 800 $events
-set_output_delay {*}$core -min -25 $events
+set_output_delay {*}$core -min [expr {-($level_skew + 10)}] $events
 
 # replay requests and grant, south edge
 set requests [get_ports {rpl_req rpl_more rpl_first_new rpl_empty}]
 set_output_delay {*}$core -max 850 $requests
-set_output_delay {*}$core -min -15 $requests
+set_output_delay {*}$core -min [expr {-$level_skew}] $requests
 set_input_delay {*}$core -max 550 [get_ports rpl_gnt]
 set_input_delay {*}$core -min 0 [get_ports rpl_gnt]
 
 # replay stage register, through the return chain to the south register
 set stage [get_ports {rpl_first rpl_last rpl_mask* rpl_tag* rpl_slot* rpl_uop*}]
 set_output_delay {*}$core -max 950 $stage
-set_output_delay {*}$core -min -15 $stage
+set_output_delay {*}$core -min [expr {-$level_skew}] $stage
 
-# scan ports carry no functional data, and keep a budget so that the chain
-# ends and scan_en stay timed
+# Scan ports carry no functional data. Their budgets here serve the flow, which
+# leaves scan_en free and repairs the shift paths at the functional period;
+# sign-off holds scan_en low in this mode and times the scan ports in shift.
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -max 650 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs

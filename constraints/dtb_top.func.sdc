@@ -54,9 +54,11 @@ set_input_delay {*}$core -min 0 $flush
 set_output_delay {*}$core -max 560 [get_ports rpl_*]
 set_output_delay {*}$core -min 0 [get_ports rpl_*]
 
-# core_clk: scan, east edge. The ports carry no functional data and keep a
-# budget so that the chain ends and scan_en stay timed. Chain 32 starts at
-# the fab_clk flops, so its input is timed on fab_clk below.
+# core_clk: scan, east edge. The ports carry no functional data. Their
+# budgets here serve the flow, which leaves scan_en free and repairs the shift
+# paths at the functional period; sign-off holds scan_en low in this mode and
+# times the scan ports in shift. Chain 32 starts at the fab_clk flops, so its
+# input is timed on fab_clk below.
 set scan_inputs [list scan_en]
 for {set chain 0} {$chain < 34} {incr chain} {
     if {$chain != 32} {

@@ -49,6 +49,11 @@ set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc $plain
 
+# Port budgets as plain delays, which the level above holds its paths to
+if {$corner eq "ss"} {
+    write_sdc -no_timestamp [file join $out ${level}_budgets.sdc]
+}
+
 set spef [file join $build views_$corner.spef]
 extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
 write_spef $spef

@@ -63,6 +63,10 @@ if {[info exists partition_master]} {
 # keeps to the stronger SLVT buffers, which took the slow corner's mean latency from 272 to 185 ps
 # on this block against the builder's own choice.
 set_wire_rc -clock -layer $clock_wire_layer
+if {[info exists partition_master]} {
+    # the top's registers against the partitions' registers, within the bound between the levels
+    set clock_max_skew [level_skew]
+}
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # SRAMs on the register tree

@@ -34,7 +34,8 @@ layout_script_6_final = flow/final.tcl
 # What every stage of a level reads besides its script and the stage before it. The top reads
 # the partition's views.
 layout_common = flow/open.tcl flow/settings/$1.tcl $(SDC_$1) /opt/signoff/sdc.tcl
-layout_views := $(BUILD)/dtb_thread/views/dtb_thread.lef $(BUILD)/dtb_thread/views/dtb_thread_ss.lib
+layout_views := $(BUILD)/dtb_thread/views/dtb_thread.lef $(BUILD)/dtb_thread/views/dtb_thread_ss.lib \
+	$(BUILD)/dtb_thread/views/dtb_thread_budgets.sdc constraints/dtb_thread.func.sdc
 layout_other_views := $(BUILD)/dtb_thread/views/dtb_thread_tt.lib $(BUILD)/dtb_thread/views/dtb_thread_ff.lib
 layout_extra_dtb_thread :=
 layout_extra_dtb_top := $(layout_views)
@@ -161,7 +162,8 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
 # Views of each routed level, one session for each corner: the partition's for the top, and the
 # top's for the chip
-layout_view_files = $(BUILD)/$1/views/$1.lef $(foreach corner,ss tt ff,$(BUILD)/$1/views/$1_$(corner).lib)
+layout_view_files = $(BUILD)/$1/views/$1.lef $(foreach corner,ss tt ff,$(BUILD)/$1/views/$1_$(corner).lib) \
+	$(BUILD)/$1/views/$1_budgets.sdc
 
 define layout_views_rule
 $(BUILD)/$1/stamps/views: flow/abstract.tcl flow/corners.tcl $(call layout_common,$1) $(layout_extra_$1) \

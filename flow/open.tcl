@@ -59,20 +59,41 @@ proc read_constraints {{scan_enable_free 0}} {
 
 # The partitions' input budgets, for the flow alone. Sign-off times the top through the
 # partitions' views, whose setup checks at the pins leave the top more than the budgets give it,
-# so the flow holds the top's paths into the partitions to the budgets, less the skew bound
-# between the levels' registers. The top's sign-off constraints stay as they are, and flat
-# timing checks the budgets themselves.
+# so the flow holds the top's paths into the partitions to the budgets, less the bound on the
+# skew between the levels' registers. The budgets are the partition's SDC as its views stage
+# wrote it, and the bound is the partition's level_skew. Scan inputs are timed by the top's own
+# budgets. The top's sign-off constraints stay as they are, and flat timing checks the budgets.
+proc level_skew {} {
+    set channel [open constraints/dtb_thread.func.sdc]
+    set found [regexp -line {^set level_skew ([0-9.]+)$} [read $channel] -> bound]
+    close $channel
+    if {!$found} {
+        error "constraints/dtb_thread.func.sdc sets no level_skew"
+    }
+    return $bound
+}
+
 proc partition_budgets {} {
-    global partition_input_budgets budget_skew
-    if {![info exists partition_input_budgets]} {
+    global level views
+    if {$level ne "dtb_top"} {
         return
     }
-    foreach {pattern budget} $partition_input_budgets {
-        set pins [get_pins -quiet u_thread_*/$pattern]
-        if {![llength $pins]} {
-            error "no partition pin matches $pattern"
+    set bound [level_skew]
+    set channel [open [file join $views dtb_thread_budgets.sdc]]
+    set budgets {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^set_input_delay ([-\d.]+) .*-max .*\[get_ports \{(.+)\}\]$} $line -> budget port]
+                && ![string match scan_* $port]} {
+            dict lappend budgets $budget $port
         }
-        set_max_delay -ignore_clock_latency [expr {$budget - $budget_skew}] -to $pins
+    }
+    close $channel
+    if {![dict size $budgets]} {
+        error "[file join $views dtb_thread_budgets.sdc] gives no input budgets"
+    }
+    dict for {budget ports} $budgets {
+        set pins [get_pins [lmap port $ports {string cat u_thread_*/ $port}]]
+        set_max_delay -ignore_clock_latency [expr {$budget - $bound}] -to $pins
     }
 }
 

@@ -183,7 +183,7 @@ def main():
         crossings = set()
         for line in details:
             kind = " ".join(line.split()[:2])
-            if line.startswith(("parasitics:", "worst ", "budgets:")) or (kind.startswith("crossing") and kind not in crossings):
+            if line.startswith(("parasitics:", "worst ", "budgets:", "skew between", "scan_en ")) or (kind.startswith("crossing") and kind not in crossings):
                 brief.append(f"  {line}")
                 crossings.add(kind)
         failures += [line for line in text if line.startswith("FAIL: ")]

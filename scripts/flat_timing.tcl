@@ -198,6 +198,38 @@ foreach {side check} {max setup min hold} {
         -fields {slew cap fanout} > [file join $out $check.rpt]
 }
 
+# Scan enable tree
+# In shift mode scan_en is free and timed as data into every scan flop and clock gate of both
+# levels.
+if {$mode eq "shift"} {
+    set scan_enable [get_ports scan_en]
+    set ends [get_fanout -flat -endpoints_only -from $scan_enable]
+    set buffers 0
+    foreach cell [get_fanout -flat -only_cells -from $scan_enable] {
+        if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+            incr buffers
+        }
+    }
+    set latest 0.0
+    foreach end $ends {
+        set path [sta::vertex_worst_arrival_path [lindex [$end vertices] 0] max]
+        if {$path ne "NULL"} {
+            set latest [expr {max($latest, [ps [$path arrival]])}]
+        }
+    }
+    say [format "scan_en tree: %d loads, %d buffers and inverters, latest arrival %.1f ps" \
+        [llength $ends] $buffers $latest]
+    foreach {side check} {max setup min hold} {
+        set worst [lindex [find_timing_paths -from $scan_enable -path_delay $side -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$worst eq ""} {
+            fail "no $check path from scan_en"
+            continue
+        }
+        say [format "scan_en %s slack %.1f ps at %s" $check [get_property $worst slack] \
+            [get_full_name [get_property $worst endpoint]]]
+    }
+}
+
 # Paths across a partition boundary, through its data pins
 set boundary {}
 foreach instance $partitions {
@@ -253,6 +285,7 @@ if {$mode ne "func"} {
         } else {
             set top_sum [expr {$top_sum + $arrival}]
             incr top_count
+            dict set top_arrival [get_full_name [$pin instance]] $arrival
         }
     }
     foreach instance $partitions {
@@ -289,6 +322,83 @@ if {$mode ne "func"} {
         lappend delays [format %.1f [expr {$mean($instance) - $pin_arrival}]]
     }
     say "$clock_port tree delay in the partitions, clock pin to registers' mean: [join $delays {, }] ps"
+
+    # Skew between the levels
+    # Every top register that launches into a partition or captures from it must be clocked within
+    # the bound of that partition's registers' mean, both ways, because the partition's minimum
+    # budgets and the flow's maximum delays into the partitions rest on it. Scan ports are left
+    # out: scan_en and the chains are timed in shift mode alone.
+    set channel [open $::env(PARTITION_SDC)]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^set level_skew ([0-9.]+)$} $text -> late_bound]
+            || ![regexp -line {^set level_skew_early ([0-9.]+)$} $text -> early_bound]} {
+        error "$::env(PARTITION_SDC) sets no level_skew or level_skew_early"
+    }
+    set skew_lines {}
+    foreach instance $partitions {
+        set registers {}
+        set other 0
+        foreach pin [get_pins $instance/*] {
+            set port [$pin port_name]
+            if {$port eq $clock_port || [string match scan_* $port]} {
+                continue
+            }
+            set outside {}
+            set inside {}
+            foreach leaf [sta::net_connected_pins [[[sta::find_pin $instance/$port] term] net]] {
+                if {[$leaf is_hierarchical]} {
+                    continue
+                }
+                if {[string match $instance/* [get_full_name $leaf]]} {
+                    lappend inside $leaf
+                } else {
+                    lappend outside $leaf
+                }
+            }
+            if {[get_property $pin direction] eq "input"} {
+                if {![llength $inside]} {
+                    continue
+                }
+                set ends [get_fanin -flat -startpoints_only -to [lrange $inside 0 0]]
+            } else {
+                set ends {}
+                foreach leaf $outside {
+                    if {[$leaf is_load]} {
+                        set ends [concat $ends [get_fanout -flat -endpoints_only -from $leaf]]
+                    }
+                }
+            }
+            foreach end $ends {
+                if {![regexp {^(.*)/[^/]+$} [get_full_name $end] -> name]} {
+                    incr other
+                } elseif {[dict exists $top_arrival $name]} {
+                    dict set registers $name [dict get $top_arrival $name]
+                } elseif {![string match $instance/* $name]} {
+                    incr other
+                }
+            }
+        }
+        if {![dict size $registers]} {
+            fail "no top register exchanges data with $instance"
+            continue
+        }
+        set arrivals [dict values $registers]
+        set late [expr {[tcl::mathfunc::max {*}$arrivals] - $mean($instance)}]
+        set early [expr {$mean($instance) - [tcl::mathfunc::min {*}$arrivals]}]
+        lappend skew_lines [format "%s %.1f/%.1f" [string range $instance 2 end] $early $late]
+        say [format "skew to %s: %d top registers from %.1f ps before to %.1f ps after its registers' mean %.1f (%d other ends)" \
+            $instance [dict size $registers] $early $late $mean($instance) $other]
+        if {$early > $early_bound} {
+            fail [format "%s skew between the levels at %s: a top register %.1f ps before the partition's, above the bound of %s ps" \
+                $mode_corner $instance $early $early_bound]
+        }
+        if {$late > $late_bound} {
+            fail [format "%s skew between the levels at %s: a top register %.1f ps after the partition's, above the bound of %s ps" \
+                $mode_corner $instance $late $late_bound]
+        }
+    }
+    say "skew between the levels, top registers before/after each partition's mean in ps, bounds $early_bound/$late_bound: [join $skew_lines {, }]"
 
     # port groups, as the partition's SDC sets them
     set groups {

@@ -26,10 +26,12 @@ check-targets-eco:
 # bad inputs
 # Each target passes only if the check ran and failed on the parts that were made bad.
 
-# The partition's enqueue and occupancy budgets are cut, in a copy of its SDC, below what the top's
-# wires take in any placement, so flat timing must find both broken in all eight.
+# The partition's enqueue and occupancy budgets and its bound on the skew between the levels are
+# cut, in a copy of its SDC, below what the top's wires and tree give in any placement, so flat
+# timing must find all three broken in all eight.
 FLAT_CASE := $(FLAT_TIMING_BUILD)/case
-FLAT_CASE_BUDGETS := "setup budget of enq_mask, enq_tag, enq_uop broken at" "setup budget of occ_rows broken at"
+FLAT_CASE_BUDGETS := "setup budget of enq_mask, enq_tag, enq_uop broken at" "setup budget of occ_rows broken at" \
+	"skew between the levels at"
 
 flat-timing-case:
 	@mkdir -p $(FLAT_CASE)
@@ -42,11 +44,11 @@ flat-timing-case:
 	@cat $(FLAT_CASE)/result.txt
 	@for budget in $(FLAT_CASE_BUDGETS); do \
 		for index in 0 1 2 3 4 5 6 7; do \
-			grep -q "^FAIL: func SS $$budget u_thread_$$index/" $(FLAT_CASE)/result.txt \
+			grep -q "^FAIL: func SS $$budget u_thread_$$index[/:]" $(FLAT_CASE)/result.txt \
 				|| { echo "flat-timing-case: not found: $$budget u_thread_$$index"; exit 1; }; \
 		done; \
 	done
-	@echo "flat-timing-case: flat timing failed both cut budgets in every placement, as it must"
+	@echo "flat-timing-case: flat timing failed both cut budgets and the cut skew bound in every placement, as it must"
 
 # Too many SLVT cells in the partition, a top netlist with a statement that is no instance, too
 # much IR drop on VDD and too long a replay latency; the other VSS and latency figures pass.

@@ -153,35 +153,26 @@ set place_density 0.55
 # placement repair
 set setup_margin 0
 
-# partition budgets
-# The maximum input delays of the partition's functional SDC, which the flow holds the top's
-# paths into the partitions to, less the bound on the skew between the levels' registers. Flat
-# timing reads the partition's SDC itself, so a budget changed there and not here shows there.
-set partition_input_budgets {
-    enq_valid 850 enq_mask* 850 enq_tag* 850 enq_uop* 850
-    fl_valid 850 fl_replay 850 fl_tag* 850 fl_slot* 850 ret_valid 850
-    rst_n 500 rpl_gnt 550
-}
-set budget_skew 15
-
 # ports
 # The decode, flush and retirement inputs end at registers right at their pins, and their
 # minimum input delay is zero. With the clock's spread under the derates (about 45 ps at the
 # fast corner between the reference register's early and a port register's late arrival), each
 # needed about 40 ps of hold delay, which repair built from five or six buffers an input. Their
 # port buffer is the kit's largest delay cell (35 to 40 ps at the fast corner) instead, on the
-# data fields that go straight into their register. The valid, thread and retirement inputs,
-# whose setup paths pass the drop and steering logic first, keep a plain buffer.
+# data fields that go straight into their register and nowhere else. The valid, thread and
+# retirement inputs, whose setup paths pass the drop and steering logic first, keep a plain
+# buffer, and so does dec_mask, which feeds the drop rule's contiguity test as well as its
+# register: the delay cell cost its drop path 110 ps at the slow corner.
 set port_buffer BUFx2_ASAP7_75t_R
 set port_delay_buffer HB4xp67_ASAP7_75t_R
-set port_delay_inputs {dec_uop* dec_tag* dec_mask* fl_tag* fl_slot* fl_replay*}
+set port_delay_inputs {dec_uop* dec_tag* fl_tag* fl_slot* fl_replay*}
 
 # clock tree
 # The partition's buffers and clock wire value. The partitions' clock pins stay on the tree,
-# which clocks them ahead of the top's registers by the clock tree delay of their views.
+# which clocks them ahead of the top's registers by the clock tree delay of their views. The skew
+# target is the bound between the levels' registers, the partition's level_skew.
 set clock_port core_clk
 set clock_wire_layer M5
-set clock_max_skew 30
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set partition_clock_buffer BUFx12f_ASAP7_75t_SL
 
