@@ -21,9 +21,6 @@ if {[llength [get_lib_cells -quiet */fakeregfile_64x64]]} {
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 }
 
-# scan_en is held high, so every flop shifts and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_inputs]
@@ -53,9 +50,12 @@ set_input_delay {*}$core -min 0 $flush
 set_output_delay {*}$core -max 560 [get_ports rpl_*]
 set_output_delay {*}$core -min 0 [get_ports rpl_*]
 
-# core_clk: scan chains, east edge
-# Chain 32 starts at the fab_clk flops and ends at core_clk flops, so its input is timed on
-# fab_clk below. Every other chain end is on core_clk.
+# core_clk: scan enable and chains, east edge
+# scan_en is left free in this mode, so that its tree to every scan flop and clock gate is timed
+# as data against the shift clock, setup and hold. Chain 32 starts at the fab_clk flops and ends
+# at core_clk flops, so its input is timed on fab_clk below. Every other chain end is on core_clk.
+set_input_delay {*}$core -max 2500 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set core_scan_inputs {}
 for {set chain 0} {$chain < 34} {incr chain} {
     if {$chain != 32} {
@@ -96,9 +96,11 @@ set_false_path -hold -from [get_ports core_rst_n]
 # Both clocks come from the tester in phase, so they are related here and every path between
 # them is timed, hold included. The chain link from fab_clk to core_clk passes the lockup latch
 # scan_lockup_0, which holds it for half a shift period.
-# The functional crossings keep their functional bound. They end at the D pins of the receiving
-# registers, which scan_en deselects in shift, so their hold is not checked; the scan links end at
-# SI pins and stay timed both ways.
+# The functional crossings end at the D pins of the receiving registers and keep their functional
+# bound. Their hold is not checked: the D pins take data only in a capture cycle, and capture
+# pulses core_clk and fab_clk in separate cycles, as for any two asynchronous clocks, so no
+# crossing is launched and captured by the same edge. The scan links end at SI pins and stay timed
+# both ways.
 foreach clock {core_clk fab_clk} {
     set functional_ends($clock) {}
     foreach pin [all_registers -clock $clock -data_pins] {
