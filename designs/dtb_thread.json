@@ -55,6 +55,7 @@
       "+test=random +seed=4",
       "+test=flush_cases",
       "+test=replay_cases",
+      "+test=flush_latency",
       "+test=link_rules",
       "+test=config",
       "+test=core_reset",

@@ -1384,6 +1384,10 @@ package dtb_bench_pkg;
 
       for (int t = 0; t < THREADS; t++) retire_all(t);
       sweep_rows();
+
+      // The changed design's run list runs the collision cases here, which keeps it at the
+      // sign-off's limit of twelve runs.
+      if ($test$plusargs("collision")) collision_cases();
       end_checks();
     endtask
 
@@ -1595,12 +1599,16 @@ package dtb_bench_pkg;
       traffic_on = 1'b0;
       wait_idle(20);
       for (int t = 0; t < THREADS; t++) retire_all(t);
-
-      flush_latency_search();
       end_checks();
     endtask
 
     // flush latency search
+
+    // worst excused flush of the search and its pattern
+    int excused_any = -1;
+    int excused_uop = -1;
+    int excused_count = 0;
+    string excused_pattern = "";
 
     // A memory-ordering flush with micro-ops names row 0. Without them it names the youngest
     // micro-op, or an unmatched tag while rename still waits for that micro-op.
@@ -1634,6 +1642,7 @@ package dtb_bench_pkg;
       int start = cyc + 1;
       int last_offset = 0;
       string result = "";
+      bit excused;
 
       foreach (flushes[i]) if (flushes[i].offset > last_offset) last_offset = flushes[i].offset;
       for (int offset = 0; offset <= last_offset; offset++) begin
@@ -1647,12 +1656,22 @@ package dtb_bench_pkg;
       wait_idle(2);
 
       missed = 1'b0;
+      excused = 1'b0;
       for (int i = first_record; i < model.records.size(); i++) begin
         dtb_flush_record record = model.records[i];
         int any = (record.first_any < 0) ? -1 : record.first_any - record.cycle;
         int uop = (record.first_nonempty < 0) ? -1 : record.first_nonempty - record.cycle;
         if (!record.excused && any > worst_any) worst_any = any;
         if (!record.excused && uop > worst_uop) worst_uop = uop;
+        if (record.excused) begin
+          excused = 1'b1;
+          excused_count++;
+          if (any > excused_any) begin
+            excused_any = any;
+            excused_pattern = {name, ":", pattern_text(flushes)};
+          end
+          if (uop > excused_uop) excused_uop = uop;
+        end
         if (record.late) missed = 1'b1;
         if (i > first_record) result = {result, ","};
         result = {result, $sformatf(" +%0d: %0d/%0d", record.cycle - start, any, uop)};
@@ -1660,6 +1679,7 @@ package dtb_bench_pkg;
         if (record.excused) result = {result, " excused"};
       end
       if (missed) $display("latency miss %s: flushes%s | first group/first micro-op after%s", name, pattern_text(flushes), result);
+      else if (excused) $display("latency excused %s: flushes%s | first group/first micro-op after%s", name, pattern_text(flushes), result);
     endtask
 
     function pattern_flush_t pattern_entry(int offset, bit [7:0] threads, bit [7:0] uops);
@@ -1771,6 +1791,15 @@ package dtb_bench_pkg;
                        model.records[first].cycle, model.records[first].excused,
                        model.records[first].first_any - model.records[first].cycle));
 
+      // The lost grant followed by a flush of another thread in every cycle up to c+last.
+      // Each new cohort goes ahead of thread 2's waiting first group.
+      for (int last = 7; last <= 12; last++) begin
+        lost_grant_chain(last, flushes);
+        run_pattern($sformatf("grant of c+6 lost, flushes to c+%0d", last), flushes, worst_any, worst_uop, missed);
+        patterns++;
+        misses += missed;
+      end
+
       // seeded search
       for (int i = 0; i < 320; i++) begin
         random_pattern(flushes);
@@ -1779,9 +1808,68 @@ package dtb_bench_pkg;
         misses += missed;
       end
 
+      // seeded search around the lost grant
+      for (int i = 0; i < 160; i++) begin
+        lost_grant_pattern(flushes);
+        run_pattern($sformatf("lost grant %0d", i), flushes, worst_any, worst_uop, missed);
+        patterns++;
+        misses += missed;
+      end
+
       $display("flush latency search: %0d patterns, %0d with a flush past %0d cycles; largest %0d cycles to a first group, %0d to a first micro-op",
                patterns, misses, LATENCY_BOUND, worst_any, worst_uop);
+      $display("flush latency search: %0d excused flushes, largest %0d cycles to a first group, %0d to a first micro-op, first reached by %s",
+               excused_count, excused_any, excused_uop, excused_pattern);
       for (int t = 0; t < THREADS; t++) retire_all(t);
+    endtask
+
+    // the lost-grant pattern, with one more flush with micro-ops in each cycle from c+2 to
+    // c+last, none of thread 2
+    function void lost_grant_chain(int last, output pattern_flush_t flushes[$]);
+      int order [6] = '{4, 5, 6, 7, 3, 0};
+      int next = 0;
+
+      flushes = '{pattern_entry(0, 8'b0000_0111, 8'b0000_0111), pattern_entry(1, 8'b0000_1000, 8'b0000_1000)};
+      for (int offset = 2; offset <= last; offset++) begin
+        int thread;
+        if (offset == 5) thread = 0;
+        else if (offset == 6) thread = 1;
+        else begin
+          thread = order[next];
+          next = (next + 1) % 6;
+        end
+        flushes.push_back(pattern_entry(offset, 8'(1 << thread), 8'(1 << thread)));
+      end
+    endfunction
+
+    // The lost-grant pattern with flushes of other threads drawn around it. Thread 2 is never
+    // named again, so its first group is the one that waits.
+    function void lost_grant_pattern(output pattern_flush_t flushes[$]);
+      flushes = '{pattern_entry(0, 8'b0000_0111, 8'b0000_0111), pattern_entry(1, 8'b0000_1000, 8'b0000_1000),
+                  pattern_entry(5, 8'b0000_0001, 8'b0000_0001), pattern_entry(6, 8'b0000_0010, 8'b0000_0010)};
+      for (int offset = 1; offset <= 12; offset++) begin
+        bit [7:0] threads;
+        bit [7:0] uops;
+        bit merged = 1'b0;
+        if (!rng.percent(60)) continue;
+        threads = 8'(rng.next()) & 8'b1111_1011;
+        if (threads == 0) threads = 8'(1 << (4 + rng.below(4)));
+        uops = rng.percent(80) ? 8'hFF : 8'(rng.next());
+        foreach (flushes[i])
+          if (flushes[i].offset == offset) begin
+            flushes[i].uops = flushes[i].uops | (uops & threads & ~flushes[i].threads);
+            flushes[i].threads = flushes[i].threads | threads;
+            merged = 1'b1;
+          end
+        if (!merged) flushes.push_back(pattern_entry(offset, threads, uops));
+      end
+      flushes.sort(entry) with (entry.offset);
+    endfunction
+
+    task test_flush_latency();
+      start_up();
+      flush_latency_search();
+      end_checks();
     endtask
 
     // link rules, disable, watermark and empty retirement
@@ -2382,12 +2470,16 @@ package dtb_bench_pkg;
     // flush and retirement of the same row in one cycle (frozen erratum)
 
     task test_collision();
+      start_up();
+      collision_cases();
+      end_checks();
+    endtask
+
+    task collision_cases();
       port_in_t port;
       bit [11:0] tags [3];
       int flush_cycle;
       string what;
-
-      start_up();
 
       what = "memory-ordering flush of the row retiring in the same cycle";
       fill(0, 3, 4'b1111);
@@ -2419,7 +2511,6 @@ package dtb_bench_pkg;
       expect_group(flush_cycle + 6, 1, 4'b0000, 1'b1, 1'b1, tags[0], 0, what);
 
       for (int t = 0; t < 2; t++) retire_all(t);
-      end_checks();
     endtask
 
     task run();
@@ -2428,6 +2519,7 @@ package dtb_bench_pkg;
         "random":        test_random();
         "flush_cases":   test_flush_cases();
         "replay_cases":  test_replay_cases();
+        "flush_latency": test_flush_latency();
         "link_rules":    test_link_rules();
         "config":        test_config();
         "core_reset":    test_core_reset();
