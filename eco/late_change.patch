@@ -2,34 +2,32 @@ Late change: a flush that names the row retiring in the same cycle acts from the
 
 The flush compare takes the retiring row's tag beside the last freed tag (dtb_row_state), the
 specification and integration notes describe the rule in place of the frozen erratum, the
-protocol models run with the change by default, and the testbench adds the run collision to its
-list and lets its random traffic flush the retiring row. make eco applies this patch to a copy of
-rtl, tb, sim, doc, designs and model under build/eco/src.
+protocol models run with the change by default, and the testbench adds the collision cases to its
+run flush_cases and lets its random traffic flush the retiring row. make eco applies this patch to
+a copy of rtl, tb, sim, doc, designs and model under build/eco/src.
 
 --- a/designs/dtb_thread.json
 +++ b/designs/dtb_thread.json
-@@ -58,7 +58,8 @@
+@@ -53,7 +53,7 @@
+       "+test=random +seed=2",
+       "+test=random +seed=3",
+       "+test=random +seed=4",
+-      "+test=flush_cases",
++      "+test=flush_cases +collision",
+       "+test=replay_cases",
+       "+test=flush_latency",
        "+test=link_rules",
-       "+test=config",
-       "+test=core_reset",
--      "+test=fab_reset"
-+      "+test=fab_reset",
-+      "+test=collision"
-     ]
-   },
-   "spec": "doc/interface.rst",
 --- a/designs/dtb_top.json
 +++ b/designs/dtb_top.json
-@@ -69,7 +69,8 @@
+@@ -64,7 +64,7 @@
+       "+test=random +seed=2",
+       "+test=random +seed=3",
+       "+test=random +seed=4",
+-      "+test=flush_cases",
++      "+test=flush_cases +collision",
+       "+test=replay_cases",
+       "+test=flush_latency",
        "+test=link_rules",
-       "+test=config",
-       "+test=core_reset",
--      "+test=fab_reset"
-+      "+test=fab_reset",
-+      "+test=collision"
-     ]
-   },
-   "spec": "doc/interface.rst",
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
 @@ -62,10 +62,10 @@
@@ -49,7 +47,7 @@ rtl, tb, sim, doc, designs and model under build/eco/src.
  ----------------
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -929,7 +929,7 @@
+@@ -1070,7 +1070,7 @@
       - Retirement, then flush, then enqueue, all in one P1. A misprediction
         discards the group. A memory-ordering flush replays it last.
     * - Retirement and flush of the same row in one port cycle
@@ -58,7 +56,7 @@ rtl, tb, sim, doc, designs and model under build/eco/src.
     * - Flush of the row freed by an earlier retirement
       - Acts from the head if that row is still the last freed row, otherwise
         unmatched.
-@@ -991,35 +991,29 @@
+@@ -1134,35 +1134,29 @@
     * - Counter read while the core domain goes down
       - The read returns its value or an ERROR response. The order is free.
  
@@ -237,7 +235,7 @@ rtl, tb, sim, doc, designs and model under build/eco/src.
 +row retiring in the same cycle as live, and
  ``COLLISION`` sets whether a flush may name the row that retires in the same
  cycle: 0 never, 1 a misprediction at any slot and a memory-ordering flush only
- at the last valid slot, 2 both kinds at any slot (the default). Two more
+ at the last valid slot, 2 both kinds at any slot (the default). Three more
 --- a/model/dtb_events.m
 +++ b/model/dtb_events.m
 @@ -6,7 +6,7 @@
@@ -304,22 +302,13 @@ rtl, tb, sim, doc, designs and model under build/eco/src.
      hit_row = '0;
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -46,7 +46,7 @@
-         rtl/*.sv tb/dtb_ref_model.sv tb/dtb_bench.sv tb/dtb_tb.sv -o tb
-     obj_dir/tb +test=random +seed=2 +period_ns=1.25
- 
--The eleven runs of the list take about 11 s together in Verilator. The same files
-+The twelve runs of the list take about 11 s together in Verilator. The same files
- run in the four-state simulator (see tools/). A passing run ends with
- the line ``BENCH PASS``. A failing run prints each error with its core cycle, then
- ``BENCH FAIL``, and calls ``$error``. ``+trace`` prints every port event that reaches
-@@ -145,13 +145,15 @@
+@@ -147,13 +147,16 @@
                                    ``fab_rst_n`` rises, registers back at their reset values,
                                    and traffic that shows the values sent to the core. The
                                    counters keep counting through it.
-+``+test=collision``               A memory-ordering flush and a misprediction, each at slot 1
-+                                  of a full row of its thread in the cycle in which that row
-+                                  retires.
++``+test=flush_cases +collision``  The cases of ``flush_cases``, then a memory-ordering flush
++                                  and a misprediction, each at slot 1 of a full row of its
++                                  thread in the cycle in which that row retires.
  ================================  =============================================================
  
 -The run ``+test=collision`` is not in the run list. It drives a flush of each kind that
@@ -330,11 +319,12 @@ rtl, tb, sim, doc, designs and model under build/eco/src.
 +The run ``+test=collision`` drives a flush of each kind that names the head row of a
 +thread in the cycle in which that row retires, and expects the flush to act from the new
 +head. It fails on the frozen design, whose memory-ordering flush replays from inside the
-+freed row.
++freed row. The run list takes these cases at the end of ``flush_cases`` with
++``+collision``, which keeps it within the twelve runs that sign-off allows.
  
  Flush latency search
  ~~~~~~~~~~~~~~~~~~~~
-@@ -274,12 +276,10 @@
+@@ -288,12 +291,10 @@
  What the random traffic leaves out
  ----------------------------------
  
@@ -366,7 +356,7 @@ rtl, tb, sim, doc, designs and model under build/eco/src.
          if (part.last_freed_valid && tag == part.last_freed_tag) return;
        end
        add_flush(port, thread, replay, tag, slot);
-@@ -2379,7 +2378,7 @@
+@@ -2467,7 +2466,7 @@
        end_checks();
      endtask
  
@@ -374,4 +364,4 @@ rtl, tb, sim, doc, designs and model under build/eco/src.
 +    // flush and retirement of the same row in one cycle
  
      task test_collision();
-       port_in_t port;
+       start_up();
