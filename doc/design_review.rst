@@ -193,9 +193,9 @@ runs of the testbench (``+test=NAME``), and the random run uses seeds 1 to 4.
        of its thread in c+6 or c+7 can miss the bound, and no grant after c+6
        could meet it.
      - ``+test=replay_cases`` (a first group cut by a flush of its thread in
-       c+4, and the flush latency search: flushes in every cycle with cut
-       grants and groups dropped at rename, the bound of eight cycles checked
-       for every flush). The search finds first groups and first micro-ops
+       c+4) and ``+test=flush_latency`` (the flush latency search: flushes in
+       every cycle with cut grants and groups dropped at rename, the bound of
+       eight cycles checked for every flush). The search finds first groups and first micro-ops
        after at most 8 cycles, and its directed pattern with a lost grant of c+6
        leaves in c+9 as the exception allows. The protocol model checks the
        bound for two threads, and for three threads with reduced traffic.
@@ -210,6 +210,6 @@ runs of the testbench (``+test=NAME``), and the random run uses seeds 1 to 4.
      - The same cohort rule. An empty-only flush forms a cohort of its own,
        which goes ahead of younger cohorts and of waiting first groups, so its
        empty group leaves by c+8 under the same exception as case 18.
-     - ``+test=replay_cases`` (an empty-only flush between flushes with
+     - ``+test=flush_latency`` (an empty-only flush between flushes with
        micro-ops in every cycle, in the flush latency search). Every run of
        the list now gives at most 8 cycles to a first group.

@@ -725,6 +725,17 @@ lost to a flush of the granted thread in c+6 or c+7. No grant after c+6 can
 reach ``rpl_`` by c+8, so no arbiter can keep the bound then, and the flush's
 other first groups follow as waiting first groups.
 
+Such a flush has no bound of its own. Its waiting first groups go after every
+new first group, and each later cycle in which a flush of another thread
+brings a new first group can delay them by one more cycle. The testbench's
+latency search (run ``flush_latency``, eight threads) measures 9 cycles for the
+lost grant alone: a flush of threads 0, 1 and 2 in c, of thread 3 in c+1, of
+thread 0 again in c+5 and of thread 1 in c+6, all with micro-ops. With one more
+flush with micro-ops in each of c+2 to c+4 (threads 4, 5 and 6) and c+7 to
+c+12 (threads 7, 3, 0, 4, 5 and 6), thread 2's first group, which is also the
+flush's first micro-op, leaves in c+19. That is the worst case of the search,
+not a limit.
+
 The bound follows from the rules. In c+6 the cohort of the flush is the oldest
 open one and goes ahead of every other request, so it is granted then unless
 it is already served. Older cohorts are closed by then and cannot take that
