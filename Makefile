@@ -233,21 +233,59 @@ doc/images/dtb_thread.png: $(BUILD)/dtb_thread/6_final.def scripts/picture.tcl
 		$(OPENROAD) -exit -no_splash scripts/picture.tcl > $(BUILD)/dtb_thread/logs/doc_picture.log 2>&1
 
 # hand-off views of both levels for chip integration, from the databases with the late change:
-# GDS, LEF, Liberty by corner, netlist, SPEF and the constraints of both modes. The top's own
-# database and netlist are the frozen ones.
+# GDS, LEF, Liberty by corner, netlist, sign-off's SPEF and the constraints of both modes as
+# sign-off timed them. The top's own database and netlist are the frozen ones.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_NETLIST_dtb_thread := $(ECO)/dtb_thread/6_final.v
+HANDOFF_NETLIST_dtb_top := $(BUILD)/dtb_top/6_final.v
+
+# hand-off SDCs
+# Each level and mode is timed as sign-off times it, on the late change's netlist with sign-off's
+# own parasitics, and written back with the reference registers named, so the signed-off runs of
+# both levels must be of the files in the build now. The kit has one extraction corner, so the
+# three SPEFs of a run must be equal and the slow one is handed off.
+SIGNOFF_RUNS := $(BUILD)/signoff
+HANDOFF_SDC := $(BUILD)/handoff_sdc
+HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,func shift,$(HANDOFF_SDC)/$(level).$(mode).sdc))
+HANDOFF_CORNERS := SS TT FF
+
+define signoff_run_current
+	jq -r '.inputs | to_entries[] | "\(.value)  \(.key)"' $(SIGNOFF_RUNS)/$1.eco/report.json \
+		| sha256sum --quiet --check - \
+		|| { echo "$1: the sign-off run $(SIGNOFF_RUNS)/$1.eco is not of the files in the build"; exit 1; }
+	cmp $(SIGNOFF_RUNS)/$1.eco/parasitics/SS.spef $(SIGNOFF_RUNS)/$1.eco/parasitics/TT.spef
+	cmp $(SIGNOFF_RUNS)/$1.eco/parasitics/SS.spef $(SIGNOFF_RUNS)/$1.eco/parasitics/FF.spef
+
+endef
+
+.PHONY: handoff-sdc
+handoff-sdc:
+	$(foreach level,$(LEVELS),$(call signoff_run_current,$(level)))
+	$(MAKE) -j 2 $(HANDOFF_SDCS)
+
+$(HANDOFF_SDCS): level = $(firstword $(subst ., ,$(notdir $@)))
+$(HANDOFF_SDCS): $(HANDOFF_SDC)/%.sdc: FORCE
+	@mkdir -p $(@D)
+	@echo "hand-off SDC $*, log in $(HANDOFF_SDC)/$*.log"
+	LEVEL=$(level) MODE=$(lastword $(subst ., ,$*)) NETLIST=$(HANDOFF_NETLIST_$(level)) VIEWS=$(ECO)/dtb_thread/views CORNERS="$(HANDOFF_CORNERS)" \
+		SIGNOFF_RUN=$(SIGNOFF_RUNS)/$(level).eco SDC=constraints/$*.sdc OUT=$@.part \
+		sta -no_init -no_splash -threads 1 -exit scripts/handoff_sdc.tcl > $(HANDOFF_SDC)/$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_SDC)/$*.log; exit 1; }
+	mv $@.part $@
+
 handoff_files = \
 	$(ECO)/dtb_thread/6_final.gds:gds/dtb_thread.gds $(ECO)/dtb_top/6_final.gds:gds/dtb_top.gds \
 	$(ECO)/dtb_thread/views/dtb_thread.lef:lef/dtb_thread.lef $(ECO)/dtb_top/views/dtb_top.lef:lef/dtb_top.lef \
 	$(foreach level,$(LEVELS),$(foreach corner,ss tt ff,$(ECO)/$(level)/views/$(level)_$(corner).lib:lib/$(level)_$(corner).lib)) \
-	$(ECO)/dtb_thread/6_final.v:netlist/dtb_thread.v $(BUILD)/dtb_top/6_final.v:netlist/dtb_top.v \
-	$(ECO)/dtb_thread/6_final.spef:spef/dtb_thread.spef $(ECO)/dtb_top/views_ss.spef:spef/dtb_top.spef \
-	$(foreach level,$(LEVELS),$(foreach mode,func shift,constraints/$(level).$(mode).sdc:sdc/$(level).$(mode).sdc))
+	$(HANDOFF_NETLIST_dtb_thread):netlist/dtb_thread.v $(HANDOFF_NETLIST_dtb_top):netlist/dtb_top.v \
+	$(foreach level,$(LEVELS),$(SIGNOFF_RUNS)/$(level).eco/parasitics/SS.spef:spef/$(level).spef) \
+	$(foreach sdc,$(HANDOFF_SDCS),$(sdc):sdc/$(notdir $(sdc)))
 
 .PHONY: handoff
 handoff:
 	$(MAKE) final-dtb_thread final-dtb_top
 	$(MAKE) eco eco-views
+	$(MAKE) handoff-sdc
 	rm -rf $(HANDOFF)
 	for pair in $(handoff_files); do \
 		mkdir -p $(HANDOFF)/$$(dirname $${pair#*:}); \
