@@ -258,7 +258,7 @@ define signoff_run_current
 
 endef
 
-.PHONY: handoff-sdc
+.PHONY: handoff-sdc handoff-sdc-check
 handoff-sdc:
 	$(foreach level,$(LEVELS),$(call signoff_run_current,$(level)))
 	$(MAKE) -j 2 $(HANDOFF_SDCS)
@@ -272,6 +272,11 @@ $(HANDOFF_SDCS): $(HANDOFF_SDC)/%.sdc: FORCE
 		sta -no_init -no_splash -threads 1 -exit scripts/handoff_sdc.tcl > $(HANDOFF_SDC)/$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_SDC)/$*.log; exit 1; }
 	mv $@.part $@
+
+# The hand-off's SDCs, read on the hand-off's netlists, Liberty views and SPEF with the kit's
+# libraries, must give sign-off's worst setup at SS and hold at FF within 1 ps.
+handoff-sdc-check:
+	python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF) --signoff $(SIGNOFF_RUNS) --out $(HANDOFF_SDC)/check
 
 handoff_files = \
 	$(ECO)/dtb_thread/6_final.gds:gds/dtb_thread.gds $(ECO)/dtb_top/6_final.gds:gds/dtb_top.gds \
