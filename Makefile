@@ -261,7 +261,7 @@ define signoff_run_current
 
 endef
 
-.PHONY: handoff-sdc handoff-sdc-check
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-check-case
 handoff-sdc:
 	$(foreach level,$(LEVELS),$(call signoff_run_current,$(level)))
 	$(MAKE) -j 3 $(HANDOFF_SDCS)
@@ -284,6 +284,24 @@ $(HANDOFF_SDCS): $(HANDOFF_SDC)/%.sdc: $(HANDOFF_SDC)/%.SS.sdc $(HANDOFF_SDC)/%.
 # libraries, must give sign-off's worst setup at SS and hold at FF within 1 ps.
 handoff-sdc-check:
 	python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF) --signoff $(SIGNOFF_RUNS) --out $(HANDOFF_SDC)/check
+
+# The partition's functional SDC without one budget, in a copy of the hand-off, must fail.
+HANDOFF_CASE := $(HANDOFF_SDC)/case
+handoff-sdc-check-case:
+	rm -rf $(HANDOFF_CASE)
+	mkdir -p $(HANDOFF_CASE)/views/sdc
+	for folder in lib netlist spef; do ln -s $(abspath $(HANDOFF))/$$folder $(HANDOFF_CASE)/views/$$folder; done
+	sed -f tests/cases/handoff_sdc_no_budget.sed $(HANDOFF)/sdc/dtb_thread.func.sdc > $(HANDOFF_CASE)/views/sdc/dtb_thread.func.sdc
+	@if cmp -s $(HANDOFF)/sdc/dtb_thread.func.sdc $(HANDOFF_CASE)/views/sdc/dtb_thread.func.sdc; then \
+		echo "handoff-sdc-check-case: tests/cases/handoff_sdc_no_budget.sed no longer changes the SDC"; exit 1; fi
+	@if python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF_CASE)/views --signoff $(SIGNOFF_RUNS) \
+		--levels dtb_thread --modes func --out $(HANDOFF_CASE) > $(HANDOFF_CASE)/result.txt; then \
+		cat $(HANDOFF_CASE)/result.txt; echo "handoff-sdc-check-case: the check passed an SDC without a budget"; exit 1; fi
+	@cat $(HANDOFF_CASE)/result.txt
+	@grep -q "^FAIL: dtb_thread func SS setup: hand-off" $(HANDOFF_CASE)/result.txt \
+		&& grep -qx "handoff-sdc-check: 1 passed, 1 failed" $(HANDOFF_CASE)/result.txt \
+		|| { echo "handoff-sdc-check-case: the check did not fail setup alone"; exit 1; }
+	@echo "handoff-sdc-check-case: the check failed the SDC without a budget, as it must"
 
 handoff_files = \
 	$(ECO)/dtb_thread/6_final.gds:gds/dtb_thread.gds $(ECO)/dtb_top/6_final.gds:gds/dtb_top.gds \
