@@ -15,13 +15,18 @@ What is delivered
 -----------------
 
 ``make handoff`` writes the views to ``build/handoff`` with a manifest
-(``MANIFEST``: SHA-256, size in bytes and path of each file).
+(``MANIFEST``: SHA-256, size in bytes and path of each file). It reads the
+sign-off runs of the late change, whose SPEF and timing the SPEF and SDC views
+come from, so ``make signoff`` must have run on the same files first.
 ``doc/handoff_manifest.txt`` is that manifest as ``make handoff`` wrote it for
-the layouts of commit ``5b331cf``. Two builds of those layouts from empty build
-folders (runs 008 and 009) gave the same sums for all 18 files, so every view is
-meant to repeat exactly at a fixed thread count; none is known not to. The kit
-has one extraction corner, so each level has one SPEF, which serves the three
-timing corners.
+the layouts of commit ``5b331cf`` and the sign-off runs of the release run
+(run 010). Two builds of those layouts from empty build folders (runs 008 and
+009) gave the same sums for the GDS, LEF, Liberty and netlist files. The SPEF
+and SDC views come from the sign-off runs of run 010 alone. The functional
+SDCs' sessions were run twice on them and gave the same files, but whether
+sign-off's extraction repeats across runs is not known.
+The kit has one extraction corner, so each level has one SPEF, which serves the
+three timing corners.
 
 .. list-table:: Views
    :header-rows: 1
@@ -46,10 +51,12 @@ timing corners.
      - Final netlists; the top's instantiates ``dtb_thread`` eight times
    * - SPEF
      - ``spef/dtb_top.spef``, ``spef/dtb_thread.spef``
-     - Extraction of the routed databases
+     - Sign-off's own extraction of the routed databases, which its timing
+       reads at every corner
    * - SDC
      - ``sdc/dtb_top.{func,shift}.sdc``, ``sdc/dtb_thread.{func,shift}.sdc``
-     - The constraints of both modes that sign-off used
+     - The constraints of both modes as sign-off timed them, written out of a
+       timing session with every reference register named (see "Constraints")
 
 The corners are SS (0.63 V, 100 C) for setup, FF for hold, and TT for power.
 Figures through an SRAM rest on the kit's typical SRAM model and are estimates.
@@ -135,6 +142,189 @@ partition's.
      - 179.5
      - 110.8
      - flow, run 008
+
+Constraints
+-----------
+
+The project's own SDCs count every port budget from the mean clock arrival at
+the level's registers, which a helper of the sign-off installation finds in the
+routed layout. An integrator's timer has neither the helper nor the layout, so
+the hand-off carries SDCs that were written out of timing sessions instead.
+``make handoff-sdc`` runs ``scripts/handoff_sdc.tcl`` in OpenROAD for each
+level, mode and corner (SS and FF). Like sign-off, the session reads the final
+layout from its DEF, the kit's libraries and the partition's views of that
+corner, and sign-off's SPEF. It then sources the project's SDC with the clock
+tree marked as built and writes the constraints back with ``write_sdc``.
+``scripts/handoff_sdc_merge.py`` joins the two corners' files into one. The
+result is plain SDC. Each budget names its reference register with
+``-reference_pin``, the clocks are propagated, the shift mode's lists of
+functional crossing ends are written out pin by pin, and nothing is sourced.
+Times are in ps and capacitances in fF, the units of the kit's libraries.
+
+Sign-off times one corner a session, and the register nearest the mean arrival
+is not the same at every corner (the partition's functional mode counts from
+``u_replay_align.rpl_uop[424]`` at SS and from ``u_replay_align.rpl_uop[93]``
+at FF). Setup reads only the maximum port delays and hold only the minimum ones,
+so the hand-off SDC takes its maximum delays from the SS session and its minimum
+delays from the FF session. Each port then has two delay lines with different
+reference registers. Setup at SS and hold at FF count from the same registers
+as in sign-off, and TT mixes the two. One register for all corners, chosen in a
+single OpenSTA session, put the top's worst setup at SS 1.8 ps above sign-off's,
+because the late arrival at a register behind a clock gate spreads further than
+its mean. OpenSTA also lacks the layout database through which the helper leaves
+SRAMs and partitions out of the mean.
+
+The SDCs are written only from sign-off runs of the files in the build. Every
+input that the report of ``dtb_thread.eco`` and ``dtb_top.eco`` lists must still
+have the SHA-256 recorded there, and the three SPEFs of each run must be equal.
+A change of the project's SDCs therefore needs the sign-off runs of the late
+change again before ``make handoff``.
+
+Each exception in the hand-off SDCs is one of these:
+
+.. list-table:: Exceptions in the hand-off SDCs
+   :header-rows: 1
+   :widths: 38 14 48
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_case_analysis 0`` on ``scan_en``
+     - func
+     - Scan shift is timed in its own mode.
+   * - ``set_case_analysis 1`` on ``scan_en``
+     - shift
+     - Every flop shifts and every clock gate is open.
+   * - ``set_max_delay -ignore_clock_latency 1250`` from ``core_rst_n``, with
+       ``set_false_path -hold``
+     - func, shift (top)
+     - The reset asserts asynchronously and is released through the reset
+       synchronizer, so only its wire needs a bound, and removal is taken again
+       by the two synchronizer flops.
+   * - ``set_max_delay -ignore_clock_latency 1250`` between ``core_clk`` and
+       ``fab_clk``, with ``set_false_path -hold``
+     - func (top)
+     - The clocks are asynchronous, and every crossing is a handshake flag into
+       a two-flop synchronizer or data held until its flag has passed one. One
+       core period keeps the held data settled before it is sampled.
+   * - The same bound and false hold path to the receiving registers' D pins
+     - shift (top)
+     - Both clocks come in phase from the tester, so the scan links between
+       them are timed both ways. The functional crossings keep their functional
+       bound, and scan enable deselects their D pins in shift.
+
+Checking the constraints
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-sdc-check`` reads each hand-off SDC with the hand-off's
+netlists, Liberty views and SPEF, and the kit's standard-cell and SRAM
+libraries, in a new OpenSTA session for each level, mode and corner. It times
+with on-chip variation and with recovery, removal and clock gating checks, as
+sign-off does, and an integrator's timer should be set up alike. The worst
+setup slack at SS and the worst hold slack at FF must come within 1 ps of the
+figures in the sign-off report of the late change. A missing figure or file, an
+error or warning of the timer other than the tap cells' missing view, and an SDC
+that reads another file or names a path of the build machine fail too. ``make
+handoff-sdc-check-case`` deletes the setup budget of ``enq_valid``, the start of
+the partition's worst setup path, from the partition's functional SDC in a copy
+of the hand-off (``tests/cases/handoff_sdc_no_budget.sed``). It passes only if
+the check then fails the partition's setup at SS and passes its hold at FF.
+
+The figures below are from ``make handoff-sdc-check`` on the layouts of commit
+``5b331cf`` and the sign-off runs of run 010, whose reports give the sign-off
+column.
+
+.. list-table:: Worst slack of the hand-off SDCs against sign-off (ps)
+   :header-rows: 1
+   :widths: 16 10 16 16 16 14 12
+
+   * - Level
+     - Mode
+     - Check
+     - Hand-off
+     - Sign-off
+     - Difference
+     - Result
+   * - ``dtb_thread``
+     - func
+     - setup, SS
+     - +100.577
+     - +100.577
+     - 0.000
+     - pass
+   * - ``dtb_thread``
+     - func
+     - hold, FF
+     - +12.107
+     - +12.293
+     - -0.186
+     - pass
+   * - ``dtb_thread``
+     - shift
+     - setup, SS
+     - +8854.622
+     - +6751.697
+     - +2102.925
+     - fail
+   * - ``dtb_thread``
+     - shift
+     - hold, FF
+     - +15.395
+     - +12.293
+     - +3.102
+     - fail
+   * - ``dtb_top``
+     - func
+     - setup, SS
+     - +58.118
+     - +58.118
+     - 0.000
+     - pass
+   * - ``dtb_top``
+     - func
+     - hold, FF
+     - +17.074
+     - +17.074
+     - 0.000
+     - pass
+   * - ``dtb_top``
+     - shift
+     - setup, SS
+     - +1018.656
+     - +717.541
+     - +301.115
+     - fail
+   * - ``dtb_top``
+     - shift
+     - hold, FF
+     - +17.074
+     - +17.074
+     - 0.000
+     - pass
+
+The three shift-mode misses have one cause, which lies in the kit's libraries
+and not in the SDCs. The shift SDCs hold ``scan_en`` at 1. The kit's clock gate
+(``ICGx1_ASAP7_75t_R``) gives its ``CLK`` to ``GCLK`` arc a ``when`` condition,
+and with ``SE`` constant the timer disables that arc, so every register behind a
+clock gate loses its rising clock. The paths from those registers to
+``scan_out`` and the crossings into them are then not timed, and the helper
+picks its reference registers among the ungated ones. Sign-off times with its
+own copies of the sequential libraries, from which that condition is removed.
+The same sessions with those copies gave sign-off's registers and +6751.697 ps,
++12.107 ps and +717.541 ps for the three missed figures. That was a trial
+outside the make targets, and the copies are not used by them. The shift SDCs
+in the hand-off therefore count from other registers than sign-off's (for
+example ``u_row_state.row_valid[23][0]`` instead of
+``u_replay_align.rpl_uop[424]`` at the partition), and an integrator who times
+shift mode with the kit's libraries and ``scan_en`` held at 1 will see the gated
+registers unclocked. The misses stay listed until the shift SDCs no longer hold
+``scan_en`` constant, or until the hand-off takes libraries without the
+condition.
+
+The partition's hold at FF comes out 0.186 ps below sign-off in both modes,
+although its reference register is sign-off's own. The cause was not found.
+Sign-off's copies of the sequential libraries do not explain it, because the
+trial above gave the same figure. TT is neither written nor checked.
 
 Clocks, resets and crossings
 ----------------------------
@@ -229,6 +419,10 @@ Known limits and open items
   them (runs 008 and 009).
 * Flat timing's timer leaves the lockup latch's paths unconstrained in shift
   mode; the flow's timer times them (run 008).
+* The shift-mode SDCs miss sign-off's worst setup by +2102.9 ps at the
+  partition and +301.1 ps at the top, and its hold by +3.1 ps at the partition,
+  because the kit's clock gates stop under ``scan_en`` held at 1 (see
+  "Checking the constraints"). ``make handoff-sdc-check`` fails on these three.
 * The planned size of about 191,000 cells was an estimate; the block has 8,805
   cells in each partition and 19,553 of the top's own at synthesis.
 

@@ -42,7 +42,7 @@ hand-off in `doc/handoff.rst`.
 | scan shift through all 34 chains, outputs known after reset | pass on the final netlists, frozen and changed (run 009) |
 | flat timing across both levels (`make flat-timing`, `make flat-timing-eco`) | every path meets and every partition budget holds in all eight placements, with sign-off's extraction of both levels, frozen and changed; its failing case fails as it must (run 009) |
 | SLVT share, IR drop over both levels, latency (`make check-targets`) | pass, frozen and changed (run 009) |
-| hand-off views (`make handoff`) | built in `build/handoff` with a manifest of SHA-256 and sizes (`doc/handoff_manifest.txt`); two builds from empty folders gave the same 18 files byte for byte (runs 008 and 009) |
+| hand-off views (`make handoff`) | built in `build/handoff` with a manifest of SHA-256 and sizes (`doc/handoff_manifest.txt`); two builds from empty folders gave the same 18 files byte for byte (runs 008 and 009); the SPEF and SDC views now come from sign-off's runs of the late change, and `make handoff-sdc-check` reproduces sign-off's worst slacks within 1 ps in the functional mode and misses three shift-mode figures (`doc/handoff.rst`) |
 
 Open and known limits:
 
@@ -63,6 +63,10 @@ Open and known limits:
 - Flat timing's timer leaves the lockup latch's paths unconstrained in shift mode. The flow's timer
   times them with +61.7 ps of hold at FF (run 008), and the top's sign-off finds no unconstrained
   endpoint in shift mode (run 009).
+- The hand-off's shift-mode SDCs miss sign-off's worst setup at both levels and the partition's
+  worst hold: the shift SDCs hold `scan_en` at 1, under which the kit's clock-gate Liberty stops
+  the gated clocks in the timer, while sign-off times with that arc's condition removed
+  (`doc/handoff.rst`, section "Checking the constraints").
 - The top's hold repair puts 654 of its 2,033 hold cells on scan links into the status counters,
   which are stitched by location across their clock-gated groups (run 008).
 
@@ -117,7 +121,8 @@ and calls `make ci`.
 | `make eq-dtb_thread`, `make eq-dtb_top` | equivalence of the last netlist with the RTL |
 | `make eco` | the late change: `eco/late_change.patch` on a copy of the sources, its synthesis, `flow/eco_thread.tcl` on the routed partition, and the GDS of both levels |
 | `make eco-collision` | the collision run on both partition netlists: it must fail on the frozen one and pass on the changed one |
-| `make handoff` | GDS, LEF, Liberty by corner, netlists, SPEF and SDC of both levels, with the late change, in `build/handoff`, with a manifest of SHA-256, size and path (`doc/handoff.rst`) |
+| `make handoff` | GDS, LEF, Liberty by corner, netlists, sign-off's SPEF and SDCs written as sign-off timed them, of both levels, with the late change, in `build/handoff`, with a manifest of SHA-256, size and path (`doc/handoff.rst`); it needs the sign-off runs of the late change |
+| `make handoff-sdc-check`, `make handoff-sdc-check-case` | the hand-off SDCs timed on the hand-off views alone against sign-off's worst setup at SS and hold at FF, within 1 ps; its failing case must fail |
 | `make flat-timing`, `make flat-timing-eco` | flat timing across both levels and the partition budgets in all eight placements |
 | `make bench` | every bench run in Verilator and in the simulator |
 | `make model` | the protocol models (outside CI) |
