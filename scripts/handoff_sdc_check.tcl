@@ -19,7 +19,7 @@ link_design $level
 read_sdc [file join $handoff sdc $level.$::env(MODE).sdc]
 read_spef [file join $handoff spef $level.spef]
 
-# as sign-off times: on-chip variation, with recovery, removal and clock gating checks
+# on-chip variation with recovery, removal and clock gating checks, as in sign-off
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
