@@ -240,15 +240,13 @@ HANDOFF_NETLIST_dtb_thread := $(ECO)/dtb_thread/6_final.v
 HANDOFF_NETLIST_dtb_top := $(BUILD)/dtb_top/6_final.v
 
 # hand-off SDCs
-# Each level and mode is timed as sign-off times it, one corner a session, on the final layout
-# with sign-off's own parasitics, and written back with the reference registers named. The
-# maximum port delays come from the SS session and the minimum ones from the FF session. The
-# signed-off runs of both levels must be of the files in the build now, and since the kit has
-# one extraction corner, the three SPEFs of a run must be equal and the slow one is handed off.
+# Each level and mode is timed as sign-off times it at SS, on the final layout with sign-off's
+# own parasitics, and written back with the reference registers named. The signed-off runs of
+# both levels must be of the files in the build now, and since the kit has one extraction
+# corner, the three SPEFs of a run must be equal and the slow one is handed off.
 SIGNOFF_RUNS := $(BUILD)/signoff
 HANDOFF_SDC := $(BUILD)/handoff_sdc
 HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,func shift,$(HANDOFF_SDC)/$(level).$(mode).sdc))
-HANDOFF_SESSIONS := $(foreach corner,SS FF,$(HANDOFF_SDCS:.sdc=.$(corner).sdc))
 HANDOFF_DEF_dtb_thread := $(ECO)/dtb_thread/6_final.def
 HANDOFF_DEF_dtb_top := $(BUILD)/dtb_top/6_final.def
 
@@ -266,19 +264,15 @@ handoff-sdc:
 	$(foreach level,$(LEVELS),$(call signoff_run_current,$(level)))
 	$(MAKE) -j 3 $(HANDOFF_SDCS)
 
-$(HANDOFF_SESSIONS): words = $(subst ., ,$(notdir $@))
-$(HANDOFF_SESSIONS): level = $(word 1,$(words))
-$(HANDOFF_SESSIONS): FORCE
+$(HANDOFF_SDCS): level = $(firstword $(subst ., ,$(notdir $@)))
+$(HANDOFF_SDCS): $(HANDOFF_SDC)/%.sdc: FORCE
 	@mkdir -p $(@D)
-	@echo "hand-off SDC $(basename $(@F)), log in $(@:.sdc=.log)"
-	LEVEL=$(level) CORNER=$(word 3,$(words)) DEF=$(HANDOFF_DEF_$(level)) VIEWS=$(ECO)/dtb_thread/views \
-		SIGNOFF_RUN=$(SIGNOFF_RUNS)/$(level).eco SDC=constraints/$(level).$(word 2,$(words)).sdc OUT=$@.part \
-		$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 \
-		|| { tail -20 $(@:.sdc=.log); exit 1; }
+	@echo "hand-off SDC $*, log in $(HANDOFF_SDC)/$*.log"
+	LEVEL=$(level) MODE=$(lastword $(subst ., ,$*)) CORNER=SS DEF=$(HANDOFF_DEF_$(level)) \
+		VIEWS=$(ECO)/dtb_thread/views SIGNOFF_RUN=$(SIGNOFF_RUNS)/$(level).eco SDC=constraints/$*.sdc OUT=$@.part \
+		$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/handoff_sdc.tcl > $(HANDOFF_SDC)/$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_SDC)/$*.log; exit 1; }
 	mv $@.part $@
-
-$(HANDOFF_SDCS): $(HANDOFF_SDC)/%.sdc: $(HANDOFF_SDC)/%.SS.sdc $(HANDOFF_SDC)/%.FF.sdc
-	python3 scripts/handoff_sdc_merge.py $^ $@ $(subst ., ,$*)
 
 # The hand-off's SDCs, read on the hand-off's netlists, Liberty views and SPEF with the kit's
 # libraries, must give sign-off's worst setup at SS and hold at FF within 1 ps.

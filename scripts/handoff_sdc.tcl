@@ -1,4 +1,4 @@
-# Hand-off SDC of one level, mode and corner, written from sign-off's parasitics in openroad
+# Hand-off SDC of one level and mode, written from sign-off's parasitics in openroad
 
 set level $::env(LEVEL)
 set corner $::env(CORNER)
@@ -37,3 +37,12 @@ set ::clock_tree_built 1
 source $::env(SDC)
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp -digits 6 $::env(OUT)
+
+# title line
+set channel [open $::env(OUT)]
+set text [read $channel]
+close $channel
+set channel [open $::env(OUT) w]
+puts $channel "# $level, $::env(MODE) mode, after routing, with the reference registers of the SS corner; the DTB hand-off notes give the reason of each exception"
+puts -nonewline $channel $text
+close $channel
