@@ -150,29 +150,29 @@ The project's own SDCs count every port budget from the mean clock arrival at
 the level's registers, which a helper of the sign-off installation finds in the
 routed layout. An integrator's timer has neither the helper nor the layout, so
 the hand-off carries SDCs that were written out of timing sessions instead.
-``make handoff-sdc`` runs ``scripts/handoff_sdc.tcl`` in OpenROAD for each
-level, mode and corner (SS and FF). Like sign-off, the session reads the final
-layout from its DEF, the kit's libraries and the partition's views of that
-corner, and sign-off's SPEF. It then sources the project's SDC with the clock
-tree marked as built and writes the constraints back with ``write_sdc``.
-``scripts/handoff_sdc_merge.py`` joins the two corners' files into one. The
-result is plain SDC. Each budget names its reference register with
-``-reference_pin``, the clocks are propagated, the shift mode's lists of
-functional crossing ends are written out pin by pin, and nothing is sourced.
-Times are in ps and capacitances in fF, the units of the kit's libraries.
+``make handoff-sdc`` runs ``scripts/handoff_sdc.tcl`` in OpenROAD once for each
+level and mode. Like sign-off, the session reads the final layout from its DEF,
+the kit's libraries and the partition's views at SS, and sign-off's SPEF. It
+then sources the project's SDC with the clock tree marked as built and writes
+the constraints back with ``write_sdc``. The result is plain SDC. Each budget
+names its reference register with ``-reference_pin``, the clocks are
+propagated, the shift mode's lists of functional crossing ends are written out
+pin by pin, and nothing is sourced. Times are in ps and capacitances in fF, the
+units of the kit's libraries.
 
 Sign-off times one corner a session, and the register nearest the mean arrival
 is not the same at every corner (the partition's functional mode counts from
 ``u_replay_align.rpl_uop[424]`` at SS and from ``u_replay_align.rpl_uop[93]``
-at FF). Setup reads only the maximum port delays and hold only the minimum ones,
-so the hand-off SDC takes its maximum delays from the SS session and its minimum
-delays from the FF session. Each port then has two delay lines with different
-reference registers. Setup at SS and hold at FF count from the same registers
-as in sign-off, and TT mixes the two. One register for all corners, chosen in a
-single OpenSTA session, put the top's worst setup at SS 1.8 ps above sign-off's,
-because the late arrival at a register behind a clock gate spreads further than
-its mean. OpenSTA also lacks the layout database through which the helper leaves
-SRAMs and partitions out of the mean.
+at FF). OpenSTA keeps one reference register for each port and clock edge, the
+last one that it reads, so a second register for the minimum delays would be
+lost there, and the hand-off SDCs name sign-off's SS registers alone. Setup at
+SS then counts from the same registers as in sign-off, and hold at FF from
+registers that differ from sign-off's by a fraction of a picosecond. A register
+chosen for all corners at once in a single OpenSTA session put the top's worst
+setup at SS 1.8 ps above sign-off's, because the late arrival at a register
+behind a clock gate spreads further than its mean. OpenSTA also lacks the
+layout database through which the helper leaves SRAMs and partitions out of the
+mean.
 
 The SDCs are written only from sign-off runs of the files in the build. Every
 input that the report of ``dtb_thread.eco`` and ``dtb_top.eco`` lists must still
@@ -305,26 +305,25 @@ column.
 The three shift-mode misses have one cause, which lies in the kit's libraries
 and not in the SDCs. The shift SDCs hold ``scan_en`` at 1. The kit's clock gate
 (``ICGx1_ASAP7_75t_R``) gives its ``CLK`` to ``GCLK`` arc a ``when`` condition,
-and with ``SE`` constant the timer disables that arc, so every register behind a
-clock gate loses its rising clock. The paths from those registers to
-``scan_out`` and the crossings into them are then not timed, and the helper
-picks its reference registers among the ungated ones. Sign-off times with its
-own copies of the sequential libraries, from which that condition is removed.
-The same sessions with those copies gave sign-off's registers and +6751.697 ps,
-+12.107 ps and +717.541 ps for the three missed figures. That was a trial
-outside the make targets, and the copies are not used by them. The shift SDCs
-in the hand-off therefore count from other registers than sign-off's (for
-example ``u_row_state.row_valid[23][0]`` instead of
-``u_replay_align.rpl_uop[424]`` at the partition), and an integrator who times
-shift mode with the kit's libraries and ``scan_en`` held at 1 will see the gated
-registers unclocked. The misses stay listed until the shift SDCs no longer hold
-``scan_en`` constant, or until the hand-off takes libraries without the
-condition.
+and with ``SE`` constant the timer disables that arc, so every register behind
+a clock gate loses its rising clock. The paths from those registers to
+``scan_out`` and some crossings into them are then not timed, and the helper
+picks other reference registers. Sign-off times with its own copies of the
+sequential libraries, from which that condition is removed. The same sessions
+with those copies gave sign-off's registers and +6751.697 ps, +12.107 ps and
++717.541 ps for the three missed figures. That was a trial outside the make
+targets, and the copies are not used by them. The shift SDCs in the hand-off
+therefore count from other registers than sign-off's (for example
+``u_row_state.row_valid[23][0]`` instead of ``u_replay_align.rpl_uop[424]`` at
+the partition), and an integrator who times shift mode with the kit's libraries
+and ``scan_en`` held at 1 will see the gated registers unclocked. The misses
+stay listed until the shift SDCs no longer hold ``scan_en`` constant, or until
+the hand-off takes libraries without the condition.
 
-The partition's hold at FF comes out 0.186 ps below sign-off in both modes,
-although its reference register is sign-off's own. The cause was not found.
-Sign-off's copies of the sequential libraries do not explain it, because the
-trial above gave the same figure. TT is neither written nor checked.
+The partition's hold at FF comes out 0.186 ps below sign-off, because its worst
+hold path starts at ``enq_uop[256]`` and counts from the SS register, whose
+early arrival at FF comes about 0.19 ps before that of sign-off's FF register.
+TT is not checked.
 
 Clocks, resets and crossings
 ----------------------------
@@ -430,7 +429,9 @@ Rebuilding the views
 --------------------
 
 From a clean checkout, ``make handoff`` builds both levels, the late change and
-the views. On a machine of 15 cores, with 4 threads for the layout, the
+the views, and it takes the SPEF and SDC views from the sign-off runs of the
+late change, which ``make signoff`` makes. The four SDC sessions run three at a
+time, about 25 s at the partition and 105 s at the top each. On a machine of 15 cores, with 4 threads for the layout, the
 partition reaches GDS in about 2 minutes, the top in about 6 and the late change
 in about 2; ``make signoff`` takes about 2 hours 10 minutes in all, with the four whole
 sign-off runs and the project's own checks (run 009). The layouts repeat byte for byte at
