@@ -147,18 +147,19 @@ Constraints
 -----------
 
 The project's own SDCs count every port budget from the mean clock arrival at
-the level's registers, which a helper of the sign-off installation finds in the
-routed layout. An integrator's timer has neither the helper nor the layout, so
-the hand-off carries SDCs that were written out of timing sessions instead.
-``make handoff-sdc`` runs ``scripts/handoff_sdc.tcl`` in OpenROAD once for each
-level and mode. Like sign-off, the session reads the final layout from its DEF,
-the kit's libraries and the partition's views at SS, and sign-off's SPEF. It
-then sources the project's SDC with the clock tree marked as built and writes
-the constraints back with ``write_sdc``. The result is plain SDC. Each budget
-names its reference register with ``-reference_pin``, the clocks are
-propagated, the shift mode's lists of functional crossing ends are written out
-pin by pin, and nothing is sourced. Times are in ps and capacitances in fF, the
-units of the kit's libraries.
+the level's registers, which a procedure of the sign-off installation
+(``at_mean_arrival``) finds in the routed layout. An integrator's timer has
+neither the procedure nor the layout, so the hand-off carries SDCs that were
+written out of timing sessions instead. ``make handoff-sdc`` runs
+``scripts/handoff_sdc.tcl`` in OpenROAD once for each level and mode. Like
+sign-off, the session reads the final layout from its DEF, the kit's libraries
+and the partition's views at SS, and sign-off's SPEF. It then sources the
+project's SDC with the clock tree marked as built and writes the constraints
+back with ``write_sdc``. The result is plain SDC. Each budget names its
+reference register with ``-reference_pin``, the clocks are propagated, the
+shift mode's lists of functional crossing ends are written out pin by pin, and
+nothing is sourced. Times are in ps and capacitances in fF, the units of the
+kit's libraries.
 
 Sign-off times one corner a session, and the register nearest the mean arrival
 is not the same at every corner (the partition's functional mode counts from
@@ -171,8 +172,8 @@ registers that differ from sign-off's by a fraction of a picosecond. A register
 chosen for all corners at once in a single OpenSTA session put the top's worst
 setup at SS 1.8 ps above sign-off's, because the late arrival at a register
 behind a clock gate spreads further than its mean. OpenSTA also lacks the
-layout database through which the helper leaves SRAMs and partitions out of the
-mean.
+layout database through which ``at_mean_arrival`` leaves SRAMs and partitions
+out of the mean.
 
 The SDCs are written only from sign-off runs of the files in the build. Every
 input that the report of ``dtb_thread.eco`` and ``dtb_top.eco`` lists must still
@@ -307,18 +308,19 @@ and not in the SDCs. The shift SDCs hold ``scan_en`` at 1. The kit's clock gate
 (``ICGx1_ASAP7_75t_R``) gives its ``CLK`` to ``GCLK`` arc a ``when`` condition,
 and with ``SE`` constant the timer disables that arc, so every register behind
 a clock gate loses its rising clock. The paths from those registers to
-``scan_out`` and some crossings into them are then not timed, and the helper
-picks other reference registers. Sign-off times with its own copies of the
-sequential libraries, from which that condition is removed. The same sessions
-with those copies gave sign-off's registers and +6751.697 ps, +12.107 ps and
-+717.541 ps for the three missed figures. That was a trial outside the make
-targets, and the copies are not used by them. The shift SDCs in the hand-off
-therefore count from other registers than sign-off's (for example
-``u_row_state.row_valid[23][0]`` instead of ``u_replay_align.rpl_uop[424]`` at
-the partition), and an integrator who times shift mode with the kit's libraries
-and ``scan_en`` held at 1 will see the gated registers unclocked. The misses
-stay listed until the shift SDCs no longer hold ``scan_en`` constant, or until
-the hand-off takes libraries without the condition.
+``scan_out`` and some crossings into them are then not timed, and
+``at_mean_arrival`` picks other reference registers. Sign-off times with its
+own copies of the sequential libraries, from which that condition is removed.
+The same sessions with those copies gave sign-off's registers and +6751.697 ps,
++12.107 ps and +717.541 ps for the three missed figures. That was a trial
+outside the make targets, and the copies are not used by them. The shift SDCs
+in the hand-off therefore count from other registers than sign-off's (for
+example ``u_row_state.row_valid[23][0]`` instead of
+``u_replay_align.rpl_uop[424]`` at the partition), and an integrator who times
+shift mode with the kit's libraries and ``scan_en`` held at 1 will see the
+gated registers unclocked. The misses stay listed until the shift SDCs no
+longer hold ``scan_en`` constant, or until the hand-off takes libraries without
+the condition.
 
 The partition's hold at FF comes out 0.186 ps below sign-off, because its worst
 hold path starts at ``enq_uop[256]`` and counts from the SS register, whose

@@ -9,8 +9,8 @@ if {$level eq "dtb_top"} {
 }
 source flow/corners.tcl
 
-# The layout is read from its DEF, so that the helper finds the SRAMs and partitions as
-# macros and leaves them out of the mean, as sign-off does.
+# The layout is read from its DEF, so that at_mean_arrival finds the SRAMs and partitions
+# as macros and leaves them out of the mean, as sign-off does.
 read_lef [file join $platform lef asap7_tech_1x_201209.lef]
 foreach flavour {R L SL} {
     read_lef [file join $platform lef asap7sc7p5t_28_${flavour}_1x_220121a.lef]
@@ -31,8 +31,8 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
 sta::set_path_divider /
 
-# The budgets count from the register nearest this corner's mean clock arrival, which the
-# helper finds only once the tree is marked as built.
+# The budgets count from the register nearest this corner's mean clock arrival, which
+# at_mean_arrival finds only once the tree is marked as built.
 set ::clock_tree_built 1
 source $::env(SDC)
 set_propagated_clock [all_clocks]
