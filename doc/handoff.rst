@@ -159,7 +159,9 @@ back with ``write_sdc``. The result is plain SDC. Each budget names its
 reference register with ``-reference_pin``, the clocks are propagated, the
 shift mode's lists of functional crossing ends are written out pin by pin, and
 nothing is sourced. Times are in ps and capacitances in fF, the units of the
-kit's libraries.
+kit's libraries. The top's SDCs derate the SRAM's library cell
+(``fakeregfile_64x64``), so a session of the top must read the SRAM's library
+too, or the timer warns that it finds no such library.
 
 Sign-off times one corner a session, and the register nearest the mean arrival
 is not the same at every corner (the partition's functional mode counts from
