@@ -322,7 +322,13 @@ example ``u_row_state.row_valid[23][0]`` instead of
 shift mode with the kit's libraries and ``scan_en`` held at 1 will see the
 gated registers unclocked. The misses stay listed until the shift SDCs no
 longer hold ``scan_en`` constant, or until the hand-off takes libraries without
-the condition.
+the condition. In a second trial, on copies of the shift SDCs that give
+``scan_en`` an input delay of 2500 ps (maximum) and 0 (minimum) against the
+shift clock in place of the constant, the same sessions with the kit's
+libraries picked sign-off's registers, and the four shift figures came within
+0.19 ps of the reports of run 010. Those reports were timed with ``scan_en``
+held at 1, so the trial shows the effect of the constant and is no sign-off of
+the changed SDCs.
 
 The partition's hold at FF comes out 0.186 ps below sign-off, because its worst
 hold path starts at ``enq_uop[256]`` and counts from the SS register, whose
