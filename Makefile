@@ -167,11 +167,12 @@ ci:
 # top runs' extraction and IR reports. Every step runs, and the summary line counts them.
 SIGNOFF_BUILD := final-dtb_thread final-dtb_top eco eco-views
 # Steps joined by + run one after the other within their phase. The core counts keep each phase
-# at 14 of the 15 cores (the proofs, simulations and flat timing take four each).
+# at 14 of the 15 cores (the proofs, simulations and flat timing take four each, the hand-off's
+# constraint sessions three).
 SIGNOFF_PHASES := \
 	"signoff-run-dtb_thread signoff-run-dtb_thread.eco eq-dtb_thread+eq-dtb_top" \
 	"signoff-run-dtb_top signoff-run-dtb_top.eco own-checks+own-checks-eco+eco-collision" \
-	"flat-timing+flat-timing-case flat-timing-eco" \
+	"flat-timing+flat-timing-case flat-timing-eco handoff+handoff-sdc-check+handoff-sdc-check-case" \
 	"check-targets check-targets-eco"
 SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(subst +, ,$(subst ",,$(SIGNOFF_PHASES)))
 SIGNOFF_CORES_dtb_thread := 5
