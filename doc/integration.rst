@@ -210,7 +210,12 @@ Scan
 ----
 
 Scan shift is enabled by ``scan_en``. The chains are stitched by location, and
-their lengths are taken from the stitched netlists.
+their lengths are taken from the stitched netlists. ``scan_en`` is timed as
+data in shift mode at both levels, with 2.5 ns of input delay at the top's port
+against the 10 ns shift clock, so it may change at any edge of a shift
+sequence. A capture cycle must pulse ``core_clk`` and ``fab_clk`` in separate
+cycles, as for any two asynchronous clocks: the paths between them have no
+hold check in either mode.
 
 .. list-table:: Scan chains
    :header-rows: 1
