@@ -31,8 +31,10 @@ if {[dict size $srams] != 8} {
     error "expected 8 SRAMs, found [dict size $srams]"
 }
 
-set sram_width 8.36
-set sram_height 28.0
+set sram [[ord::get_db] findMaster $sram_master]
+set dbu [$block getDbUnitsPerMicron]
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+set sram_height [expr {double([$sram getHeight]) / $dbu}]
 dict for {column wrappers} $sram_columns {
     set orientation [dict get $sram_orientation $column]
     if {$column eq "west"} {
@@ -48,6 +50,8 @@ dict for {column wrappers} $sram_columns {
         set y [expr {$y + $sram_pitch}]
     }
 }
+puts [format "srams: %s %.3f x %.3f um, columns from x %.3f and %.3f" $sram_master $sram_width $sram_height \
+    $core_left [expr {$core_right - $sram_width}]]
 
 # pins
 set span_start [expr {$core_left + $sram_width + $sram_halo}]

@@ -301,8 +301,9 @@ if {$level eq "dtb_top"} {
     set reader [interp create]
     $reader eval {source flow/settings/dtb_thread.tcl}
     set thread_margin [$reader eval {set core_margin_x}]
+    set thread_sram [$reader eval {set sram_master}]
     interp delete $reader
-    set sram_width 8.36
+    set sram_width [um [[[ord::get_db] findMaster $thread_sram] getWidth]]
     set columns {}
     foreach item $row {
         set box [[lindex $item 1] getBBox]
