@@ -16,6 +16,7 @@ set pin_edges {
 set level $::env(LEVEL)
 set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/settings/$level.tcl"}]
 set platform [file join $::env(FLOW_HOME) platforms asap7]
+set views [file join build dtb_thread views]
 source $settings
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -24,7 +25,7 @@ foreach flavour {R L SL} {
 }
 read_lef $platform/lef/fakeregfile_64x64.lef
 if {$level eq "dtb_top"} {
-    read_lef build/dtb_thread/views/dtb_thread.lef
+    read_lef $views/dtb_thread.lef
 }
 read_def $::env(DEF)
 

@@ -10,8 +10,14 @@ set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
 set partition_master dtb_thread
-set partition_width 57.24
-set partition_height 128.25
+# Width and height come from the partition's abstract, which the top reads as well.
+set partition_abstract [file join $views $partition_master.lef]
+set channel [open $partition_abstract]
+set abstract_text [read $channel]
+close $channel
+if {![regexp "MACRO $partition_master\n.*?SIZE (\\S+) BY (\\S+) ;" $abstract_text -> partition_width partition_height]} {
+    error "$partition_abstract gives no size for $partition_master"
+}
 
 # Partition pitch
 # The partitions stand in one row, thread 0 at the west, all R0. Their pitch is a whole number
@@ -46,7 +52,10 @@ set core_margin 1.08
 # and the crossings.
 set die_height [expr {2 * $core_margin + ($south_band_rows + $north_band_rows) * $row_height + $partition_height}]
 set die_width [expr {4 * $die_height}]
-set partition_x 124.56
+# The row's west end is rounded down to 0.144 um, on which the partitions' pins meet the top's
+# tracks.
+set partition_row [expr {($partition_count - 1) * $partition_pitch + $partition_width}]
+set partition_x [format %.3f [expr {floor(($die_width - $partition_row) / 2 / 0.144 + 1e-6) * 0.144}]]
 set partition_y [expr {$core_margin + $south_band_rows * $row_height}]
 # The halo cuts the rows of the channels, which are too narrow for taps, and keeps the rows of
 # the bands right up to the partitions.
