@@ -235,11 +235,25 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The M7 pairs repeat on the partition pitch over six, from a pair centred over partition 0's
-# west column. A strap's offset is that of its centre line.
+# The M7 pairs repeat on the partition pitch over six. The partition's SRAM columns stand flush
+# with its core, and the pair over the west column lies as far west of that column's middle as
+# the pair a whole number of pitches on lies east of the east column's middle (1.012 um at five
+# pitches). A strap's offset is that of its centre line.
+set reader [interp create]
+$reader eval {source flow/settings/dtb_thread.tcl}
+set thread_margin [$reader eval {set core_margin_x}]
+set thread_sram [$reader eval {set sram_master}]
+interp delete $reader
+set sram_width [expr {double([[$db findMaster $thread_sram] getWidth]) / $dbu}]
+set west_middle [expr {$thread_margin + $sram_width / 2}]
+set east_middle [expr {$partition_width - $thread_margin - $sram_width / 2}]
+set m7_pitch [dict get $m7_strap pitch]
+set column_pitches [expr {round(($east_middle - $west_middle) / $m7_pitch)}]
+set m7_pair_centre [format %.3f [expr {($west_middle + $east_middle - $column_pitches * $m7_pitch) / 2}]]
+puts "power: M7 pair centred [format %.3f [expr {$west_middle - $m7_pair_centre}]] um west of the west SRAM column's middle"
+
 set m7_width [dict get $m7_strap width]
 set m7_first [expr {$partition_x + $m7_pair_centre - ($m7_width + [dict get $m7_strap spacing]) / 2}]
-set m7_pitch [dict get $m7_strap pitch]
 set m7_offset [expr {fmod($m7_first - $core_margin, $m7_pitch)}]
 dict set m7_strap offset [format %.3f $m7_offset]
 set m9_offset [expr {fmod($partition_x - $core_margin, [dict get $m9_strap pitch])}]

@@ -128,9 +128,6 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 10.008}
 set m6_strap {width 0.288 spacing 0.096 pitch 10.85 offset 4.27}
 set m7_strap {width 0.544 spacing 0.5 pitch 10.008}
-# centre of the pair over partition 0, from its west edge: 1 um west of the west column's middle,
-# which puts the pair five pitches on 1 um east of the east column's middle
-set m7_pair_centre 3.6
 set m8_strap {width 2.0 spacing 3.0 pitch 10.0 offset 2.0}
 set m9_strap {width 2.0 spacing 8.008 pitch 20.016}
 set cut_pitch_m6_m7 0.078
