@@ -148,7 +148,7 @@ model:
 # Every step runs, and the summary line counts them. A step whose target is missing fails.
 CI_STEPS := function-dtb_thread function-dtb_top place-dtb_thread eq-dtb_thread eq-dtb_top \
 	early-dtb_thread early-dtb_top check-floorplan-dtb_thread check-floorplan-case \
-	scan-shift-dtb_thread scan-shift-case x-after-reset-case check-targets-case
+	scan-shift-dtb_thread scan-shift-case x-after-reset-case check-targets-case check-feed-points-case
 
 ci:
 	@failed=(); \
@@ -169,7 +169,7 @@ SIGNOFF_BUILD := final-dtb_thread final-dtb_top eco eco-views
 # Steps joined by + run one after the other within their phase. The core counts keep each phase
 # at 14 of the 15 cores (the proofs, simulations and flat timing take four each).
 SIGNOFF_PHASES := \
-	"signoff-run-dtb_thread signoff-run-dtb_thread.eco eq-dtb_thread+eq-dtb_top" \
+	"signoff-run-dtb_thread signoff-run-dtb_thread.eco eq-dtb_thread+eq-dtb_top+check-feed-points" \
 	"signoff-run-dtb_top signoff-run-dtb_top.eco own-checks+own-checks-eco+eco-collision" \
 	"flat-timing+flat-timing-case flat-timing-eco" \
 	"check-targets check-targets-eco"
@@ -211,6 +211,49 @@ signoff:
 
 signoff-run-%:
 	signoff run signoff/$*.toml -j $(or $(SIGNOFF_CORES_$*),6) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
+
+# IR feed points of the top's sign-off, both configurations
+# Until the core's pad plan is known, the feed model has pads of 16 um on a 40 um grid for each
+# rail, the VDD pads centred on odd multiples of 20 um in both directions and the VSS pads 20 um
+# north of them.
+FEED_POINTS := signoff/dtb_top.feeds.toml
+FEED_DEF := $(BUILD)/dtb_top/6_final.def
+feed_points = python3 scripts/feed_points.py --def $1 --layer M9 --pad-size 16 --pad-pitch 40 \
+	--first-pad VDD=20,20 --first-pad VSS=20,40
+
+.PHONY: feed-points check-feed-points check-feed-points-case
+feed-points:
+	$(call feed_points,$(FEED_DEF)) --out $(FEED_POINTS)
+
+check-feed-points:
+	$(call feed_points,$(FEED_DEF)) --check $(FEED_POINTS)
+
+# A list with one point moved must fail the comparison, and a strip with a VDD strap missing and
+# a VSS strap bent out of line must give no list at all.
+FEED_CASE := $(BUILD)/feed_points_case
+FEED_CASE_FAILS := "VDD pad at (60.000, 20.000) lies over no M9 strap" "VDD pad at (60.000, 60.000) lies over no M9 strap" \
+	"bad.def:20: unparsed M9 shape"
+
+check-feed-points-case:
+	@rm -rf $(FEED_CASE)
+	@mkdir -p $(FEED_CASE)
+	$(call feed_points,tests/cases/feed_points_strip.def) --out $(FEED_CASE)/strip.toml
+	sed -f tests/cases/feed_points_moved.sed $(FEED_CASE)/strip.toml > $(FEED_CASE)/moved.toml
+	@if $(call feed_points,tests/cases/feed_points_strip.def) --check $(FEED_CASE)/moved.toml > $(FEED_CASE)/moved.txt; then \
+		cat $(FEED_CASE)/moved.txt; echo "check-feed-points-case: the comparison passed a moved point"; exit 1; fi
+	@cat $(FEED_CASE)/moved.txt
+	@grep -q '^+.*\["M9", 24.480, 83.08\]' $(FEED_CASE)/moved.txt \
+		|| { echo "check-feed-points-case: the comparison did not name the moved point"; exit 1; }
+	sed -f tests/cases/feed_points_bad.sed tests/cases/feed_points_strip.def > $(FEED_CASE)/bad.def
+	@if $(call feed_points,$(FEED_CASE)/bad.def) --out $(FEED_CASE)/bad.toml > $(FEED_CASE)/bad.txt; then \
+		cat $(FEED_CASE)/bad.txt; echo "check-feed-points-case: a list was written from a bad strip"; exit 1; fi
+	@cat $(FEED_CASE)/bad.txt
+	@for line in $(FEED_CASE_FAILS); do \
+		grep "^FAIL: " $(FEED_CASE)/bad.txt | grep -qF "$$line" \
+			|| { echo "check-feed-points-case: no failure on $$line"; exit 1; }; \
+	done
+	@test ! -e $(FEED_CASE)/bad.toml || { echo "check-feed-points-case: a list was written from a bad strip"; exit 1; }
+	@echo "check-feed-points-case: a moved point and a bad strip failed, as they must"
 
 # scan shift and outputs after reset on the final netlists, frozen and changed
 own-checks:
