@@ -637,14 +637,19 @@ three M9 pitches, so every placement sees the same grid.
 The block is fed from the core's grid above it through pads of 16 um on a
 40 um grid for each rail. Each feed is the set of M9 strap segments under its
 pad, which is how the IR analysis applies it and how the DTB integration notes
-state it. The pad grid drifts from the M9 straps by 0.032 um a pad, which the
-16 um pads absorb over the whole strip. The partitions do not repeat with the
-pads, though. Two partition pitches (120.096 um) make three pad pitches, so
-the feeds alternate between two positions relative to the partitions, and
-even and odd partitions see different distances to their feeds. An 80 um
-pitch would have kept one position, but it leaves the partition at 46.6%
-utilization. The IR analysis must cover both positions, and until it has,
-this stays open (design review, finding 10).
+state it. Until the core's pad plan is known, the VDD pads are centred on odd
+multiples of 20 um in both directions and the VSS pads 20 um north of them,
+and every pad that lies wholly over the strip counts. The feed points are read
+from the routed top's M9 straps, three along each pad (its two ends and its
+middle, held to the strap where the strap ends under the pad). The pad grid
+drifts from the M9 straps by 0.032 um a pad, which the 16 um pads absorb over
+the whole strip. The partitions do not repeat with the pads, though. Two
+partition pitches (120.096 um) make three pad pitches, so the feeds alternate
+between two positions relative to the partitions, and even and odd partitions
+see different distances to their feeds. An 80 um pitch would have kept one
+position, but it leaves the partition at 46.6% utilization. The IR analysis
+must cover both positions, and until it has, this stays open (design review,
+finding 10).
 
 The partition's timing views carry no power tables, so at the top each
 partition counts with the power of its own run, SRAMs included.

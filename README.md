@@ -122,6 +122,7 @@ and calls `make ci`.
 | `make bench` | every bench run in Verilator and in the simulator |
 | `make model` | the protocol models (outside CI) |
 | `make signoff` | every level to GDS with the late change, then the four whole sign-off runs and the own checks side by side at fixed core counts, about 2 hours 10 minutes on 15 cores (outside CI); `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars |
+| `make feed-points`, `make check-feed-points` | the IR feed points of the top's sign-off, written from the routed top's M9 straps under the feed model's pads into `signoff/dtb_top.feeds.toml`, or compared with that file (`make signoff` compares them) |
 | `make doc/images/dtb_top.png doc/images/dtb_thread.png` | the layout pictures of both routed levels |
 
 ## Layout of the repository
