@@ -265,6 +265,9 @@ The records are:
 * ``009_whole_signoff.rst``: ``make signoff`` from an empty build folder, the
   four whole sign-off runs in SIGNOFF PASS, and the own checks.
 * ``010_release.rst``: the release run of version 1.0, with ``--release``.
+* ``011_geometry_from_design.rst``: the SRAM's size, the partition's outline, the M7 pairs over
+  the SRAM columns and the top's IR feed points read from the design, with both levels and the
+  late change rebuilt byte for byte.
 
 Other runs
 ----------
