@@ -10,8 +10,14 @@ set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
 set partition_master dtb_thread
-set partition_width 57.24
-set partition_height 128.25
+# Width and height come from the partition's abstract, which the top reads as well.
+set partition_abstract [file join $views $partition_master.lef]
+set channel [open $partition_abstract]
+set abstract_text [read $channel]
+close $channel
+if {![regexp "MACRO $partition_master\n.*?SIZE (\\S+) BY (\\S+) ;" $abstract_text -> partition_width partition_height]} {
+    error "$partition_abstract gives no size for $partition_master"
+}
 
 # Partition pitch
 # The partitions stand in one row, thread 0 at the west, all R0. Their pitch is a whole number
@@ -46,7 +52,10 @@ set core_margin 1.08
 # and the crossings.
 set die_height [expr {2 * $core_margin + ($south_band_rows + $north_band_rows) * $row_height + $partition_height}]
 set die_width [expr {4 * $die_height}]
-set partition_x 124.56
+# The row's west end is rounded down to 0.144 um, on which the partitions' pins meet the top's
+# tracks.
+set partition_row [expr {($partition_count - 1) * $partition_pitch + $partition_width}]
+set partition_x [format %.3f [expr {floor(($die_width - $partition_row) / 2 / 0.144 + 1e-6) * 0.144}]]
 set partition_y [expr {$core_margin + $south_band_rows * $row_height}]
 # The halo cuts the rows of the channels, which are too narrow for taps, and keeps the rows of
 # the bands right up to the partitions.
@@ -119,9 +128,6 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 10.008}
 set m6_strap {width 0.288 spacing 0.096 pitch 10.85 offset 4.27}
 set m7_strap {width 0.544 spacing 0.5 pitch 10.008}
-# centre of the pair over partition 0, from its west edge: 1 um west of the west column's middle,
-# which puts the pair five pitches on 1 um east of the east column's middle
-set m7_pair_centre 3.6
 set m8_strap {width 2.0 spacing 3.0 pitch 10.0 offset 2.0}
 set m9_strap {width 2.0 spacing 8.008 pitch 20.016}
 set cut_pitch_m6_m7 0.078
