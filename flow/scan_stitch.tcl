@@ -6,12 +6,14 @@ load_stage [expr {$level eq "dtb_thread" ? "3_2_spare" : "3_2_gpl"}]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# The clock port behind a clock pin, through clock gates and buffers
-proc clock_port {iterm} {
+# The clock port behind a clock pin, through clock gates and buffers, and the clock gate nearest
+# the pin, if any
+proc clock_source {iterm} {
     set net [$iterm getNet]
+    set gate ""
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
-            return [$bterm getName]
+            return [list [$bterm getName] $gate]
         }
         set driver NULL
         foreach candidate [$net getITerms] {
@@ -24,12 +26,17 @@ proc clock_port {iterm} {
         }
         set inst [$driver getInst]
         switch -glob [[$inst getMaster] getName] {
-            ICG* { set net [[$inst findITerm CLK] getNet] }
+            ICG* {
+                if {$gate eq ""} {
+                    set gate [$inst getName]
+                }
+                set net [[$inst findITerm CLK] getNet]
+            }
             BUF* - INV* - CKINV* { set net [[$inst findITerm A] getNet] }
             default { break }
         }
     }
-    return ""
+    return [list "" $gate]
 }
 
 # scan flops and the pin where each takes its scan data
@@ -46,8 +53,8 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set clock [clock_port [$inst findITerm CLK]]
-    lappend flops [list $inst $scan_input $x $y $clock]
+    lassign [clock_source [$inst findITerm CLK]] clock gate
+    lappend flops [list $inst $scan_input $x $y $clock $gate]
 }
 set total [llength $flops]
 puts "scan: $total flops"
@@ -92,6 +99,108 @@ proc serpentine {flops band direction} {
     return $ordered
 }
 
+# Flops behind one clock gate as one unit at their centre, {x y flops}; every other flop is a unit
+# of its own.
+proc centre {flops} {
+    set x 0
+    set y 0
+    foreach flop $flops {
+        incr x [lindex $flop 2]
+        incr y [lindex $flop 3]
+    }
+    set count [llength $flops]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc gate_units {flops} {
+    set units {}
+    set groups [dict create]
+    foreach flop $flops {
+        set gate [lindex $flop 5]
+        if {$gate eq ""} {
+            lappend units [list [lindex $flop 2] [lindex $flop 3] [list $flop]]
+        } else {
+            dict lappend groups $gate $flop
+        }
+    }
+    dict for {gate members} $groups {
+        lappend units [list {*}[centre $members] $members]
+    }
+    return $units
+}
+
+proc flop_count {units} {
+    set count 0
+    foreach unit $units {
+        incr count [llength [lindex $unit 2]]
+    }
+    return $count
+}
+
+# The northern units up to exactly 'count' flops, and the rest. The unit at the cut is split by
+# height.
+proc split_units {units count} {
+    set north {}
+    set south {}
+    set taken 0
+    foreach unit [lsort -integer -decreasing -index 1 $units] {
+        set members [lindex $unit 2]
+        set room [expr {$count - $taken}]
+        if {[llength $members] <= $room} {
+            lappend north $unit
+            incr taken [llength $members]
+        } elseif {$room > 0} {
+            set by_y [lsort -integer -decreasing -index 3 $members]
+            set upper [lrange $by_y 0 [expr {$room - 1}]]
+            set lower [lrange $by_y $room end]
+            lappend north [list {*}[centre $upper] $upper]
+            lappend south [list {*}[centre $lower] $lower]
+            incr taken $room
+            puts "scan: the $room northern flops of [llength $members] behind [lindex $members 0 5] go to the first chain"
+        } else {
+            lappend south $unit
+        }
+    }
+    return [list $north $south]
+}
+
+# u_order_east for units
+proc u_order_units_east {units} {
+    set half [expr {[flop_count $units] / 2}]
+    set north {}
+    set south {}
+    set taken 0
+    foreach unit [lsort -integer -decreasing -index 1 $units] {
+        if {$taken < $half} {
+            lappend north $unit
+        } else {
+            lappend south $unit
+        }
+        incr taken [llength [lindex $unit 2]]
+    }
+    return [concat [lsort -integer -decreasing -index 0 $north] [lsort -integer -index 0 $south]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 2] - [lindex $b 2]) + abs([lindex $a 3] - [lindex $b 3])}]
+}
+
+# Each unit's flops in bands, entered from the end nearer the flop before
+proc unit_runs {units band} {
+    set runs {}
+    set previous ""
+    foreach unit $units {
+        set run [serpentine [lindex $unit 2] $band down]
+        if {$previous ne "" && [distance $previous [lindex $run end]] < [distance $previous [lindex $run 0]]} {
+            set run [lreverse $run]
+        }
+        lappend runs $run
+        set previous [lindex $run end]
+    }
+    return $runs
+}
+
+# Each chain is a list of runs, flops that must stay consecutive.
 set band [expr {int($scan_band * [$block getDbUnitsPerMicron])}]
 set chains {}
 if {$level eq "dtb_thread"} {
@@ -100,11 +209,18 @@ if {$level eq "dtb_thread"} {
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set first [expr {$chain * $total / $scan_chains}]
         set last [expr {($chain + 1) * $total / $scan_chains - 1}]
-        lappend chains [u_order [lrange $by_x $first $last] $band]
+        set runs {}
+        foreach flop [u_order [lrange $by_x $first $last] $band] {
+            lappend runs [list $flop]
+        }
+        lappend chains $runs
     }
 } else {
     # Both chains start and end at the east end. The first takes every fab_clk flop, then the
     # northern core_clk flops through a lockup latch; the second the southern ones.
+    # A link between two gated branches of the tree sees their skew in shift and needs hold
+    # delay, so the flops of one clock gate follow each other and the groups are ordered by their
+    # centres.
     set fabric {}
     set core {}
     foreach flop $flops {
@@ -114,23 +230,32 @@ if {$level eq "dtb_thread"} {
             lappend core $flop
         }
     }
-    set by_y [lsort -integer -decreasing -index 3 $core]
     set north_count [expr {$total / 2 - [llength $fabric]}]
-    set north [lrange $by_y 0 [expr {$north_count - 1}]]
-    set south [lrange $by_y $north_count end]
-    lappend chains [concat [lsort -integer -decreasing -index 2 $fabric] [u_order_east $north]]
-    lappend chains [u_order_east $south]
+    lassign [split_units [gate_units $core] $north_count] north south
+    set fabric_units [lsort -integer -decreasing -index 0 [gate_units $fabric]]
+    lappend chains [unit_runs [concat $fabric_units [u_order_units_east $north]] $band]
+    lappend chains [unit_runs [u_order_units_east $south] $band]
 }
 
-# A chain must not end on a synchronizer's first stage; its last two flops swap places then.
+# A chain must not end on a synchronizer's first stage. Its last flop then moves one place in,
+# inside its clock group, or past the whole group before it if it is alone.
 set index 0
-foreach chain $chains {
-    set last_name [[lindex $chain end 0] getName]
+foreach runs $chains {
+    set last_name [[lindex $runs end end 0] getName]
     if {[regexp $synchronizer_first_stage $last_name]} {
-        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
-        lset chains $index $chain
+        set run [lindex $runs end]
+        if {[llength $run] > 1} {
+            lset runs end [lreplace $run end-1 end [lindex $run end] [lindex $run end-1]]
+        } else {
+            set runs [lreplace $runs end-1 end [lindex $runs end] [lindex $runs end-1]]
+        }
         puts "scan: chain $index would end on $last_name, moved one place in"
+        set last_name [[lindex $runs end end 0] getName]
+        if {[regexp $synchronizer_first_stage $last_name]} {
+            error "scan: chain $index still ends on the synchronizer stage $last_name"
+        }
     }
+    lset chains $index [concat {*}$runs]
     incr index
 }
 
@@ -187,10 +312,15 @@ set index 0
 foreach chain $chains port $scan_ports {
     set net [port_net "scan_in\[$port\]"]
     set previous_clock ""
+    set previous_gate ""
     set previous_flop ""
     set position 0
+    set branch_links 0
     foreach flop $chain {
-        lassign $flop inst scan_input x y clock
+        lassign $flop inst scan_input x y clock gate
+        if {$previous_flop ne "" && ($clock ne $previous_clock || $gate ne $previous_gate)} {
+            incr branch_links
+        }
         if {$previous_clock ne "" && $clock ne $previous_clock} {
             set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] "scan_lockup_$index"]
             [$latch findITerm D] connect $net
@@ -209,6 +339,7 @@ foreach chain $chains port $scan_ports {
             $output connect $net
         }
         set previous_clock $clock
+        set previous_gate $gate
         set previous_flop $inst
         incr position
     }
@@ -220,7 +351,7 @@ foreach chain $chains port $scan_ports {
     [$buffer findITerm Y] connect $out_net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "scan: chain $port has [llength $chain] flops"
+    puts "scan: chain $port has [llength $chain] flops, $branch_links links between clock branches"
     incr index
 }
 puts "scan: $lockups lockup latches"
