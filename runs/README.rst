@@ -233,6 +233,16 @@ compare.
      - as in 009
      - 0
      - as in 009 (same layouts)
+   * - 011
+     - 1630afd
+     - ``dtb_top``, chains stitched by clock gate
+     - routed, sign-off's slack, electrical, structure and constrained checks
+     - +110.8 (sign-off, SS)
+     - 0
+     - +16.9 (FF)
+     - 1
+     - 0 (router)
+     - 26,688 cells of its own after routing
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -265,6 +275,9 @@ The records are:
 * ``009_whole_signoff.rst``: ``make signoff`` from an empty build folder, the
   four whole sign-off runs in SIGNOFF PASS, and the own checks.
 * ``010_release.rst``: the release run of version 1.0, with ``--release``.
+* ``011_scan_stitch_by_group.rst``: the top's chains stitched by clock gate,
+  and the hold cells by endpoint before and after, counted by
+  ``011_hold_cells.py``.
 
 Other runs
 ----------
