@@ -754,10 +754,12 @@ The middle column counts the routed repair with every buffer and delay cell
 allowed and a hold margin of 15 ps, the right one the present rule with a
 margin of 12 ps (flow runs of run 008). The last layout of run 008 has 2,033
 hold cells and 27,411 cells of the top's own after routing. Of its hold cells,
-654 pad the scan links into the status counters. The chains are stitched by
+654 padded the scan links into the status counters. The chains were stitched by
 location, and the counters of the 48 clock-gated groups are placed together, so
-most of these links join flops of two groups and see the skew between two gated
-branches of the tree.
+most of these links joined flops of two groups and saw the skew between two
+gated branches of the tree. With the flops of each clock gate kept together in
+a chain (see `Scan`_), the flow's layout has 1,304 hold cells, 11 of them on
+the counters' links, and 26,688 cells of the top's own (run 011).
 
 Resets
 ------
@@ -781,7 +783,10 @@ Scan
 All flops become scan flops in the flow. Each partition has four chains of
 equal length within one flop, and the top has two. In the placements at
 f09b348 the partition's chains hold 550, 551, 550 and 551 flops and the top's
-1,552 and 1,553. The chains are stitched by location after global placement. Chains 4t to
+1,552 and 1,553. The chains are stitched by location after global placement. At
+the top, the flops behind one clock gate follow each other in a chain, and the
+groups are placed in the chain by their centres, because every link between
+two gated branches of the tree needs hold delay in shift. Chains 4t to
 4t+3 of ``scan_in`` and ``scan_out`` are partition t's, and chains 32 and 33
 the top's. A top chain that passes from ``fab_clk`` flops to ``core_clk``
 flops does so through a lockup latch. No chain ends on the first stage of a

@@ -63,8 +63,11 @@ Open and known limits:
 - Flat timing's timer leaves the lockup latch's paths unconstrained in shift mode. The flow's timer
   times them with +61.7 ps of hold at FF (run 008), and the top's sign-off finds no unconstrained
   endpoint in shift mode (run 009).
-- The top's hold repair puts 654 of its 2,033 hold cells on scan links into the status counters,
-  which are stitched by location across their clock-gated groups (run 008).
+- In version 1.0 the top's hold repair puts 654 of its 2,033 hold cells on scan links into the
+  status counters, which are stitched by location across their clock-gated groups (run 008).
+  The chains now keep the flops of each clock gate together, and the flow's layout of the top has
+  1,304 hold cells, 11 of them on those links (run 011). Of sign-off, only its slack, electrical,
+  structure and constrained checks have been run on that layout, and they passed.
 
 ## Targets against measured results
 
