@@ -112,7 +112,12 @@ Checks
 flops hold all 3129 flops``, and the partition's four chains of 550 and 551).
 ``make scan-shift-dtb_top`` passed on the placed netlists and again on the
 final ones (``34 passed, 0 failed``, one lockup latch). It runs with zero
-delays, so it says nothing of hold in shift.
+delays, so it says nothing of hold in shift. The check of known outputs after
+reset passed on the final netlists of both levels (7 and 5 outputs), and the
+equivalence checker proved the placed top netlist equal to the RTL with
+``scan_en`` held at 0, as the CI step does. Sign-off's early run on the placed
+top (``--early``) passed its lock, placement, constrained, exceptions and sdc
+checks.
 
 Sign-off's ``slack``, ``electrical``, ``structure`` and ``constrained``
 checks passed on the new layout, in one run with ``--only`` at 3 cores (about
@@ -127,11 +132,13 @@ against run 009's +58.1 ps and +17.1 ps::
 What was not run
 ----------------
 
-The other sign-off checks, flat timing, equivalence, the outputs after reset, the top
-with the changed partitions (``dtb_top.eco``) and the hand-off views were not
-run on this layout. The hand-off manifest will change with the top's netlist.
-The wire length of the scan links was not measured, and the one remaining
-overflow track was not located.
+The other sign-off checks (a whole run), flat timing, the equivalence proof
+of the final netlist, the top with the changed partitions (``dtb_top.eco``)
+and the hand-off views were not run on this layout. The hand-off manifest will
+change with the top's netlist. The wire length of the scan links was not
+measured, and the one remaining overflow track was not located. The count
+script is a diagnostic with no pass or fail, and it was not run on a bad
+input.
 
 The top's settings say that hold is repaired once, on the routed wires. The
 setup repair after the tree and at global route still adds a few cells that it
