@@ -233,6 +233,16 @@ compare.
      - as in 009
      - 0
      - as in 009 (same layouts)
+   * - 012
+     - 1630afd
+     - ``dtb_top``, chains stitched by clock gate
+     - routed, sign-off's slack, electrical, structure and constrained checks
+     - +110.8 (sign-off, SS)
+     - 0
+     - +16.9 (FF)
+     - 1
+     - 0 (router)
+     - 26,688 cells of its own after routing
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -268,6 +278,9 @@ The records are:
 * ``011_geometry_from_design.rst``: the SRAM's size, the partition's outline, the M7 pairs over
   the SRAM columns and the top's IR feed points read from the design, with both levels and the
   late change rebuilt byte for byte.
+* ``012_scan_stitch_by_group.rst``: the top's chains stitched by clock gate,
+  and the hold cells by endpoint before and after, counted by
+  ``012_hold_cells.py``.
 
 Other runs
 ----------

@@ -63,12 +63,11 @@ Open and known limits:
 - Flat timing's timer leaves the lockup latch's paths unconstrained in shift mode. The flow's timer
   times them with +61.7 ps of hold at FF (run 008), and the top's sign-off finds no unconstrained
   endpoint in shift mode (run 009).
-- The hand-off's shift-mode SDCs miss sign-off's worst setup at both levels and the partition's
-  worst hold: the shift SDCs hold `scan_en` at 1, under which the kit's clock-gate Liberty stops
-  the gated clocks in the timer, while sign-off times with that arc's condition removed
-  (`doc/handoff.rst`, section "Checking the constraints").
-- The top's hold repair puts 654 of its 2,033 hold cells on scan links into the status counters,
-  which are stitched by location across their clock-gated groups (run 008).
+- In version 1.0 the top's hold repair puts 654 of its 2,033 hold cells on scan links into the
+  status counters, which are stitched by location across their clock-gated groups (run 008).
+  The chains now keep the flops of each clock gate together, and the flow's layout of the top has
+  1,304 hold cells, 11 of them on those links (run 012). Of sign-off, only its slack, electrical,
+  structure and constrained checks have been run on that layout, and they passed.
 
 ## Targets against measured results
 
