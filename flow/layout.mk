@@ -72,7 +72,7 @@ endef
 define layout_level
 $(foreach stage,$(LAYOUT_STAGES_$1),$(eval $(call layout_stage,$1,$(stage),$(call layout_script_$(stage),$1) $(call layout_common,$1) $(layout_extra_$1) $(call layout_corner_inputs,$1,$(stage)) $(call layout_input,$1,$(stage)))))
 
-.PHONY: floorplan-$1 place-$1 cts-$1 route-$1 final-$1 picture-$1 check-floorplan-$1
+.PHONY: floorplan-$1 place-$1 cts-$1 route-$1 final-$1 picture-$1 check-floorplan-$1 congestion-$1
 
 floorplan-$1: $(BUILD)/$1/2_floorplan.odb $(BUILD)/$1/reports/2_floorplan.png
 
@@ -124,6 +124,11 @@ $(BUILD)/$1/reports/%.png: $(BUILD)/$1/stamps/%.png
 	QT_QPA_PLATFORM=offscreen LEVEL=$1 DEF=$(BUILD)/$1/$$*.def PICTURE=$$@ LAYERS="$(LAYOUT_PICTURE_LAYERS_$1)" \
 		WIDTH=$(LAYOUT_PICTURE_WIDTH_$1) ROUTES=$$(call layout_picture_routes,$$*) \
 		$(OPENROAD) -exit -no_splash scripts/picture.tcl > $(BUILD)/$1/logs/$$*.picture.log 2>&1
+
+# capacity and usage of every gcell after global route, and the over-full ones by layer
+congestion-$1: $(BUILD)/$1/5_1_grt.odb
+	$$(call layout_run,$1,scripts/gcell_usage.tcl,5_1_grt.gcells,STAGE=5_1_grt OUT=$(BUILD)/$1/reports/5_1_grt.gcells.txt)
+	@python3 scripts/band_usage.py $(BUILD)/$1/reports/5_1_grt.gcells.txt
 
 check-floorplan-$1: $(BUILD)/$1/3_4_place.odb
 	LEVEL=$1 DEF=$(BUILD)/$1/3_4_place.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl \
