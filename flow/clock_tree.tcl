@@ -65,6 +65,63 @@ if {[info exists partition_master]} {
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
 
+# Trunks across the partition row
+# A clock net from the north band to the south band crosses a partition on M7 wherever the
+# builder put its two buffers, and drops into the south band there. Under a pin field it met the
+# band's M7 straps and full M4 rows, and global route overflowed. Both ends of such a net are
+# moved to the middle of the nearest channel, which is free on every layer.
+if {[info exists partition_master]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set row_south [expr {round($partition_y * $dbu)}]
+    set row_north [expr {round(($partition_y + $partition_height) * $dbu)}]
+    set row_west [expr {round($partition_x * $dbu)}]
+    set row_east [expr {round(($partition_x + ($partition_count - 1) * $partition_pitch + $partition_width) * $dbu)}]
+    set channels {}
+    for {set gap 1} {$gap < $partition_count} {incr gap} {
+        lappend channels [expr {round(($partition_x + $gap * $partition_pitch - ($partition_pitch - $partition_width) / 2) * $dbu)}]
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver NULL
+        set south {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[[$inst getBBox] yMax] <= $row_south} {
+                lappend south $inst
+            }
+        }
+        if {$driver eq "NULL" || ![llength $south] || [[$driver getBBox] yMin] < $row_north} {
+            continue
+        }
+        lassign [centre [$driver getBBox]] x y
+        if {$x < $row_west || $x > $row_east} {
+            continue
+        }
+        set channel [lindex $channels 0]
+        foreach candidate $channels {
+            if {abs($candidate - $x) < abs($channel - $x)} {
+                set channel $candidate
+            }
+        }
+        set ends [list $driver {*}$south]
+        if {[llength [lsearch -all -inline -not [lmap inst $ends {[$inst getMaster] getName}] BUF*]]} {
+            puts "clock: [$net getName] crosses the partition row to a register and is left where it is"
+            continue
+        }
+        foreach inst $ends {
+            $inst setLocation [expr {$channel - [[$inst getMaster] getWidth] / 2}] [[$inst getBBox] yMin]
+            $inst setPlacementStatus PLACED
+        }
+        puts [format "clock: %s crosses the partition row in the channel at %.3f um, %.1f um from its driver" \
+            [$net getName] [expr {double($channel) / $dbu}] [expr {double(abs($channel - $x)) / $dbu}]]
+    }
+    detailed_placement
+}
+
 # SRAMs on the register tree
 # Each SRAM gets a buffer of its own, fed from the nearest net of the ungated tree that the
 # clock reaches well ahead of the registers, so that the SRAM is clocked a little before them.
