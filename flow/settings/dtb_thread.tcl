@@ -177,7 +177,11 @@ set routed_stage 5_route
 # wires spread out of the crowds at the SRAM pins, and the little-used M6 is freed. At the
 # global route of the tree this cut the tightest spot from 107% of what detailed routing can
 # fill to 101%, and the share of the die above 100% from 1.0% to 0.1%.
-set layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.2 M6 0.1}
+# Between the SRAM columns, from 50 to 80 um up, the buses then filled M3 and M5 to exactly
+# what the reserves leave (10 of 16 and 9 of 12 tracks a gcell), and four single tracks
+# overflowed on M3. M5 keeps 0.1 back instead of 0.2: no cell or SRAM pin lies on it, and its
+# straps' via stacks are already counted as blockages.
+set layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.1 M6 0.1}
 
 # fill
 # Plain fill only: decap cells bring M1 shapes that can break spacing to the routed wires. Each
