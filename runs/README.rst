@@ -233,6 +233,26 @@ compare.
      - as in 009
      - 0
      - as in 009 (same layouts)
+   * - 011
+     - 28f6ff5
+     - ``dtb_thread``
+     - routed (flow), no sign-off
+     - +97.7 (flow, SS)
+     - 0
+     - +5.3 (FF, flow)
+     - 1 (M4)
+     - 0 (router)
+     - 3,650 (placed design), 51%
+   * - 011
+     - 28f6ff5
+     - ``dtb_top``
+     - routed and hold repaired (flow), no sign-off
+     - +76.3 (flow, SS)
+     - 0
+     - +17.9 (FF, flow)
+     - 1 (M4)
+     - 0 (router)
+     - 62,428 (placed design), 48%
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -265,6 +285,9 @@ The records are:
 * ``009_whole_signoff.rst``: ``make signoff`` from an empty build folder, the
   four whole sign-off runs in SIGNOFF PASS, and the own checks.
 * ``010_release.rst``: the release run of version 1.0, with ``--release``.
+* ``011_global_route_overflow.rst``: the global route overflow of both levels
+  by layer and gcell, the top's clock trunks moved into the channels and the
+  partition's M5 reserve, and the one track left at each level.
 
 Other runs
 ----------

@@ -60,6 +60,10 @@ Open and known limits:
   partition, one on each of four M3 gcell edges; detailed routing clears them with no violation
   (runs 008 and 009). Moving the trunk out of the pin field moved the top's overflow elsewhere
   in the south band, whose M2 and M4 run near their capacity (run 008).
+  On the layouts of run 011, which are not signed off, the clock trunks cross the partition row
+  in the channels and the partition's M5 keeps fewer tracks back. One M4 track is left at each
+  level, at the top on an M5 strap column in the packed rows of the south band, and detailed
+  routing clears both.
 - Flat timing's timer leaves the lockup latch's paths unconstrained in shift mode. The flow's timer
   times them with +61.7 ps of hold at FF (run 008), and the top's sign-off finds no unconstrained
   endpoint in shift mode (run 009).
@@ -114,6 +118,7 @@ and calls `make ci`.
 | `make ci` | the test command of CI: sign-off's lock, design, bench, coverage and mutants checks on both levels, the partition flow through detailed placement, equivalence of the last netlists, early sign-off of both levels, the floorplan check, the scan shift, and the failing cases of the own checks |
 | `make place-dtb_thread`, `make place-dtb_top` | synthesis and layout through detailed placement |
 | `make final-dtb_thread`, `make final-dtb_top` | clock tree, routing, fill, GDS and views |
+| `make congestion-dtb_thread`, `make congestion-dtb_top` | capacity and usage of every gcell and layer after global route, with the over-full gcells |
 | `make eq-dtb_thread`, `make eq-dtb_top` | equivalence of the last netlist with the RTL |
 | `make eco` | the late change: `eco/late_change.patch` on a copy of the sources, its synthesis, `flow/eco_thread.tcl` on the routed partition, and the GDS of both levels |
 | `make eco-collision` | the collision run on both partition netlists: it must fail on the frozen one and pass on the changed one |
