@@ -183,7 +183,17 @@ Results
      - 252.9
 
 Detailed routing ends with no violation at both levels, and the floorplan check
-passes at both (``make check-floorplan-LEVEL``).
+passes at both (``make check-floorplan-LEVEL``). Sign-off's ``slack``,
+``electrical`` and ``clocks`` checks were run alone on the final layouts
+(``signoff run signoff/LEVEL.toml --only slack,electrical,clocks``), and all
+three pass at both levels::
+
+    dtb_thread: figures: period_ns=1.25 setup_slack_ns=0.10083 hold_slack_ns=0.012109
+    dtb_top:    figures: period_ns=1.25 setup_slack_ns=0.097872 hold_slack_ns=0.017499
+
+That is +100.8 ps of setup and +12.1 ps of hold in the partition (run 009:
++102.5 and +12.2), and +97.9 ps and +17.5 ps at the top (run 009: +58.1 and
++17.1). The top's run timed the partitions by their views, not flat.
 
 The flush compare's worst path now ends at ``rpl_req``. The partition's hold
 repair at global route put a ``BUFx2`` (36 ps) in front of that port's buffer,
@@ -208,9 +218,12 @@ What remains and what was not checked
 * The over-full gcells that ``make congestion-LEVEL`` lists are counted by
   gcell, while the router counts edges. The partition's remaining M4 track is
   on an edge whose two gcells are each within capacity, so the list misses it.
-* No sign-off run was made on these layouts. Sign-off slack, IR drop, the
-  electrical checks, equivalence, the benches on the final netlists, the scan
-  shift and flat timing across both levels were not run. The partition's views
+* No whole sign-off run was made on these layouts, only the three checks
+  above. IR drop, equivalence, the benches on the final netlists, the scan shift
+  and flat timing across both levels were not run. The partition's views
   changed, so flat timing and its budget margins must be run again.
+* The layouts were built on version 1.0's sources. The two later commits on the
+  main line (the skew bound between the levels and shift mode's ``scan_en``)
+  merge with these without conflict, but the merged sources were not built.
 * The late change was not applied to the new partition (``make eco``), and the
   changed top was not built.

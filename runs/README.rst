@@ -236,20 +236,20 @@ compare.
    * - 011
      - 28f6ff5
      - ``dtb_thread``
-     - routed (flow), no sign-off
-     - +97.7 (flow, SS)
+     - routed, sign-off's slack, electrical and clocks checks alone, pass
+     - +100.8 (sign-off, SS)
      - 0
-     - +5.3 (FF, flow)
+     - +12.1 (FF)
      - 1 (M4)
      - 0 (router)
      - 3,650 (placed design), 51%
    * - 011
      - 28f6ff5
      - ``dtb_top``
-     - routed and hold repaired (flow), no sign-off
-     - +76.3 (flow, SS)
+     - routed, sign-off's slack, electrical and clocks checks alone, pass
+     - +97.9 (sign-off, SS)
      - 0
-     - +17.9 (FF, flow)
+     - +17.5 (FF)
      - 1 (M4)
      - 0 (router)
      - 62,428 (placed design), 48%
