@@ -4,8 +4,8 @@
 Commits ``eeb8380`` to ``28f6ff5``. Run 009 left 3 tracks of global route
 overflow at the top and 4 in the partition, which detailed routing cleared. This
 run reads the congestion by layer and gcell, fixes what has a clear cause, and
-lists what remains. Every figure below is from the flow's logs of the two
-levels, built with 3 layout threads from a copy of the release build. With the
+lists what remains. Unless a figure names sign-off, it is from the flow's logs
+of the two levels (``logs/5_1_grt.log``, ``5_route.log`` and ``5_hold.log``), built with 3 layout threads from a copy of the release build. With the
 flow unchanged, that build gave the same global route DEF as the layouts of run
 009 at both levels, so the "before" columns are those layouts.
 
@@ -47,12 +47,12 @@ Top, horizontal: the packed rows of the south band
 
 The third track was on M4 at (287.28, 26.22) um. Under partitions 1 to 6 the
 band's cut carries about 700 horizontal wires (the plan counted 659: the
-return chain, the flush and retirement fields and partition 0's requests). The router packs them into the
-13 to 15 um next to the partitions, where M2, M4 and M6 keep 0 to 2 free tracks
+return chain, the flush and retirement fields and partition 0's requests). The
+router packs them into the 13 to 15 um next to the partitions, where M2, M4 and M6 keep 0 to 2 free tracks
 a gcell, and the 12 um below stay almost empty. The band as a whole is far from
 full: a gcell column under partitions 1 to 4 has, summed over the band's rows,
-589 of its 1,672 horizontal tracks free on average. Mean free tracks a gcell under partition 2's pin span
-(x = 255 to 291 um), global route of run 009:
+589 of its 1,672 horizontal tracks free on average. The mean free tracks a gcell
+under partition 2's pin span (x = 255 to 291 um), global route of run 009:
 
 .. list-table::
    :header-rows: 1
