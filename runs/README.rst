@@ -243,6 +243,26 @@ compare.
      - 1
      - 0 (router)
      - 26,688 cells of its own after routing
+   * - 013
+     - 28f6ff5
+     - ``dtb_thread``
+     - routed, sign-off's slack, electrical and clocks checks alone, pass
+     - +100.8 (sign-off, SS)
+     - 0
+     - +12.1 (FF)
+     - 1 (M4)
+     - 0 (router)
+     - 3,650 (placed design), 51%
+   * - 013
+     - 28f6ff5
+     - ``dtb_top``
+     - routed, sign-off's slack, electrical and clocks checks alone, pass
+     - +97.9 (sign-off, SS)
+     - 0
+     - +17.5 (FF)
+     - 1 (M4)
+     - 0 (router)
+     - 62,428 (placed design), 48%
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -281,6 +301,9 @@ The records are:
 * ``012_scan_stitch_by_group.rst``: the top's chains stitched by clock gate,
   and the hold cells by endpoint before and after, counted by
   ``012_hold_cells.py``.
+* ``013_global_route_overflow.rst``: the global route overflow of both levels
+  by layer and gcell, the top's clock trunks moved into the channels and the
+  partition's M5 reserve, and the one track left at each level.
 
 Other runs
 ----------
