@@ -36,8 +36,8 @@ set core [at_mean_arrival core_clk]
 # The top clocks every register that exchanges data with the partition at most
 # level_skew after the mean of the partition's registers, and at most
 # level_skew_early before it. Flat timing measures both in every placement at
-# both corners. The top's flow builds its tree to level_skew and holds its paths
-# into the partition to each input budget less it.
+# both corners. The top's flow builds its tree to twice level_skew and holds its
+# paths into the partition to each input budget less level_skew.
 set level_skew 15
 set level_skew_early 40
 

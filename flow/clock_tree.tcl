@@ -64,8 +64,11 @@ if {[info exists partition_master]} {
 # on this block against the builder's own choice.
 set_wire_rc -clock -layer $clock_wire_layer
 if {[info exists partition_master]} {
-    # the top's registers against the partitions' registers, within the bound between the levels
-    set clock_max_skew [level_skew]
+    # Twice the late bound between the levels. The builder keeps about 45 ps of its target back,
+    # so the late bound alone left it no room: it built a tree 130 ps deeper, and the top's
+    # registers came up to 27 ps after the partitions'. At 55 ps, the span of both bounds, they
+    # came up to 46 ps before them.
+    set clock_max_skew [expr {2 * [level_skew]}]
 }
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
 

@@ -63,12 +63,12 @@ proc read_constraints {{scan_enable_free 0}} {
 # skew between the levels' registers. The budgets are the partition's SDC as its views stage
 # wrote it, and the bound is the partition's level_skew. Scan inputs are timed by the top's own
 # budgets. The top's sign-off constraints stay as they are, and flat timing checks the budgets.
-proc level_skew {} {
+proc level_skew {{name level_skew}} {
     set channel [open constraints/dtb_thread.func.sdc]
-    set found [regexp -line {^set level_skew ([0-9.]+)$} [read $channel] -> bound]
+    set found [regexp -line "^set $name (\[0-9.\]+)\$" [read $channel] -> bound]
     close $channel
     if {!$found} {
-        error "constraints/dtb_thread.func.sdc sets no level_skew"
+        error "constraints/dtb_thread.func.sdc sets no $name"
     }
     return $bound
 }

@@ -176,7 +176,7 @@ set port_delay_inputs {dec_uop* dec_tag* fl_tag* fl_slot* fl_replay*}
 # clock tree
 # The partition's buffers and clock wire value. The partitions' clock pins stay on the tree,
 # which clocks them ahead of the top's registers by the clock tree delay of their views. The skew
-# target is the bound between the levels' registers, the partition's level_skew.
+# target is twice the partition's level_skew (flow/clock_tree.tcl).
 set clock_port core_clk
 set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
