@@ -410,9 +410,11 @@ replayed the freed row in the frozen design. The change feeds the retiring
 row's tag into the one-cycle flush compare beside the last freed row's tag
 (``dtb_row_state``), so such a flush acts from the new head. It was made by
 ``flow/eco_thread.tcl`` on the routed partition database: 20 cells added, none
-removed, resized or moved, and 61 nets routed again, with the outline, pins,
-placement and clock tree kept, which the changed partition's sign-off checks
-against the frozen database. The directed test ``collision`` fails on the
+removed, resized or moved, with the outline, pins, placement and clock tree
+kept, which the changed partition's sign-off checks against the frozen
+database. The script touches 48 nets, and sign-off's comparison counts 61
+nets routed again, since the router also moves some wires of their
+neighbours (run 014). The directed test ``collision`` fails on the
 frozen netlist and passes on the changed one (``make eco-collision``), and the
 top was signed off again with the eight changed partitions.
 

@@ -842,20 +842,37 @@ the eight placements, the latest arrival for setup and the earliest for hold,
 with room left for the top. A minimum delay is the earliest that the top may
 take a partition input, or the latest that it may take an output.
 
-The minimum delays rest on a bound on the skew between the levels. The top's
-tree takes the partition's mean register delay from its views and clocks the
-partition's registers with its own (see `Clocks`_), so a top register on a
-partition path is clocked no more than 15 ps after the partition's registers,
-and no more than 15 ps before them at FF. An output must then hold its value
-15 ps past the edge, so its minimum delay is -15 ps. Where a top register
-takes the output straight into its D pin (``occ_rows`` into the stall unit,
-``fl_nomatch`` and ``ret_empty`` into the counters), the partition also covers
-that register's hold time and uncertainty (10 ps), so the minimum is -25 ps.
-The requests and the stage outputs pass the arbiter's logic or the return
-mux's gates first, which cover it. An input's minimum delay is zero, because
-the launching top register's clock-to-output time, over 20 ps at FF, covers a
-register clocked up to 15 ps early. Flat timing holds every budget in every
-placement, which also checks the bound where it matters.
+The minimum delays rest on a bound on the skew between the levels. Every top
+register that launches into a partition or takes one of its outputs is clocked
+at most 15 ps after the mean of that partition's registers and at most 40 ps
+before it. The partition's functional SDC states both figures
+(``level_skew`` and ``level_skew_early``), and flat timing measures both in
+every placement at SS and FF and fails above either (see `Flat timing`_).
+
+* Late, 15 ps. A top register that takes an output may be clocked 15 ps after
+  the partition's registers, so the output must hold its value 15 ps past the
+  edge and its minimum delay is -15 ps. Where the top register takes the output
+  straight into its D pin (``occ_rows`` into the stall unit, ``fl_nomatch``
+  and ``ret_empty`` into the counters), the partition also covers that
+  register's hold time and uncertainty (10 ps), so the minimum is -25 ps. The
+  requests and the stage outputs pass the arbiter's logic or the return mux's
+  gates first, which cover it. A top register that launches into the
+  partition may be clocked 15 ps late too, so the top's flow holds its paths
+  into the partitions to each input budget less 15 ps.
+* Early, 40 ps. A top register clocked ahead of the partition's registers
+  leaves the top less of an output path's period, which the maximum output
+  delays leave room for, and brings its data to an input earlier. An input's
+  minimum delay stays zero: the launching register's clock-to-output time and
+  the wire to the pin cover the early clock, and flat timing checks every
+  input's earliest arrival against that zero.
+
+The top's clock tree is built to a skew target of 30 ps, twice the late bound.
+The tree builder keeps about 45 ps of its target back for what legalizing and
+routing add. At a target of 15 ps, the late bound itself, it reported that this
+took up the whole limit and built a tree of 17 levels whose registers' mean came
+130 ps later, and flat timing found top registers up to 27 ps after a
+partition's registers. At 55 ps, the span of both bounds, it found them up to
+46 ps before. At 30 ps both bounds held (run 014).
 
 .. list-table:: Partition port budgets (ps) and the flat timing that set them
    :header-rows: 1
