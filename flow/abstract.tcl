@@ -50,6 +50,7 @@ set ::clock_tree_built 1
 read_sdc $plain
 
 # Port budgets as plain delays, which the level above holds its paths to
+file mkdir $out
 if {$corner eq "ss"} {
     write_sdc -no_timestamp [file join $out ${level}_budgets.sdc]
 }
