@@ -52,7 +52,14 @@ workload = "test=workload"
 # share of the core cycle (1.25 ns less 40 ps of setup uncertainty) left to
 # the top's wires and logic in the worst of the eight placements.
 [[timing.port]]
-name = ["core_clk", "scan_en"]
+name = ["core_clk"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# scan_en is held low in the functional mode and timed as data in shift
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -113,7 +120,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["scan_in", "scan_out"]
+name = ["scan_in", "scan_out", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]

@@ -91,7 +91,7 @@ workload = "test=workload"
 # Ports and modes that the specification leaves open, with the same drivers,
 # loads and budgets, so that every port is timed in every mode.
 [[timing.port]]
-name = ["core_clk", "fab_clk", "core_rst_n", "scan_en"]
+name = ["core_clk", "fab_clk", "core_rst_n"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
