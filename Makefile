@@ -172,7 +172,7 @@ SIGNOFF_BUILD := final-dtb_thread final-dtb_top eco eco-views
 SIGNOFF_PHASES := \
 	"signoff-run-dtb_thread signoff-run-dtb_thread.eco eq-dtb_thread+eq-dtb_top+check-feed-points" \
 	"signoff-run-dtb_top signoff-run-dtb_top.eco own-checks+own-checks-eco+eco-collision" \
-	"flat-timing+flat-timing-case flat-timing-eco handoff+handoff-sdc-check+handoff-sdc-check-case" \
+	"flat-timing+flat-timing-case flat-timing-eco handoff+handoff-sdc-check+handoff-sdc-check-case+scan-en-report+scan-en-report-case" \
 	"check-targets check-targets-eco"
 SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(subst +, ,$(subst ",,$(SIGNOFF_PHASES)))
 SIGNOFF_CORES_dtb_thread := 5
@@ -340,6 +340,39 @@ handoff-sdc-check-case:
 		&& grep -qx "handoff-sdc-check: 1 passed, 1 failed" $(HANDOFF_CASE)/result.txt \
 		|| { echo "handoff-sdc-check-case: the check did not fail setup alone"; exit 1; }
 	@echo "handoff-sdc-check-case: the check failed the SDC without a budget, as it must"
+
+# scan_en in shift mode, from the hand-off views: its tree, latest arrival and worst slacks,
+# setup at SS and hold at FF, of both levels. Each session stops where scan_en reaches no load or
+# has no timed path; the case, with the functional SDC that holds scan_en low, must stop.
+SCAN_EN := $(HANDOFF_SDC)/scan_en
+define scan_en_session
+	LEVEL=$1 CORNER=$2 HANDOFF=$(HANDOFF) SDC=$3 \
+		sta -no_init -no_splash -threads 1 -exit scripts/scan_en_report.tcl > $4 2>&1 \
+		&& grep -q "^scan-en: .* paths [1-9]" $4
+endef
+
+.PHONY: scan-en-report scan-en-report-case
+scan-en-report:
+	rm -rf $(SCAN_EN)
+	mkdir -p $(SCAN_EN)
+	@failed=0; \
+	for level in $(LEVELS); do for corner in SS FF; do \
+		log=$(SCAN_EN)/$$level.$$corner.log; \
+		if $(call scan_en_session,$$level,$$corner,$(HANDOFF)/sdc/$$level.shift.sdc,$$log); then \
+			grep "^scan-en:" $$log | sed "s/^scan-en:/$$level $$corner:/"; \
+		else \
+			echo "FAIL: $$level $$corner, log in $$log"; tail -5 $$log; failed=1; \
+		fi; \
+	done; done; \
+	exit $$failed
+
+scan-en-report-case:
+	mkdir -p $(SCAN_EN)
+	@if $(call scan_en_session,dtb_thread,SS,$(HANDOFF)/sdc/dtb_thread.func.sdc,$(SCAN_EN)/case.log); then \
+		echo "scan-en-report-case: the report found scan_en paths with scan_en held low"; exit 1; fi
+	@grep -q "scan_en reaches no load\|scan_en has no timed path" $(SCAN_EN)/case.log \
+		|| { tail -5 $(SCAN_EN)/case.log; echo "scan-en-report-case: the session stopped for another reason"; exit 1; }
+	@echo "scan-en-report-case: the report stopped on the functional SDC, as it must"
 
 handoff_files = \
 	$(ECO)/dtb_thread/6_final.gds:gds/dtb_thread.gds $(ECO)/dtb_top/6_final.gds:gds/dtb_top.gds \

@@ -198,3 +198,17 @@ check-floorplan-case:
 		echo "check_floorplan passed the bad case"; exit 1; fi
 	@grep "^FAIL" $(BUILD)/check_floorplan_case.txt
 	@echo "check_floorplan rejected the bad case, as it must"
+
+# The worst slow-corner path of the top from input port FROM to pin TO after hold repair, on the
+# flow's extracted wires, for the records. A $ in a name is written $$ on make's command line.
+.PHONY: path-dtb_top
+path-dtb_top: $(BUILD)/dtb_top/5_hold.odb
+	$(call layout_run,dtb_top,scripts/report_path.tcl,5_hold.path,OUT=$(BUILD)/dtb_top/reports/5_hold.path.txt)
+	@tail -1 $(BUILD)/dtb_top/logs/5_hold.path.log
+	@cat $(BUILD)/dtb_top/reports/5_hold.path.txt
+
+# What each decode, flush and retirement input of the routed top reaches, for the records
+.PHONY: port-fanout-dtb_top
+port-fanout-dtb_top: $(BUILD)/dtb_top/6_final.odb
+	$(call layout_run,dtb_top,scripts/port_fanout.tcl,6_final.fanout)
+	@grep -h "^fanout:" $(BUILD)/dtb_top/logs/6_final.fanout.log
