@@ -263,6 +263,36 @@ compare.
      - 1 (M4)
      - 0 (router)
      - 62,428 (placed design), 48%
+   * - 014
+     - 41973f5
+     - ``dtb_thread``
+     - routed, whole sign-off, SIGNOFF PASS
+     - +100.8 (sign-off, SS)
+     - 0
+     - +12.1 (FF)
+     - 1 (M4)
+     - 0
+     - 1,742.8 (cells), 51.3%
+   * - 014
+     - 41973f5
+     - ``dtb_thread`` with the late change
+     - changed routed database, whole sign-off, SIGNOFF PASS
+     - +100.6 (sign-off, SS)
+     - 0
+     - +12.1 (FF)
+     - not run (the change routes incrementally)
+     - 0
+     - 1,745.6 (cells)
+   * - 014
+     - 41973f5
+     - ``dtb_top``, frozen and with the eight changed partitions
+     - routed, whole sign-off, SIGNOFF PASS
+     - +89.9 (sign-off, SS)
+     - 0
+     - +17.0 (FF)
+     - 4 (M4)
+     - 0 (router)
+     - 3,354.1 (cells), 47.9% with the partitions
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -304,6 +334,10 @@ The records are:
 * ``013_global_route_overflow.rst``: the global route overflow of both levels
   by layer and gcell, the top's clock trunks moved into the channels and the
   partition's M5 reserve, and the one track left at each level.
+* ``014_whole_signoff_1_1.rst``: ``make signoff`` from an empty build folder on
+  the layouts of version 1.1, the four whole runs in SIGNOFF PASS, the top's
+  setup margin with the paths before and after, ``scan_en`` in shift mode, the
+  hand-off SDC check, the skew between the levels and the tree's target.
 
 Other runs
 ----------
