@@ -8,6 +8,28 @@ sign-offs ran as ``signoff run --release``. The run compared its figures with
 
     signoff: 18 passed, 0 failed in 8644 s
 
+The 18 steps were the four layout steps (both levels, the late change and its
+views) and, from the run's log::
+
+    eq-dtb_thread: passed after 577 s
+    eq-dtb_top: passed after 600 s
+    signoff-run-dtb_thread: passed after 1687 s
+    signoff-run-dtb_thread.eco: passed after 1715 s
+    own-checks: passed after 1766 s
+    own-checks-eco: passed after 1825 s
+    eco-collision: passed after 1867 s
+    signoff-run-dtb_top.eco: passed after 8032 s
+    signoff-run-dtb_top: passed after 8098 s
+    flat-timing-eco: passed after 8383 s
+    flat-timing: passed after 8384 s
+    flat-timing-case: passed after 8640 s
+    check-targets-eco: passed after 8644 s
+    check-targets: passed after 8644 s
+
+The two equivalence steps prove the placed netlists of both levels equal to the
+RTL with ``scan_en`` held low, as CI does; the final netlists are proved by
+sign-off's own equivalence check in each whole run.
+
 The layouts came out the same as in runs 008 and 009, byte for byte, and
 ``make handoff`` in the release's build folder wrote a manifest equal to
 ``doc/handoff_manifest.txt`` in all 18 files.
