@@ -8,8 +8,8 @@ with the late change, that is the frozen RTL with the change as an ECO on the
 routed partition and the eight changed partitions in the top. The rules that the
 decoder, rename and the retirement unit must keep are in the DTB integration
 notes, and the ports, registers and cycle timing in the DTB interface
-specification. The figures below are from the whole sign-off runs of run 009
-unless another run is named.
+specification. These notes are of version 1.1. The figures below are from the
+whole sign-off runs of run 014 unless another run is named.
 
 What is delivered
 -----------------
@@ -18,13 +18,10 @@ What is delivered
 (``MANIFEST``: SHA-256, size in bytes and path of each file). It reads the
 sign-off runs of the late change, whose SPEF and timing the SPEF and SDC views
 come from, so ``make signoff`` must have run on the same files first.
-``doc/handoff_manifest.txt`` is that manifest as ``make handoff`` wrote it for
-the layouts of commit ``5b331cf`` and the sign-off runs of the release run
-(run 010). Two builds of those layouts from empty build folders (runs 008 and
-009) gave the same sums for the GDS, LEF, Liberty and netlist files. The SPEF
-and SDC views come from the sign-off runs of run 010 alone. The functional
-SDCs' sessions were run twice on them and gave the same files, but whether
-sign-off's extraction repeats across runs is not known.
+``doc/handoff_manifest.txt`` is that manifest as ``make handoff`` wrote it in
+run 014, for the layouts of commit ``41973f5`` and that run's sign-off runs.
+The layouts of both levels repeat byte for byte at a fixed thread count: the
+build beside run 014 gave the same final DEFs.
 The kit has one extraction corner, so each level has one SPEF, which serves the
 three timing corners.
 
@@ -108,15 +105,18 @@ Port timing
 
 The top's budgets by interface are those of the DTB integration notes, section
 "Port timing", with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load. The top's
-sign-off meets them at every corner in run 009: the worst setup at SS is +58.1 ps
-(``dec_mask[2]`` into the decode stage's drop flag), the worst output setup
-+233.2 ps and the worst output hold at FF +58.1 ps (``rpl_thread[2]``), and the
-port registers stand within 19.8 ps of their clock's mean at SS, against 62.5 ps
-allowed. The partition's budgets, which a reuse of the partition in
-another top must keep, are in the DTB design plan, section "Partition port
-budgets". They count from the mean clock arrival at the partition's registers
-and rest on a skew bound of 15 ps between the top's registers and the
-partition's.
+sign-off meets them at every corner in run 014: the worst setup at SS is +89.9 ps
+(``dec_thread[0]`` into the decode stage's valid register ``enq_valid[4]``), the
+worst output setup at SS +221.1 ps (``scan_out[6]``), the worst output hold at FF
++73.9 ps (``rpl_uop[119]``), and the ``core_clk`` port registers stand within
+15.7 ps of their clock's mean at SS, against 62.5 ps allowed. The partition's
+budgets, which a reuse of the partition in another top must keep, are in the
+DTB design plan, section "Partition port budgets". They count from the mean
+clock arrival at the partition's registers and rest on a bound on the skew
+between the top's registers that exchange data with a partition and that
+partition's registers: at most 15 ps after their mean and at most 40 ps before
+it. Flat timing measures it in every placement; in run 014 the worst were 38.4 ps
+before and 7.0 ps after at SS, and 28.5 ps before and 8.1 ps after at FF.
 
 .. list-table:: Clock insertion delay to the registers' mean (ps), routed
    :header-rows: 1
@@ -127,21 +127,25 @@ partition's.
      - FF
      - Source
    * - ``dtb_thread`` ``core_clk`` pin to its registers, in its views
-     - 172.3
-     - 112.6
-     - views, ideal pin
-   * - ``dtb_thread`` ``core_clk`` pin to its registers, in place
-     - 174.5 to 174.9
-     - 113.5 to 113.7
-     - flat timing, run 008
+     - 172.7
+     - 112.9
+     - views of the changed partition, ideal pin, run 014
+   * - ``dtb_top`` ``core_clk`` port to the partitions' clock pins
+     - 174.1 to 193.4
+     - 113.1 to 128.7
+     - flow, run 014
+   * - ``dtb_top`` ``core_clk`` port to the partitions' registers
+     - 359.9 (348.8 to 368.4)
+     - 235.7 (227.3 to 243.2)
+     - flow, run 014
    * - ``dtb_top`` ``core_clk`` port to its own registers
-     - 350.9
-     - 232.5
-     - flow, run 008
+     - 337.4
+     - 222.2
+     - flow, run 014
    * - ``dtb_top`` ``fab_clk`` port to its registers
-     - 179.5
-     - 110.8
-     - flow, run 008
+     - 170.0
+     - 102.9
+     - flow, run 014
 
 Constraints
 -----------
@@ -164,18 +168,17 @@ kit's libraries. The top's SDCs derate the SRAM's library cell
 too, or the timer warns that it finds no such library.
 
 Sign-off times one corner a session, and the register nearest the mean arrival
-is not the same at every corner (the partition's functional mode counts from
-``u_replay_align.rpl_uop[424]`` at SS and from ``u_replay_align.rpl_uop[93]``
-at FF). OpenSTA keeps one reference register for each port and clock edge, the
-last one that it reads, so a second register for the minimum delays would be
-lost there, and the hand-off SDCs name sign-off's SS registers alone. Setup at
-SS then counts from the same registers as in sign-off, and hold at FF from
-registers that differ from sign-off's by a fraction of a picosecond. A register
-chosen for all corners at once in a single OpenSTA session put the top's worst
-setup at SS 1.8 ps above sign-off's, because the late arrival at a register
-behind a clock gate spreads further than its mean. OpenSTA also lacks the
-layout database through which ``at_mean_arrival`` leaves SRAMs and partitions
-out of the mean.
+need not be the same at every corner. OpenSTA keeps one reference register for
+each port and clock edge, the last one that it reads, so a second register for
+the minimum delays would be lost there, and the hand-off SDCs name sign-off's
+SS registers alone (in run 014 ``u_replay_align.rpl_uop[8]`` for the
+partition's ports, and at the top
+``u_counters.g_thread[1].g_kind[0].value[11]`` for ``core_clk`` and
+``u_config_cdc.snap_req`` for ``fab_clk``). Setup at SS then counts from the
+same registers as in sign-off, and hold at FF from registers whose clock
+differs from sign-off's FF register by a fraction of a picosecond. OpenSTA
+also lacks the layout database through which ``at_mean_arrival`` leaves SRAMs
+and partitions out of the mean.
 
 The SDCs are written only from sign-off runs of the files in the build. Every
 input that the report of ``dtb_thread.eco`` and ``dtb_top.eco`` lists must still
@@ -194,10 +197,10 @@ Each exception in the hand-off SDCs is one of these:
      - Reason
    * - ``set_case_analysis 0`` on ``scan_en``
      - func
-     - Scan shift is timed in its own mode.
-   * - ``set_case_analysis 1`` on ``scan_en``
-     - shift
-     - Every flop shifts and every clock gate is open.
+     - Scan shift is timed in its own mode. In shift mode ``scan_en`` is not
+       held: it has the scan ports' budget against the shift clock, so its
+       tree to every scan flop's and clock gate's ``SE`` pin is timed for
+       setup and hold.
    * - ``set_max_delay -ignore_clock_latency 1250`` from ``core_rst_n``, with
        ``set_false_path -hold``
      - func, shift (top)
@@ -214,7 +217,10 @@ Each exception in the hand-off SDCs is one of these:
      - shift (top)
      - Both clocks come in phase from the tester, so the scan links between
        them are timed both ways. The functional crossings keep their functional
-       bound, and scan enable deselects their D pins in shift.
+       bound. Their hold is not checked: the D pins take data only in a
+       capture cycle, and capture pulses ``core_clk`` and ``fab_clk`` in
+       separate cycles, as for any two asynchronous clocks, so no crossing is
+       launched and captured by the same edge.
 
 Checking the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,9 +239,10 @@ the partition's worst setup path, from the partition's functional SDC in a copy
 of the hand-off (``tests/cases/handoff_sdc_no_budget.sed``). It passes only if
 the check then fails the partition's setup at SS and passes its hold at FF.
 
-The figures below are from ``make handoff-sdc-check`` on the layouts of commit
-``5b331cf`` and the sign-off runs of run 010, whose reports give the sign-off
-column.
+The figures below are from ``make handoff-sdc-check`` in run 014, whose
+sign-off reports give the sign-off column. Every figure is within 1 ps, the
+shift mode included, since the shift SDCs no longer hold ``scan_en``
+constant.
 
 .. list-table:: Worst slack of the hand-off SDCs against sign-off (ps)
    :header-rows: 1
@@ -251,88 +258,70 @@ column.
    * - ``dtb_thread``
      - func
      - setup, SS
-     - +100.577
-     - +100.577
+     - +100.622
+     - +100.622
      - 0.000
      - pass
    * - ``dtb_thread``
      - func
      - hold, FF
-     - +12.107
-     - +12.293
-     - -0.186
+     - +12.156
+     - +12.105
+     - +0.051
      - pass
    * - ``dtb_thread``
      - shift
      - setup, SS
-     - +8854.622
-     - +6751.697
-     - +2102.925
-     - fail
+     - +6548.104
+     - +6548.104
+     - 0.000
+     - pass
    * - ``dtb_thread``
      - shift
      - hold, FF
-     - +15.395
-     - +12.293
-     - +3.102
-     - fail
+     - +12.156
+     - +12.105
+     - +0.051
+     - pass
    * - ``dtb_top``
      - func
      - setup, SS
-     - +58.118
-     - +58.118
+     - +89.921
+     - +89.921
      - 0.000
      - pass
    * - ``dtb_top``
      - func
      - hold, FF
-     - +17.074
-     - +17.074
+     - +16.955
+     - +16.955
      - 0.000
      - pass
    * - ``dtb_top``
      - shift
      - setup, SS
-     - +1018.656
-     - +717.541
-     - +301.115
-     - fail
+     - +673.181
+     - +673.181
+     - 0.000
+     - pass
    * - ``dtb_top``
      - shift
      - hold, FF
-     - +17.074
-     - +17.074
+     - +16.955
+     - +16.955
      - 0.000
      - pass
 
-The three shift-mode misses have one cause, which lies in the kit's libraries
-and not in the SDCs. The shift SDCs hold ``scan_en`` at 1. The kit's clock gate
-(``ICGx1_ASAP7_75t_R``) gives its ``CLK`` to ``GCLK`` arc a ``when`` condition,
-and with ``SE`` constant the timer disables that arc, so every register behind
-a clock gate loses its rising clock. The paths from those registers to
-``scan_out`` and some crossings into them are then not timed, and
-``at_mean_arrival`` picks other reference registers. Sign-off times with its
-own copies of the sequential libraries, from which that condition is removed.
-The same sessions with those copies gave sign-off's registers and +6751.697 ps,
-+12.107 ps and +717.541 ps for the three missed figures. That was a trial
-outside the make targets, and the copies are not used by them. The shift SDCs
-in the hand-off therefore count from other registers than sign-off's (for
-example ``u_row_state.row_valid[23][0]`` instead of
-``u_replay_align.rpl_uop[424]`` at the partition), and an integrator who times
-shift mode with the kit's libraries and ``scan_en`` held at 1 will see the
-gated registers unclocked. The misses stay listed until the shift SDCs no
-longer hold ``scan_en`` constant, or until the hand-off takes libraries without
-the condition. In a second trial, on copies of the shift SDCs that give
-``scan_en`` an input delay of 2500 ps (maximum) and 0 (minimum) against the
-shift clock in place of the constant, the same sessions with the kit's
-libraries picked sign-off's registers, and the four shift figures came within
-0.19 ps of the reports of run 010. Those reports were timed with ``scan_en``
-held at 1, so the trial shows the effect of the constant and is no sign-off of
-the changed SDCs.
+In version 1.0 the shift SDCs held ``scan_en`` at 1, and the check missed three
+shift figures: the kit's clock gate (``ICGx1_ASAP7_75t_R``) gives its ``CLK``
+to ``GCLK`` arc a ``when`` condition, and with ``SE`` constant the timer
+disables that arc, so the registers behind clock gates lost their clock. With
+``scan_en`` free that does not arise, and an integrator who times shift mode
+with the kit's libraries gets sign-off's figures.
 
-The partition's hold at FF comes out 0.186 ps below sign-off, because its worst
+The partition's hold at FF comes out 0.051 ps above sign-off, because its worst
 hold path starts at ``enq_uop[256]`` and counts from the SS register, whose
-early arrival at FF comes about 0.19 ps before that of sign-off's FF register.
+early arrival at FF differs from that of sign-off's FF register by that much.
 TT is not checked.
 
 Clocks, resets and crossings
@@ -391,6 +380,16 @@ The shift test (``make scan-shift-dtb_thread scan-shift-dtb_top``) shifts a
 pattern through every chain of the final netlists and checks it at
 ``scan_out``; ``make signoff`` runs it on the frozen and the changed netlists.
 
+``scan_en`` is timed as data in shift mode against the 10 ns shift clock, with
+an input delay of 2.5 ns at the top's port (3 ns at a partition's). Across both
+levels its tree has 21,371 loads and 1,130 buffers and inverters, and its
+latest arrival at a load is 3613.3 ps at SS (flat timing, run 014). At the top
+alone it reaches 3,127 scan flops, 66 clock gates, the reset synchronizer's two
+flops and the eight partitions, through 218 buffers and inverters, with +6649.3 ps
+of setup at SS and +42.1 ps of hold at FF; in a partition it reaches 2,202 scan
+flops and 70 clock gates through 114, with +6548.1 ps and +36.3 ps (``make
+scan-en-report`` on the hand-off views of run 014).
+
 Power
 -----
 
@@ -412,7 +411,7 @@ row's tag into the one-cycle flush compare beside the last freed row's tag
 ``flow/eco_thread.tcl`` on the routed partition database: 20 cells added, none
 removed, resized or moved, with the outline, pins, placement and clock tree
 kept, which the changed partition's sign-off checks against the frozen
-database. The script touches 48 nets, and sign-off's comparison counts 61
+database. The script touches 48 nets, and sign-off's comparison counts 58
 nets routed again, since the router also moves some wires of their
 neighbours (run 014). The directed test ``collision`` fails on the
 frozen netlist and passes on the changed one (``make eco-collision``), and the
@@ -425,26 +424,25 @@ Known limits and open items
   arbiter's grant in the flush's sixth cycle is lost to a later flush of the
   granted thread. No arbiter can avoid it (DTB interface specification, section
   "Latency bound").
-* Global route leaves 3 tracks of overflow at the top in the south band, whose M2
-  and M4 run near their capacity, and 4 in the partition; detailed routing clears
-  them (runs 008 and 009).
+* Global route leaves 4 single M4 tracks of overflow at the top in the south
+  band's packed rows next to the partitions, and 1 in the partition; detailed
+  routing clears them (run 014, and run 013 for the cause).
 * Flat timing's timer leaves the lockup latch's paths unconstrained in shift
-  mode; the flow's timer times them (run 008).
-* The shift-mode SDCs miss sign-off's worst setup by +2102.9 ps at the
-  partition and +301.1 ps at the top, and its hold by +3.1 ps at the partition,
-  because the kit's clock gates stop under ``scan_en`` held at 1 (see
-  "Checking the constraints"). ``make handoff-sdc-check`` fails on these three.
+  mode; the flow's timer times them (run 008), and sign-off finds no
+  unconstrained endpoint in shift mode at either level (run 014).
+* The SRAM write clock inverted is a partition mutant that no bench catches; the
+  macro's timing makes it invisible to a cycle-based simulation of this design
+  (run 014).
 * The planned size of about 191,000 cells was an estimate; the block has 8,805
-  cells in each partition and 19,553 of the top's own at synthesis.
+  cells in each partition and 19,550 of the top's own at synthesis (run 014).
 
 Rebuilding the views
 --------------------
 
 From a clean checkout, ``make handoff`` builds both levels, the late change and
 the views, and it takes the SPEF and SDC views from the sign-off runs of the
-late change, which ``make signoff`` makes. The four SDC sessions run three at a
-time, about 25 s at the partition and 105 s at the top each. On a machine of 15 cores, with 4 threads for the layout, the
-partition reaches GDS in about 2 minutes, the top in about 6 and the late change
-in about 2; ``make signoff`` takes about 2 hours 10 minutes in all, with the four whole
-sign-off runs and the project's own checks (run 009). The layouts repeat byte for byte at
-a fixed thread count.
+late change, which ``make signoff`` makes. On a machine of 15 cores, with 4
+threads for the layout, both levels, the late change and the views reach GDS in
+about 4 minutes, and ``make signoff`` takes about 63 minutes in all, with the
+four whole sign-off runs, the hand-off and the project's own checks (run 014).
+The layouts repeat byte for byte at a fixed thread count.
