@@ -691,19 +691,22 @@ clock pins hang on the register tree, not on a separate macro tree.
 ``fab_clk`` stays at the east end, where all its registers are.
 
 The views give as clock tree delay the mean of the partition's registers after
-its clock pin (172.3 ps at SS and 112.6 ps at FF at an ideal pin, rising with
-the pin's slew), since port budgets count from that mean. They are written
+its clock pin (172.7 ps at SS and 112.9 ps at FF at an ideal pin in run 014,
+rising with the pin's slew), since port budgets count from that mean. They are written
 without the on-chip derates, which the top applies to the view's arcs itself,
 and without a driving cell on the clock pin. Flat timing shows what the
 partition's tree does in place (see `Flat timing`_). The first views gave the
 latest register instead, derated a second time at the top, and the two
 partitions on one leaf net of 80 um were estimated 20 to 25 ps early by the
 tree builder, so the partitions' registers were clocked 23 to 28 ps after the
-top's. With the pin buffers, flat timing of run 008's layout puts the
-partitions' registers 4.9 to 19.1 ps after the top's mean at SS and 2.6 to
-9.6 ps after it at FF, and the partitions' own tree in place 2.6 ps at most
-above the views, within the bound that the partition's budgets assume (see
-`Partition port budgets`_).
+top's. With the pin buffers, the routed top of run 014 clocks the partitions'
+registers 22.5 ps after the mean of the top's own registers at SS and 13.4 ps
+after it at FF (flow timing). The partition's budgets rest on a narrower
+figure, the skew between a partition's registers and the top registers that
+exchange data with it, which flat timing measures in every placement (see
+`Partition port budgets`_): in run 014 the top's registers came at most 38.4 ps
+before and 7.0 ps after a partition's at SS, and 28.5 ps and 8.1 ps at FF,
+within the bounds of 40 ps and 15 ps.
 
 Hold at the top
 ~~~~~~~~~~~~~~~
@@ -721,8 +724,12 @@ The ports whose registers stand right at the pins need hold delay whatever
 the estimates, because their minimum input delay is zero: the clock's spread
 under the derates is about 45 ps at FF between the reference register's early
 arrival and a port register's late one. The data fields of the decode and
-flush ports therefore have the kit's largest delay cell (``HB4xp67``, 35 to
-40 ps at FF) as their port buffer, where the other ports have ``BUFx2``. The
+flush ports that go straight into their register and nowhere else
+(``dec_uop``, ``dec_tag``, ``fl_tag``, ``fl_slot``, ``fl_replay``) therefore
+have the kit's largest delay cell (``HB4xp67``, 35 to 40 ps at FF) as their port
+buffer, where the other ports have ``BUFx2``. ``dec_mask`` had it in version
+1.0, although it feeds the drop rule before its register, and the delay cell
+with two hold cells took the top's worst setup path to +58.1 ps (run 014). The
 routed repair builds its delay from the two largest delay cells alone, since
 given the plain buffers it took those for nine cells in ten.
 
@@ -763,8 +770,13 @@ hold cells and 27,411 cells of the top's own after routing. Of its hold cells,
 location, and the counters of the 48 clock-gated groups are placed together, so
 most of these links joined flops of two groups and saw the skew between two
 gated branches of the tree. With the flops of each clock gate kept together in
-a chain (see `Scan`_), the flow's layout has 1,304 hold cells, 11 of them on
-the counters' links, and 26,688 cells of the top's own (run 012).
+a chain (see `Scan`_), the flow's layout had 1,304 hold cells, 11 of them on
+the counters' links, and 26,688 cells of the top's own (run 012). The layout of
+version 1.1, with ``dec_mask`` off the delay cells and the tree built to 30 ps,
+has 1,260 hold cells (533 at the decode register inputs, 153 at the flush and
+retirement registers, 28 on scan links of which 4 into the counters, 532 at the
+replay outputs and return registers, 8 in the stall unit, 6 others) and 26,711
+cells of the top's own (run 014).
 
 Resets
 ------
