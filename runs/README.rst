@@ -293,6 +293,16 @@ compare.
      - 4 (M4)
      - 0 (router)
      - 3,354.1 (cells), 47.9% with the partitions
+   * - 015
+     - f93d8a5
+     - both levels, frozen and changed
+     - release run, four whole sign-offs with ``--release``, SIGNOFF PASS
+     - as in 014
+     - 0
+     - as in 014
+     - as in 014
+     - 0
+     - as in 014 (same layouts)
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -338,6 +348,7 @@ The records are:
   the layouts of version 1.1, the four whole runs in SIGNOFF PASS, the top's
   setup margin with the paths before and after, ``scan_en`` in shift mode, the
   hand-off SDC check, the skew between the levels and the tree's target.
+* ``015_release_1_1.rst``: the release run of version 1.1, with ``--release``.
 
 Other runs
 ----------
