@@ -1,6 +1,182 @@
 DTB release notes
 =================
 
+Version 1.1
+-----------
+
+Version 1.1 is commit ``f93d8a5``. It is a maintenance release of 1.0 that
+corrects faults found in the 1.0 hand-off: the RTL stays frozen, the late change
+stays an ECO on the routed partition, and the layouts, constraints, hand-off
+views, checks and records change. Its release run (run 015) built it from a
+clean clone with an empty build folder and ran ``make signoff
+SIGNOFF_RELEASE=1``, after the run that renewed ``runs/signoff.csv`` (run 014).
+The notes, records and README were committed after that commit and change none
+of the build's inputs.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+* The top's setup margin. ``dec_mask`` had the kit's delay cell as its port
+  buffer, although it feeds the drop rule before its register; the delay cell
+  and two hold cells took the top's worst path at SS to +58.1 ps. It has a plain
+  buffer now, the other delay-cell inputs were checked to reach flop D pins
+  alone, and the top's setup at SS is +89.9 ps, held by the hold repair on the
+  decode stage's steering inputs (run 014).
+* Scan enable. Both shift SDCs held ``scan_en`` at 1, so its tree to every scan
+  flop and clock gate was never timed. It is now free in shift mode with the scan
+  budget against the shift clock, its setup at SS and hold at FF are signed off
+  at both levels, the crossings' exception in shift mode gives the capture
+  procedure as its reason, and ``make scan-en-report`` reports its tree and
+  worst slacks (run 014).
+* Hand-off SDCs. The four SDCs sourced a file of the sign-off installation and
+  computed their budgets from the layout. The hand-off SDCs are now written out
+  of a timing session on the final layout with every reference register named,
+  and ``make handoff-sdc-check`` reproduces sign-off's worst setup and hold of
+  each level and mode within 1 ps from the hand-off views alone, with a failing
+  case. All eight figures pass (run 014).
+* The skew bound between the levels is stated both ways (top registers at most
+  15 ps after and 40 ps before a partition's registers' mean), the partition's
+  minimum budgets and the top's flow take it from the partition's SDC, flat
+  timing measures it in all eight placements at SS and FF and fails above it,
+  and the top's clock tree is built to 30 ps, twice the late bound, chosen from
+  builds at 15, 30 and 55 ps (run 014).
+* Geometry is read from the design: the SRAM's size, the partition's outline,
+  the M7 pairs over the SRAM columns and the IR feed points, with the layouts
+  unchanged (run 011).
+* The top's scan chains keep the flops of each clock gate together, which took
+  the top's hold cells from 2,033 to 1,260 (runs 012 and 014).
+* The clock trunks across the partition row run in the channels, and the
+  partition keeps less of its M5 back, which cleared the vertical and M3
+  overflow; 4 M4 tracks at the top and 1 in the partition remain (runs 013 and
+  014).
+* Records: the flush latency exception is measured at 19 cycles at worst in the
+  bench's ``flush_latency`` run, the surviving SRAM write clock mutant is
+  explained from the macro's timing, and every figure of the README, the
+  hand-off notes and these notes names its run.
+
+Version 1.0 stays buildable from its commit: ``git checkout 6653326`` in a
+clean clone, then ``make signoff SIGNOFF_RELEASE=1`` with an empty build folder,
+as run 010 did. Its layouts were built again that way (``make final-dtb_top``)
+for the record of the top's setup margin in run 014; its whole sign-off was not
+run again.
+
+Signed off
+~~~~~~~~~~
+
+.. list-table:: Whole sign-off runs of the release (run 015)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Verdict
+   * - ``dtb_thread``
+     - SIGNOFF PASS, 29 checks passed
+   * - ``dtb_thread.eco``, the changed partition
+     - SIGNOFF PASS, 30 checks passed with ``[frozen]``
+   * - ``dtb_top``
+     - SIGNOFF PASS, 30 checks passed, ``levels`` on the partition run included
+   * - ``dtb_top.eco``, the top with the changed partitions
+     - SIGNOFF PASS, 30 checks passed, ``levels`` on the changed partition run included
+
+The whole run took 4,527 s and passed all 24 steps. Every figure of the four
+reports but the simulation times and the partition's mutant scores (counted on
+the level's own bench alone at a release) equals run 014's, the record check
+passed in all four, and the layouts came out the same as in
+run 014, byte for byte. The project's own checks passed in the same run: the
+scan shift through all 34 chains and the known outputs after reset on the
+frozen and the changed netlists, the collision test (failing on the frozen
+partition, passing on the changed one), flat timing across both levels with its
+failing case, the hand-off SDC check with its failing case (all eight figures
+within 1 ps), the scan enable report with its failing case, the targets, and the
+equivalence proofs of the placed netlists (the steps are listed in run 015's
+record).
+
+Targets
+~~~~~~~
+
+.. list-table:: Targets against the figures of version 1.1
+   :header-rows: 1
+   :widths: 26 22 38 14
+
+   * - Target
+     - Required
+     - Measured
+     - Run
+   * - Core clock, setup at SS
+     - 1.25 ns
+     - partition +100.8 ps (changed +100.6), top +89.9 ps
+     - 014, 015
+   * - Hold at FF
+     - met
+     - partition +12.1 ps (changed +12.1), top +17.0 ps
+     - 014, 015
+   * - Fabric clock
+     - 2.5 ns
+     - met
+     - 014, 015
+   * - Flush compare reserve for the late change
+     - at least 100 ps
+     - +134.5 ps at SS, +134.4 ps with the change (flow reports)
+     - 014
+   * - Enqueue and replay rate
+     - 4.0 micro-ops per cycle
+     - 4.000 each (3.974 after a mid-group flush)
+     - 014, 015, bench workload
+   * - Flush to first replayed group
+     - at most 8 cycles
+     - 6 at the workload, 8 at worst, with the one listed exception (19 cycles at
+       worst in the latency search)
+     - 014, bench
+   * - Partition utilization
+     - 53%
+     - 51.3%
+     - 014
+   * - Strip outline, channels
+     - 4:1, at most 10 um
+     - 726.84 x 181.71 um, 2.808 um
+     - frozen outlines
+   * - SLVT share
+     - at most 32% per level
+     - 9.19% partition (changed 9.17%), 5.33% top
+     - 014, make check-targets
+   * - Static IR drop
+     - 3% per rail (2.2% top, 0.8% partition)
+     - partition 0.68% VDD, 0.67% VSS; top 1.38%, 1.27%; both levels 2.06%, 1.94%
+     - 014
+   * - Flat timing across both levels
+     - met, budgets and the skew bound held in all eight placements
+     - setup +67.9 ps at SS, hold +12.9 ps at FF; least budget margins 93.3 and
+       8.6 ps; skew at most 38.4 ps before and 8.1 ps after
+     - 014
+   * - Size
+     - about 22,000 cells per partition and 15,000 top
+     - 8,805 per partition, 19,550 top own at synthesis (89,990 in all)
+     - 014
+   * - Global route overflow
+     - none
+     - top 4 tracks, partition 1 (open)
+     - 014
+
+Open
+~~~~
+
+* The first group of a memory-ordering flush can come after 8 cycles when the
+  arbiter's grant in the flush's sixth cycle is lost to a later flush of the
+  granted thread; the bench's latency search measures 19 cycles at worst. No
+  arbiter can avoid it (DTB interface specification, section "Latency bound");
+  it stands in ``signoff/pending`` as ``latency-bound``.
+* Global route leaves 4 single M4 tracks of overflow at the top and 1 in the
+  partition, which detailed routing clears; it stands in ``signoff/pending`` as
+  ``grt-overflow`` (run 014).
+* The SRAM write clock inverted is a partition mutant that no bench catches; no
+  cycle-based simulation of this design can show it (run 014).
+  At the release two reset mutants of the partition also survive, since only the
+  partition testbench, which a release does not count, makes the one-cycle reset
+  that shows them (run 015).
+* Flat timing's timer does not time the lockup latch's link in shift mode; the
+  flow's timer does (run 008), and sign-off finds no unconstrained endpoint in
+  shift mode (run 014).
+
 Version 1.0
 -----------
 
@@ -13,7 +189,7 @@ The notes, the release record and the README were committed after that commit an
 change none of the build's inputs.
 
 Signed off
-----------
+~~~~~~~~~~
 
 .. list-table:: Whole sign-off runs of the release (run 010)
    :header-rows: 1
@@ -36,10 +212,10 @@ the same run: the scan shift through all 34
 chains and the known outputs after reset on the frozen and the changed netlists, the
 collision test (failing on the frozen partition, passing on the changed one), flat
 timing across both levels with its failing case, the targets, and the equivalence
-proofs.
+proofs of the placed netlists (the steps are listed in run 010's record).
 
 Targets
--------
+~~~~~~~
 
 .. list-table:: Targets against the release's figures
    :header-rows: 1
@@ -103,7 +279,7 @@ Targets
      - 008, 009
 
 Open
-----
+~~~~
 
 * The first group of a memory-ordering flush can come after 8 cycles when the
   arbiter's grant in the flush's sixth cycle is lost to a later flush of the granted
