@@ -239,8 +239,9 @@ Targets
      - 010
    * - Flush compare reserve for the late change
      - at least 100 ps
-     - +161.0 ps at SS, +160.9 ps with the change (flow reports)
-     - 008
+     - +161.0 ps at SS on the partition layout of runs 009 and 010 (flow reports, as
+       run 013 recorded it), +160.9 ps with the change
+     - 013, 007
    * - Enqueue and replay rate
      - 4.0 micro-ops per cycle
      - 4.000 each (3.974 after a mid-group flush)
