@@ -303,6 +303,36 @@ compare.
      - as in 014
      - 0
      - as in 014 (same layouts)
+   * - 016
+     - 940a852 with ``016_replay_choice/design_1.patch``
+     - ``dtb_top``, replay choice in the return cycle at every stage
+     - detailed placement
+     - -298.2
+     - -145,476.6
+     - not measured
+     - not recorded
+     - not measured
+     - not recorded
+   * - 016
+     - 940a852 with ``016_replay_choice/design_2.patch``
+     - ``dtb_top``, replay choice at the western stages
+     - detailed placement
+     - -138.8
+     - not recorded
+     - not measured
+     - not recorded
+     - not measured
+     - not recorded
+   * - 016
+     - 940a852 with ``016_replay_choice/design_3.patch``
+     - ``dtb_top``, replay choice between the chains
+     - detailed placement
+     - +24.1
+     - 0
+     - not measured
+     - not recorded
+     - not measured
+     - 61,871 (placed), 48%
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -349,6 +379,9 @@ The records are:
   setup margin with the paths before and after, ``scan_en`` in shift mode, the
   hand-off SDC check, the skew between the levels and the tree's target.
 * ``015_release_1_1.rst``: the release run of version 1.1, with ``--release``.
+* ``016_replay_choice_trials.rst``: three designs that choose the replayed
+  group in the return cycle, their placement paths and failing cases, and why
+  the arbiter of 1.1 stays.
 
 Other runs
 ----------
