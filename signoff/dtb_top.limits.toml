@@ -104,6 +104,15 @@ max = 8
 figure = "bench_flush_to_first_uop_cycles"
 max = 8
 
+# The fixed latency holds for every flush of every run, the latency search included
+[[goal]]
+figure = "bench_max_flush_to_replay_cycles"
+max = 8
+
+[[goal]]
+figure = "bench_max_flush_to_first_uop_cycles"
+max = 8
+
 # Outline frozen with the RTL: die 726.84 x 181.71 um, 4:1, from the partitions at 53% utilization
 [[goal]]
 figure = "die_area_um2"
