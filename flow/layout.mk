@@ -212,3 +212,18 @@ path-dtb_top: $(BUILD)/dtb_top/5_hold.odb
 port-fanout-dtb_top: $(BUILD)/dtb_top/6_final.odb
 	$(call layout_run,dtb_top,scripts/port_fanout.tcl,6_final.fanout)
 	@grep -h "^fanout:" $(BUILD)/dtb_top/logs/6_final.fanout.log
+
+# The top's lockup latches in shift mode after hold repair, on the flow's extracted wires, for the
+# records. Its case reads the database before stitching, which has no latch, and must stop.
+.PHONY: lockup-report-dtb_top lockup-report-case
+lockup-report-dtb_top: $(BUILD)/dtb_top/5_hold.odb
+	$(call layout_run,dtb_top,scripts/lockup_report.tcl,5_hold.lockup)
+	@grep -h "^lockup:" $(BUILD)/dtb_top/logs/5_hold.lockup.log
+
+lockup-report-case: $(BUILD)/dtb_top/3_1_scan.odb
+	@if STAGE=3_1_scan LEVEL=dtb_top NUM_CORES=$(LAYOUT_THREADS) $(call route_script,scripts/lockup_report.tcl) \
+		> $(BUILD)/dtb_top/logs/lockup_case.log 2>&1; then \
+		echo "lockup-report-case: the report passed a database without latches"; exit 1; fi
+	@grep -q "no lockup latch in 3_1_scan" $(BUILD)/dtb_top/logs/lockup_case.log \
+		|| { tail -5 $(BUILD)/dtb_top/logs/lockup_case.log; echo "lockup-report-case: the report stopped for another reason"; exit 1; }
+	@echo "lockup-report-case: the report stopped on a database without latches, as it must"
