@@ -172,7 +172,7 @@ SIGNOFF_BUILD := final-dtb_thread final-dtb_top eco eco-views
 SIGNOFF_PHASES := \
 	"signoff-run-dtb_thread signoff-run-dtb_thread.eco eq-dtb_thread+eq-dtb_top+check-feed-points" \
 	"signoff-run-dtb_top signoff-run-dtb_top.eco own-checks+own-checks-eco+eco-collision" \
-	"flat-timing+flat-timing-case flat-timing-eco handoff+handoff-sdc-check+handoff-sdc-check-case+scan-en-report+scan-en-report-case+lockup-report-dtb_top+lockup-report-case" \
+	"flat-timing+flat-timing-case flat-timing-eco handoff+handoff-sdc-check+handoff-sdc-check-case+scan-en-report+scan-en-report-case+lockup-report-dtb_top+lockup-report-case+pin-spans+pin-spans-case" \
 	"check-targets check-targets-eco"
 SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(subst +, ,$(subst ",,$(SIGNOFF_PHASES)))
 SIGNOFF_CORES_dtb_thread := 5
@@ -373,6 +373,19 @@ scan-en-report-case:
 	@grep -q "scan_en reaches no load\|scan_en has no timed path" $(SCAN_EN)/case.log \
 		|| { tail -5 $(SCAN_EN)/case.log; echo "scan-en-report-case: the session stopped for another reason"; exit 1; }
 	@echo "scan-en-report-case: the report stopped on the functional SDC, as it must"
+
+# Pins of both routed levels by edge, for the hand-off notes' pin table. Its case is a strip with
+# a pin inside the outline, which must fail.
+.PHONY: pin-spans pin-spans-case
+pin-spans:
+	@for level in $(LEVELS); do echo "$$level:"; python3 scripts/pin_spans.py $(BUILD)/$$level/6_final.def; done
+
+pin-spans-case:
+	@if python3 scripts/pin_spans.py tests/cases/pin_spans_bad.def > $(BUILD)/pin_spans_case.txt 2>&1; then \
+		echo "pin-spans-case: a pin inside the outline passed"; exit 1; fi
+	@grep -q "pin c at (50.000, 12.000) um lies on no edge" $(BUILD)/pin_spans_case.txt \
+		|| { cat $(BUILD)/pin_spans_case.txt; echo "pin-spans-case: the script failed for another reason"; exit 1; }
+	@echo "pin-spans-case: the pin inside the outline failed, as it must"
 
 handoff_files = \
 	$(ECO)/dtb_thread/6_final.gds:gds/dtb_thread.gds $(ECO)/dtb_top/6_final.gds:gds/dtb_top.gds \

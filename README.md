@@ -131,6 +131,7 @@ and calls `make ci`.
 | `make scan-en-report`, `make scan-en-report-case` | `scan_en` in shift mode from the hand-off views: its tree, latest arrival and worst setup at SS and hold at FF at both levels; its case must stop on the functional SDC |
 | `make path-dtb_top FROM=port TO=pin`, `make port-fanout-dtb_top` | the top's worst slow-corner path between two points after hold repair, and what each decode, flush and retirement input reaches (a `$` in a name is written `$$`) |
 | `make lockup-report-dtb_top`, `make lockup-report-case` | the worst setup at SS and hold at FF into and out of each scan lockup latch of the routed top in shift mode, on the flow's extraction; its case must stop on a database without latches |
+| `make pin-spans`, `make pin-spans-case` | the pins of both routed levels by edge: count, layers, span and pitch; its case must fail on a pin inside the outline |
 | `make bench` | every bench run in Verilator and in the simulator |
 | `make model` | the protocol models (outside CI) |
 | `make signoff` | every level to GDS with the late change, then the four whole sign-off runs, the hand-off with its SDC check and scan enable report, and the own checks side by side at fixed core counts, about 65 minutes on 15 cores (outside CI); `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars |
