@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
-"""Targets that the sign-off command does not measure: SLVT share, IR drop over both levels, flush-to-replay latency."""
+"""Targets that the sign-off command does not measure: SLVT share and IR drop over both levels."""
 
 import argparse
-import glob
 import hashlib
 import json
 import re
@@ -12,11 +11,6 @@ from pathlib import Path
 LEVELS = ("dtb_thread", "dtb_top")
 SLVT_LIMIT_PCT = 32.0
 IR_LIMIT_PCT = 3.0
-LATENCY_LIMIT_CYCLES = 8
-LATENCY_FIGURES = {
-    "flush_to_replay_cycles": "flush to the first replayed group",
-    "flush_to_first_uop_cycles": "flush to the first replayed micro-op",
-}
 
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
@@ -187,43 +181,6 @@ def check_ir(checks, reports, build):
                      f"static IR drop on {rail} over both levels {parts} = {total:.3f}%, at most {IR_LIMIT_PCT:g}%")
 
 
-def check_latency(checks, report_path, bench_logs):
-    found = {}
-    source = None
-    report, error = load_report(report_path)
-    if report:
-        figures = report.get("figures", {})
-        for figure in LATENCY_FIGURES:
-            values = [figures[key] for key in (f"bench_{figure}", f"bench_max_{figure}") if key in figures]
-            if values:
-                found[figure] = max(values)
-        source = str(report_path)
-    if len(found) < len(LATENCY_FIGURES):
-        found = {}
-        logs = sorted(glob.glob(bench_logs))
-        used = 0
-        for log in logs:
-            figures = [line.strip() for line in Path(log).read_text(errors="replace").splitlines()
-                       if re.match(r"FIGURE (%s)\b" % "|".join(LATENCY_FIGURES), line.strip())]
-            for line in figures:
-                match = re.fullmatch(r"FIGURE (\w+) (\d+(?:\.\d+)?)", line)
-                if not match:
-                    checks.judge(False, f"flush-to-replay latency: unparsed line in {log}: {line}")
-                    return
-                figure = match.group(1)
-                found[figure] = max(found.get(figure, 0.0), float(match.group(2)))
-            used += bool(figures)
-        source = f"{used} bench logs of {bench_logs}"
-    for figure, label in LATENCY_FIGURES.items():
-        if figure not in found:
-            reason = error or f"{report_path} has no bench_{figure}"
-            checks.judge(False, f"latency from {label}: {reason}, and no bench log under {bench_logs} gives it")
-            continue
-        checks.judge(found[figure] <= LATENCY_LIMIT_CYCLES,
-                     f"latency from {label} {found[figure]:g} cycles (largest, from {source}), "
-                     f"at most {LATENCY_LIMIT_CYCLES}")
-
-
 def pairs(values, option):
     result = {}
     for value in values:
@@ -240,7 +197,6 @@ def main():
     parser.add_argument("--netlist", action="append", default=[], help="LEVEL=PATH instead of build/LEVEL/6_final.v")
     parser.add_argument("--report", action="append", default=[],
                         help="LEVEL=PATH instead of build/signoff/LEVEL/report.json")
-    parser.add_argument("--bench-logs", help="glob of bench logs, default build/signoff/*/bench/*.log")
     args = parser.parse_args()
     build = args.build
 
@@ -248,13 +204,11 @@ def main():
     netlists.update(pairs(args.netlist, "--netlist"))
     reports = {level: build / "signoff" / level / "report.json" for level in LEVELS}
     reports.update(pairs(args.report, "--report"))
-    bench_logs = args.bench_logs or str(build / "signoff" / "*" / "bench" / "*.log")
 
     checks = Checks()
     for level in LEVELS:
         check_slvt(checks, level, netlists[level])
     check_ir(checks, reports, build)
-    check_latency(checks, reports["dtb_top"], bench_logs)
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
 

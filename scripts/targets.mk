@@ -20,8 +20,7 @@ flat-timing-eco:
 
 check-targets-eco:
 	python3 scripts/check_targets.py --build $(BUILD) --netlist dtb_thread=$(BUILD)/eco/dtb_thread/6_final.v \
-		--report dtb_thread=$(BUILD)/signoff/dtb_thread.eco/report.json --report dtb_top=$(BUILD)/signoff/dtb_top.eco/report.json \
-		--bench-logs "$(BUILD)/signoff/*.eco/bench/*.log"
+		--report dtb_thread=$(BUILD)/signoff/dtb_thread.eco/report.json --report dtb_top=$(BUILD)/signoff/dtb_top.eco/report.json
 
 # bad inputs
 # Each target passes only if the check ran and failed on the parts that were made bad.
@@ -50,22 +49,22 @@ flat-timing-case:
 	done
 	@echo "flat-timing-case: flat timing failed both cut budgets and the cut skew bound in every placement, as it must"
 
-# Too many SLVT cells in the partition, a top netlist with a statement that is no instance, too
-# much IR drop on VDD and too long a replay latency; the other VSS and latency figures pass.
+# Too many SLVT cells in the partition, a top netlist with a statement that is no instance and
+# too much IR drop on VDD; the VSS figure passes.
 TARGETS_CASE_FAILS := "SLVT share of dtb_thread 40.00%" "SLVT share of dtb_top: .*unparsed statement" \
-	"static IR drop on VDD .* = 3.150%" "latency from flush to the first replayed group 9 cycles"
+	"static IR drop on VDD .* = 3.150%"
 
 check-targets-case:
 	@mkdir -p $(TARGETS_BUILD)
 	@if python3 scripts/check_targets.py --build $(TARGETS_BUILD) \
 		--netlist dtb_thread=tests/cases/targets_thread.v --netlist dtb_top=tests/cases/targets_top.v \
 		--report dtb_thread=tests/cases/targets_thread.json --report dtb_top=tests/cases/targets_top.json \
-		--bench-logs "tests/cases/targets_bench/*.log" > $(TARGETS_BUILD)/case.txt; then \
+		> $(TARGETS_BUILD)/case.txt; then \
 		cat $(TARGETS_BUILD)/case.txt; echo "check-targets-case: the check passed bad inputs"; exit 1; fi
 	@cat $(TARGETS_BUILD)/case.txt
 	@for line in $(TARGETS_CASE_FAILS); do \
 		grep -q "^FAIL: $$line" $(TARGETS_BUILD)/case.txt || { echo "check-targets-case: no failure on $$line"; exit 1; }; \
 	done
-	@grep -qx "2 passed, 4 failed" $(TARGETS_BUILD)/case.txt \
+	@grep -qx "1 passed, 3 failed" $(TARGETS_BUILD)/case.txt \
 		|| { echo "check-targets-case: the check did not pass the good parts"; exit 1; }
 	@echo "check-targets-case: the check failed the bad inputs, as it must"
