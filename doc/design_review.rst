@@ -3,7 +3,13 @@ DTB design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it, and the plan was then fixed as listed below. Cases 18 and 19 were
-found after the plan was fixed. The tests are
+found after the plan was fixed. Cases 20 to 26 come from one more round, on
+the replay choice after a lost grant (the DTB design plan, section "Lost
+grants"), given the requirements and the plan alone. That round also worked
+through a shorter pipeline with four return cycles, a choice after the south
+register between two register sets, and a narrow second path for the first
+micro-op, and found that each loses to a flush of eight threads or needs
+partition pins and band wires that the frozen floorplan does not have. The tests are
 runs of the testbench (``+test=NAME``), and the random run uses seeds 1 to 4.
 
 .. list-table::
@@ -213,3 +219,74 @@ runs of the testbench (``+test=NAME``), and the random run uses seeds 1 to 4.
      - ``+test=flush_latency`` (an empty-only flush between flushes with
        micro-ops in every cycle, in the flush latency search). Every run of
        the list now gives at most 8 cycles to a first group.
+   * - 20
+     - A flush in c names threads 0, 1 and 2 with micro-ops, a flush in c+1
+       names thread 3, thread 0 is flushed again in c+5 and thread 1, granted
+       in c+6, in c+6. No grant after c+6 reaches ``rpl_`` by c+8, so thread
+       2's first group leaves in c+9, and with a new first group of another
+       thread in each later cycle up to c+12 it leaves in c+19.
+     - serious
+     - None within the frozen floorplan. Choosing the group in the return
+       cycle needs every waiting first group offered and chosen from the
+       port's flushes of that cycle, and the one design that does this misses
+       setup by 298.2 ps at placement. The requirement is recorded as missed,
+       and the design has no bound for such a flush.
+     - Run 016 (three designs placed). ``+test=flush_latency`` (directed
+       lost-grant cases and the latency search); the top's goals on the
+       largest latency stay open in ``signoff/pending``.
+   * - 21
+     - A flush in c names threads 0, 1 and 2, a flush in c+2 names thread 4,
+       thread 0 is flushed again in c+4 and thread 1 in c+6. As the plan read,
+       the cohort counts as served in c+6, thread 4 takes c+6, and thread 2
+       leaves in c+9 without a lost grant of c+6.
+     - serious
+     - No change of the design: the arbiter counts a cohort as served in c+6
+       only by a grant of c+4 that outlived both flushes, so it grants thread
+       2 in c+6 and it leaves in c+8. The plan now states the rule.
+     - ``+test=flush_latency`` (this case, directed)
+   * - 22
+     - The plan does not say whether a first group that reaches rename and is
+       dropped there counts. If it did, a south register that stopped
+       cancelling cut groups would meet the figure for every lost grant of
+       c+6 with a flush in c+6.
+     - serious
+     - A first group counts only when rename keeps it, since a dropped group
+       belongs to an ended replay and restarts no micro-op. The plan and the
+       interface specification say so.
+     - The testbench's latency figures count kept groups only
+       (``+test=flush_latency``).
+   * - 23
+     - The plan's argument covered only designs with one group chosen a
+       cycle ahead on each chain. A design whose stages 3 and 4 choose in the
+       return cycle and whose other stages are chosen a cycle ahead passes
+       it, and fails: threads 5, 6 and 7 flushed in c, the offered thread
+       flushed again in c+5 and c+6, and a flush in c+2 of threads 0, 1 and 2
+       whose offered threads are flushed again in c+8 and c+9; its third
+       thread leaves in c+11.
+     - minor
+     - The argument now rests on a flush that older flushes leave with only
+       its last return cycle, in which every waiting first group must be
+       offered.
+     - By hand, not simulated (run 016)
+   * - 24
+     - The failing case given for design 2 was wrong: thread 6, granted in
+       c+5 after thread 5's group was cut, leaves in c+7 and meets the bound.
+     - minor
+     - Corrected to threads 0, 5, 6 and 7 flushed in c, thread 0 again in
+       c+5, thread 5 in c+6 and thread 6 in c+7; thread 7 leaves in c+9.
+     - By hand from the design's patch, not simulated (run 016)
+   * - 25
+     - Design 1's timing sum did not add up: 266 + 90 + 249 ps misses 482 ps
+       by 123 ps, not 147 ps.
+     - minor
+     - The figures were taken again from the path: 24 ps at the port, 267 ps
+       of repeaters, 90 ps of fan-out and 251 ps along the chain, 149 ps over.
+     - Run 016
+   * - 26
+     - The plan had the flush bit cross the strip from the east end, and gave
+       only the freeze as the reason why the flush pins cannot move to the
+       middle.
+     - minor
+     - The bit enters at the west edge. The requirements put the flush pins
+       on the west edge, and the freeze fixes the outline and bands.
+     - None needed (text)

@@ -722,19 +722,24 @@ is not flushed again by c+7 has micro-ops to replay. A group on ``rpl_`` in the
 cycle after a flush of its thread belongs to an ended replay and does not
 count. The one exception is a flush for which the arbiter's grant in c+6 is
 lost to a flush of the granted thread in c+6 or c+7. No grant after c+6 can
-reach ``rpl_`` by c+8, so no arbiter can keep the bound then, and the flush's
-other first groups follow as waiting first groups.
+reach ``rpl_`` by c+8, and the flush's other first groups follow as waiting
+first groups. For such a flush the requirement of eight cycles is missed.
 
-Such a flush has no bound of its own. Its waiting first groups go after every
-new first group, and each later cycle in which a flush of another thread
-brings a new first group can delay them by one more cycle. The testbench's
-latency search (run ``flush_latency``, eight threads) measures 9 cycles for the
-lost grant alone: a flush of threads 0, 1 and 2 in c, of thread 3 in c+1, of
-thread 0 again in c+5 and of thread 1 in c+6, all with micro-ops. With one more
-flush with micro-ops in each of c+2 to c+4 (threads 4, 5 and 6) and c+7 to
-c+12 (threads 7, 3, 0, 4, 5 and 6), thread 2's first group, which is also the
-flush's first micro-op, leaves in c+19. That is the worst case of the search,
-not a limit.
+Such a flush has no bound. Its waiting first groups go after every new first
+group, and each later cycle in which a flush of another thread brings a new
+first group can delay them by one more cycle. The lost grant alone gives 9
+cycles: a flush of threads 0, 1 and 2 in c, of thread 3 in c+1, of thread 0
+again in c+5 and of thread 1 in c+6, all with micro-ops. With one more flush
+with micro-ops in each of c+2 to c+4 (threads 4, 5 and 6) and c+7 to c+12
+(threads 7, 3, 0, 4, 5 and 6), thread 2's first group, which is also the
+flush's first micro-op, leaves in c+19. The testbench counts every flush in
+its latency figures, and the largest that its latency search finds is
+LATENCY_FIGURES. These are the largest found, not limits.
+
+A design that keeps the bound must choose the group in the return cycle from
+the flushes on the port in that cycle. The DTB design plan, section "Lost
+grants", gives the three such designs that were built and why none could be
+used.
 
 The bound follows from the rules. In c+6 the cohort of the flush is the oldest
 open one and goes ahead of every other request, so it is granted then unless

@@ -546,6 +546,84 @@ grant of c+6 that is lost to a flush of its thread, which no arbiter can
 foresee. The DTB interface specification gives the
 rules and the worst case in its sections "Arbiter" and "Latency bound".
 
+Lost grants
+~~~~~~~~~~~
+
+The requirement is missed for one kind of flush. A grant in c+6 is the last
+one that reaches ``rpl_`` by c+8, and a flush of the granted thread in c+6 or
+c+7 loses it: the south register does not load the group, or rename drops it.
+Another first group of the same flush then leaves in c+9 at the earliest. With
+later flushes of other threads it can wait longer, so the design has no bound
+for such a flush. The DTB interface specification gives the behaviour in its
+section "Latency bound". We count a first group only when rename keeps it. A
+group that rename drops belongs to an ended replay and restarts no micro-op,
+so a design that sent the cut group anyway would meet the figure without
+helping the core.
+
+A grant of c+5 can be lost in the same way, by a flush in c+5 or c+6, and the
+arbiter cannot see the second of these when it chooses in c+6. It therefore
+counts a cohort as served in c+6 only by a grant of c+4 that has outlived both
+flushes, and grants the cohort again in c+6 otherwise. Only the grant of c+6
+is left without a retry.
+
+To keep the bound, a design has to choose the group in its return cycle from
+the flushes on the port in that cycle, because a flush may name any set of
+threads in any cycle and can always cut a group that was chosen a cycle
+ahead. It also has to offer every waiting first group of a flush in the
+flush's last return cycle, c+7, because older flushes can take the earlier
+return cycles at their own deadlines. For example, a flush in c names threads
+5, 6 and 7, and the offered thread is flushed again in c+5 and in c+6, so
+thread 7 takes c+7, the last cycle of that flush. A flush in c+2 of threads 0,
+1 and 2 then has only c+8 and c+9 left, and if one group is offered in each
+and flushed again, its third thread leaves in c+11. A return chain carries one
+group at a time, and the south band has room for one chain on each side of
+the middle, so the choice among the waiting groups of one side has to be made
+at that side's stages, from flush bits that enter at the west edge.
+
+We built three designs on the RTL of 1.1 and took each through synthesis and
+placement of the top (run 016). The slack is the placed top's worst setup
+slack at SS with ideal clocks, where the flush ports' delay of 685 ps leaves
+482 ps to the south register.
+
+.. list-table:: Designs of the replay choice (run 016)
+   :header-rows: 1
+   :widths: 44 32 24
+
+   * - Design
+     - Bound
+     - Setup slack at placement
+   * - 1. Every return stage takes its own group in the return cycle when its
+       thread is not flushed on the port or in the west register and the
+       grant is lost, so the chains become multiplexer chains. The cohort's
+       other waiting first groups are offered beside the grant.
+     - Kept. Every waiting first group is offered in c+7.
+     - -298.2 ps, ``fl_valid[6]`` through the east end's stage
+   * - 2. As design 1 for the five western stages (threads 0 to 4). The east
+       chain carries one group chosen a cycle ahead, and the middle chooses
+       between the chains.
+     - Missed. Threads 0, 5, 6 and 7 are flushed in c, thread 0 again in
+       c+5, thread 5 in c+6 and thread 6 in c+7. Thread 7 leaves in c+9.
+     - -138.8 ps, ``fl_valid[6]`` through stage 1
+   * - 3. Each chain carries one group chosen a cycle ahead, and the south
+       register chooses between the chains in the return cycle.
+     - Missed. Threads 0 to 3 are flushed in c, thread 0 again in c+5,
+       thread 1 in c+6 and thread 2 in c+7. Thread 3 leaves in c+9.
+     - +24.1 ps
+
+Design 1 is the only one that keeps the bound, and its path cannot be
+closed. A flush bit enters at the west edge, crosses the strip to partition
+7's stage at the east end (267 ps of repeaters at placement),
+fans out to 532 multiplexers (90 ps) and returns along three chain stages and
+the final selection (251 ps). With the port's 24 ps that already misses the
+482 ps by 149 ps before any selection logic. The clock tree takes about 60 ps
+more, because the flush ports' reference pin is clocked after the south
+register. Design 2 keeps the choice on the western half, nearer the flush
+pins, and still misses by 138.8 ps. Only flush pins at the middle of the strip
+or a second return chain on each side would give the time or the wires. The
+requirements put the flush pins on the west edge, and the outline and the
+bands are frozen. We keep the arbiter of 1.1 and record the requirement as
+missed.
+
 IR drop
 ~~~~~~~
 

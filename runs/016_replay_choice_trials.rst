@@ -52,8 +52,8 @@ south register after its setup time and the uncertainty.
      - Kept: every waiting first group is offered in c+7 and chosen in it.
    * - 2
      - -138.8 ps
-     - Missed: threads 5, 6 and 7 flushed in c, thread 5 again in c+5 and
-       thread 6 in c+7. Thread 7 leaves in c+9.
+     - Missed: threads 0, 5, 6 and 7 flushed in c, thread 0 again in c+5,
+       thread 5 in c+6 and thread 6 in c+7. Thread 7 leaves in c+9.
    * - 3
      - +24.1 ps
      - Missed: threads 0 to 3 flushed in c, thread 0 again in c+5, thread 1
