@@ -6,39 +6,6 @@ load_stage [expr {$level eq "dtb_thread" ? "3_2_spare" : "3_2_gpl"}]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# The clock port behind a clock pin, through clock gates and buffers, and the clock gate nearest
-# the pin, if any
-proc clock_source {iterm} {
-    set net [$iterm getNet]
-    set gate ""
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [list [$bterm getName] $gate]
-        }
-        set driver NULL
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq "NULL"} {
-            break
-        }
-        set inst [$driver getInst]
-        switch -glob [[$inst getMaster] getName] {
-            ICG* {
-                if {$gate eq ""} {
-                    set gate [$inst getName]
-                }
-                set net [[$inst findITerm CLK] getNet]
-            }
-            BUF* - INV* - CKINV* { set net [[$inst findITerm A] getNet] }
-            default { break }
-        }
-    }
-    return [list "" $gate]
-}
-
 # scan flops and the pin where each takes its scan data
 set flops {}
 foreach inst [$block getInsts] {
@@ -53,32 +20,44 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lassign [clock_source [$inst findITerm CLK]] clock gate
+
+    # clock port behind the clock pin, through clock gates and buffers, and the nearest gate
+    set clock ""
+    set gate ""
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            set clock [[lindex $ports 0] getName]
+            break
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set source [$driver getInst]
+        switch -glob [[$source getMaster] getName] {
+            ICG* {
+                if {$gate eq ""} {
+                    set gate [$source getName]
+                }
+                set net [[$source findITerm CLK] getNet]
+            }
+            BUF* - INV* - CKINV* { set net [[$source findITerm A] getNet] }
+            default { break }
+        }
+    }
     lappend flops [list $inst $scan_input $x $y $clock $gate]
 }
 set total [llength $flops]
 puts "scan: $total flops"
 
-# A U through a set of flops: down its west half from the north, back up the east half, so that
-# a chain starts and ends near its scan pins at the north. Within bands of height 'band' the
-# order runs across in alternate directions.
-proc u_order {flops band} {
-    set by_x [lsort -integer -index 2 $flops]
-    set half [expr {[llength $by_x] / 2}]
-    set west [lrange $by_x 0 [expr {$half - 1}]]
-    set east [lrange $by_x $half end]
-    return [concat [serpentine $west $band down] [serpentine $east $band up]]
-}
-
-# The same from the east end: west along the northern half, back east along the southern one
-proc u_order_east {flops} {
-    set by_y [lsort -integer -decreasing -index 3 $flops]
-    set half [expr {[llength $by_y] / 2}]
-    set north [lsort -integer -decreasing -index 2 [lrange $by_y 0 [expr {$half - 1}]]]
-    set south [lsort -integer -index 2 [lrange $by_y $half end]]
-    return [concat $north $south]
-}
-
+# Flops in bands of height 'band', across each band in alternate directions
 proc serpentine {flops band direction} {
     set keyed {}
     foreach flop $flops {
@@ -129,44 +108,14 @@ proc gate_units {flops} {
     return $units
 }
 
-proc flop_count {units} {
+# A U from the east end: west along the northern half of the flops, back east along the southern
+# half
+proc u_order_units_east {units} {
     set count 0
     foreach unit $units {
         incr count [llength [lindex $unit 2]]
     }
-    return $count
-}
-
-# The northern units up to exactly 'count' flops, and the rest. The unit at the cut is split by
-# height.
-proc split_units {units count} {
-    set north {}
-    set south {}
-    set taken 0
-    foreach unit [lsort -integer -decreasing -index 1 $units] {
-        set members [lindex $unit 2]
-        set room [expr {$count - $taken}]
-        if {[llength $members] <= $room} {
-            lappend north $unit
-            incr taken [llength $members]
-        } elseif {$room > 0} {
-            set by_y [lsort -integer -decreasing -index 3 $members]
-            set upper [lrange $by_y 0 [expr {$room - 1}]]
-            set lower [lrange $by_y $room end]
-            lappend north [list {*}[centre $upper] $upper]
-            lappend south [list {*}[centre $lower] $lower]
-            incr taken $room
-            puts "scan: the $room northern flops of [llength $members] behind [lindex $members 0 5] go to the first chain"
-        } else {
-            lappend south $unit
-        }
-    }
-    return [list $north $south]
-}
-
-# u_order_east for units
-proc u_order_units_east {units} {
-    set half [expr {[flop_count $units] / 2}]
+    set half [expr {$count / 2}]
     set north {}
     set south {}
     set taken 0
@@ -205,12 +154,17 @@ set band [expr {int($scan_band * [$block getDbUnitsPerMicron])}]
 set chains {}
 if {$level eq "dtb_thread"} {
     # Four vertical strips of equal flop counts, west to east, one chain each.
+    # Each chain is a U: down its strip's west half from the north, back up the east half, so that
+    # it starts and ends near its scan pins at the north.
     set by_x [lsort -integer -index 2 $flops]
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set first [expr {$chain * $total / $scan_chains}]
         set last [expr {($chain + 1) * $total / $scan_chains - 1}]
+        set half [expr {($last - $first + 1) / 2}]
+        set west [lrange $by_x $first [expr {$first + $half - 1}]]
+        set east [lrange $by_x [expr {$first + $half}] $last]
         set runs {}
-        foreach flop [u_order [lrange $by_x $first $last] $band] {
+        foreach flop [concat [serpentine $west $band down] [serpentine $east $band up]] {
             lappend runs [list $flop]
         }
         lappend chains $runs
@@ -230,8 +184,32 @@ if {$level eq "dtb_thread"} {
             lappend core $flop
         }
     }
+
+    # The northern core_clk units up to exactly the first chain's share go north. The unit at the
+    # cut is split by height.
     set north_count [expr {$total / 2 - [llength $fabric]}]
-    lassign [split_units [gate_units $core] $north_count] north south
+    set north {}
+    set south {}
+    set taken 0
+    foreach unit [lsort -integer -decreasing -index 1 [gate_units $core]] {
+        set members [lindex $unit 2]
+        set room [expr {$north_count - $taken}]
+        if {[llength $members] <= $room} {
+            lappend north $unit
+            incr taken [llength $members]
+        } elseif {$room > 0} {
+            set by_y [lsort -integer -decreasing -index 3 $members]
+            set upper [lrange $by_y 0 [expr {$room - 1}]]
+            set lower [lrange $by_y $room end]
+            lappend north [list {*}[centre $upper] $upper]
+            lappend south [list {*}[centre $lower] $lower]
+            incr taken $room
+            puts "scan: the $room northern flops of [llength $members] behind [lindex $members 0 5] go to the first chain"
+        } else {
+            lappend south $unit
+        }
+    }
+
     set fabric_units [lsort -integer -decreasing -index 0 [gate_units $fabric]]
     lappend chains [unit_runs [concat $fabric_units [u_order_units_east $north]] $band]
     lappend chains [unit_runs [u_order_units_east $south] $band]
@@ -257,39 +235,6 @@ foreach runs $chains {
     }
     lset chains $index [concat {*}$runs]
     incr index
-}
-
-# The scan outputs are tied low in the RTL: the buffer from the tie, and the tie once it drives
-# nothing else, go.
-proc free_output_net {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set source NULL
-        foreach candidate [$inst getITerms] {
-            if {[$candidate isInputSignal]} {
-                set source [$candidate getNet]
-            }
-        }
-        odb::dbInst_destroy $inst
-        if {$source eq "NULL"} {
-            continue
-        }
-        set loads 0
-        foreach other [$source getITerms] {
-            if {[$other isInputSignal]} {
-                incr loads
-            }
-        }
-        if {$loads == 0 && [llength [$source getBTerms]] == 0} {
-            foreach other [$source getITerms] {
-                odb::dbInst_destroy [$other getInst]
-            }
-            odb::dbNet_destroy $source
-        }
-    }
 }
 
 proc port_net {name} {
@@ -343,8 +288,39 @@ foreach chain $chains port $scan_ports {
         set previous_flop $inst
         incr position
     }
+
+    # The scan outputs are tied low in the RTL: the buffer from the tie, and the tie once it drives
+    # nothing else, go.
     set out_net [port_net "scan_out\[$port\]"]
-    free_output_net $out_net
+    foreach iterm [$out_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set tie_buffer [$iterm getInst]
+        set source NULL
+        foreach candidate [$tie_buffer getITerms] {
+            if {[$candidate isInputSignal]} {
+                set source [$candidate getNet]
+            }
+        }
+        odb::dbInst_destroy $tie_buffer
+        if {$source eq "NULL"} {
+            continue
+        }
+        set loads 0
+        foreach other [$source getITerms] {
+            if {[$other isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads == 0 && [llength [$source getBTerms]] == 0} {
+            foreach other [$source getITerms] {
+                odb::dbInst_destroy [$other getInst]
+            }
+            odb::dbNet_destroy $source
+        }
+    }
+
     # The last flop's QN may already drive logic, so a buffer joins it to the port net.
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$port"]
     [$buffer findITerm A] connect $net
