@@ -134,42 +134,25 @@ if {[info exists partition_master]} {
 # clock reaches well ahead of the registers, so that the SRAM is clocked a little before them.
 # Its write ports need 50 ps of hold, which the registers that feed them then meet without
 # delay cells, and its read data has over 150 ps of hold slack to give.
-proc tree_nets {root} {
-    set found {}
-    set queue [list $root]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-                set output [[$inst findITerm Y] getNet]
-                lappend found $output
-                lappend queue $output
-            }
-        }
-    }
-    return $found
-}
-
-proc driver_arrival {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [get_property [get_pins [$iterm getName]] arrival_max_rise]
-        }
-    }
-    return 0.0
-}
-
 set ::clock_tree_built 1
 read_constraints 1
 estimate_parasitics -placement
 set taps {}
 if {[llength $srams]} {
     set mean [mean_clock_arrival $clock_port ss]
-    foreach net [tree_nets [$block findNet $clock_port]] {
-        if {[driver_arrival $net] <= $mean - $sram_clock_lead} {
-            lappend taps $net
+    set queue [list [$block findNet $clock_port]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                set output [$inst findITerm Y]
+                if {[get_property [get_pins [$output getName]] arrival_max_rise] <= $mean - $sram_clock_lead} {
+                    lappend taps [$output getNet]
+                }
+                lappend queue [$output getNet]
+            }
         }
     }
     if {![llength $taps]} {

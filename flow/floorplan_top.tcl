@@ -111,26 +111,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # The decode register, the south register and the flush and retirement registers are placed
 # beside their ports, in the ports' order, a few rows deep, and kept there. Their logic and the
 # wires to the partitions are left to the placer.
-proc port_register {bterm prefix} {
-    set net [$bterm getNet]
-    for {set hops 0} {$hops < 4 && $net ne "NULL"} {incr hops} {
-        set next NULL
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match "$prefix.*" [$inst getName]] && [regexp {^(DFF|SDF)} $master]} {
-                return $inst
-            }
-            if {[regexp {^(BUF|INV)} $master]} {
-                set other [expr {[$iterm isOutputSignal] ? "A" : "Y"}]
-                set next [[$inst findITerm $other] getNet]
-            }
-        }
-        set net $next
-    }
-    return NULL
-}
-
 set dbu [$block getDbUnitsPerMicron]
 set row_step [expr {round($row_height * $dbu)}]
 set site_step [expr {round($site_width * $dbu)}]
@@ -165,7 +145,25 @@ foreach {edge prefix depth} $port_registers {
     set ordered {}
     set seen {}
     foreach bterm [$block getBTerms] {
-        set inst [port_register $bterm $prefix]
+        # the register behind the port, through up to four buffers or inverters
+        set inst NULL
+        set net [$bterm getNet]
+        for {set hops 0} {$hops < 4 && $net ne "NULL" && $inst eq "NULL"} {incr hops} {
+            set next NULL
+            foreach iterm [$net getITerms] {
+                set cell [$iterm getInst]
+                set master [[$cell getMaster] getName]
+                if {[string match "$prefix.*" [$cell getName]] && [regexp {^(DFF|SDF)} $master]} {
+                    set inst $cell
+                    break
+                }
+                if {[regexp {^(BUF|INV)} $master]} {
+                    set other [expr {[$iterm isOutputSignal] ? "A" : "Y"}]
+                    set next [[$cell findITerm $other] getNet]
+                }
+            }
+            set net $next
+        }
         if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
             continue
         }

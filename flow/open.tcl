@@ -49,35 +49,24 @@ proc load_stage {stage} {
 # The functional SDC. Placement repairs setup alone, which the shift paths never need at the
 # functional period, so it reads the SDC as sign-off does, with scan_en held low; a stage that
 # repairs hold passes 1 to leave scan_en free, so that the shift paths are repaired too.
+#
+# The top then takes the partitions' input budgets, for the flow alone. Sign-off times the top
+# through the partitions' views, whose setup checks at the pins leave the top more than the
+# budgets give it, so the flow holds the top's paths into the partitions to the budgets, less the
+# bound on the skew between the levels' registers. The budgets are the partition's SDC as its
+# views stage wrote it, and the bound is the partition's level_skew. Scan inputs are timed by the
+# top's own budgets. The top's sign-off constraints stay as they are, and flat timing checks the
+# budgets.
 proc read_constraints {{scan_enable_free 0}} {
+    global level views
     if {$scan_enable_free} {
         set ::scan_enable_free 1
     }
     read_sdc $::sdc
-    partition_budgets
-}
-
-# The partitions' input budgets, for the flow alone. Sign-off times the top through the
-# partitions' views, whose setup checks at the pins leave the top more than the budgets give it,
-# so the flow holds the top's paths into the partitions to the budgets, less the bound on the
-# skew between the levels' registers. The budgets are the partition's SDC as its views stage
-# wrote it, and the bound is the partition's level_skew. Scan inputs are timed by the top's own
-# budgets. The top's sign-off constraints stay as they are, and flat timing checks the budgets.
-proc level_skew {{name level_skew}} {
-    set channel [open constraints/dtb_thread.func.sdc]
-    set found [regexp -line "^set $name (\[0-9.\]+)\$" [read $channel] -> bound]
-    close $channel
-    if {!$found} {
-        error "constraints/dtb_thread.func.sdc sets no $name"
-    }
-    return $bound
-}
-
-proc partition_budgets {} {
-    global level views
     if {$level ne "dtb_top"} {
         return
     }
+
     set bound [level_skew]
     set channel [open [file join $views dtb_thread_budgets.sdc]]
     set budgets {}
@@ -95,6 +84,17 @@ proc partition_budgets {} {
         set pins [get_pins [lmap port $ports {string cat u_thread_*/ $port}]]
         set_max_delay -ignore_clock_latency [expr {$budget - $bound}] -to $pins
     }
+}
+
+# bound on the skew between the levels, from the partition's SDC
+proc level_skew {{name level_skew}} {
+    set channel [open constraints/dtb_thread.func.sdc]
+    set found [regexp -line "^set $name (\[0-9.\]+)\$" [read $channel] -> bound]
+    close $channel
+    if {!$found} {
+        error "constraints/dtb_thread.func.sdc sets no $name"
+    }
+    return $bound
 }
 
 # wire values and routing layers, after the design is read

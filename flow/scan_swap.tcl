@@ -11,39 +11,6 @@ if {$scan_enable eq "NULL"} {
     error "no scan_en net"
 }
 
-# The odb can't swap a master for one with more pins, so each flop is made anew under its own
-# name, on the same nets and in the same place, and the old one removed.
-proc remake_instance {inst master_name} {
-    set db [ord::get_db]
-    set block [ord::get_db_block]
-    set name [$inst getName]
-    set status [$inst getPlacementStatus]
-    set orientation [$inst getOrient]
-    lassign [$inst getLocation] x y
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-            dict set nets [[$iterm getMTerm] getName] $net
-        }
-    }
-    odb::dbInst_destroy $inst
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} {
-        error "no cell $master_name"
-    }
-    set inst [odb::dbInst_create $block $master $name]
-    dict for {pin net} $nets {
-        [$inst findITerm $pin] connect $net
-    }
-    if {$status ne "NONE" && $status ne "UNPLACED"} {
-        $inst setOrient $orientation
-        $inst setLocation $x $y
-        $inst setPlacementStatus $status
-    }
-    return $inst
-}
-
 set swapped 0
 set muxed 0
 foreach inst [$block getInsts] {
@@ -53,7 +20,34 @@ foreach inst [$block getInsts] {
         if {![dict exists $scan_flop_map $base]} {
             error "no scan twin for $master_name"
         }
-        set inst [remake_instance $inst "[dict get $scan_flop_map $base]_$flavour"]
+        set scan_master [$db findMaster "[dict get $scan_flop_map $base]_$flavour"]
+        if {$scan_master eq "NULL"} {
+            error "no cell [dict get $scan_flop_map $base]_$flavour"
+        }
+
+        # The odb can't swap a master for one with more pins, so the flop is made anew under its
+        # own name, on the same nets and in the same place, and the old one removed.
+        set name [$inst getName]
+        set status [$inst getPlacementStatus]
+        set orientation [$inst getOrient]
+        lassign [$inst getLocation] x y
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                dict set nets [[$iterm getMTerm] getName] $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block $scan_master $name]
+        dict for {pin net} $nets {
+            [$inst findITerm $pin] connect $net
+        }
+        if {$status ni {NONE UNPLACED}} {
+            $inst setOrient $orientation
+            $inst setLocation $x $y
+            $inst setPlacementStatus $status
+        }
         [$inst findITerm SE] connect $scan_enable
         incr swapped
         continue
