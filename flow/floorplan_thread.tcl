@@ -35,6 +35,8 @@ set sram [[ord::get_db] findMaster $sram_master]
 set dbu [$block getDbUnitsPerMicron]
 set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
+set track_pitch [[[[ord::get_db] getTech] findLayer $sram_track_layer] getPitch]
+set sram_pitch [expr {ceil(([$sram getHeight] + $sram_gap * $dbu) / $track_pitch) * $track_pitch / $dbu}]
 dict for {column wrappers} $sram_columns {
     set orientation [dict get $sram_orientation $column]
     if {$column eq "west"} {
@@ -50,8 +52,8 @@ dict for {column wrappers} $sram_columns {
         set y [expr {$y + $sram_pitch}]
     }
 }
-puts [format "srams: %s %.3f x %.3f um, columns from x %.3f and %.3f" $sram_master $sram_width $sram_height \
-    $core_left [expr {$core_right - $sram_width}]]
+puts [format "srams: %s %.3f x %.3f um, columns from x %.3f and %.3f, %.3f um apart" $sram_master \
+    $sram_width $sram_height $core_left [expr {$core_right - $sram_width}] $sram_pitch]
 
 # pins
 set span_start [expr {$core_left + $sram_width + $sram_halo}]

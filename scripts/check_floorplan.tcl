@@ -191,6 +191,10 @@ if {$level eq "dtb_thread"} {
             dict set srams $wrapper $inst
         }
     }
+    # shortest pitch of whole tracks that leaves the gap, in database units
+    set sram_height [[[ord::get_db] findMaster $sram_master] getHeight]
+    set track_pitch [[$tech findLayer $sram_track_layer] getPitch]
+    set sram_pitch [expr {($sram_height + round($sram_gap * $dbu) + $track_pitch - 1) / $track_pitch * $track_pitch}]
     set keepouts {}
     dict for {column wrappers} $sram_columns {
         set orientation [dict get $sram_orientation $column]
@@ -212,7 +216,7 @@ if {$level eq "dtb_thread"} {
             if {[$box yMin] != $y} {
                 fail [format "%s starts at y %.3f, its place in the column is %.3f" $wrapper [um [$box yMin]] [um $y]]
             }
-            set y [expr {[$box yMin] + round($sram_pitch * $dbu)}]
+            set y [expr {[$box yMin] + $sram_pitch}]
             if {$column_box eq ""} {
                 set column_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             } else {

@@ -58,11 +58,12 @@ set sram_halo 2.0
 # edge at 1.08) and M4 tracks (0.048) meet, so that the SRAMs' M4 pins lie on tracks. This
 # centres the column in the core within a row or two.
 set sram_column_bottom 8.64
-# The SRAMs of a column stand 28.08 um apart, 0.08 um more than their height. Their M4 pins then
-# lie on the 0.048 um M4 tracks in all four (abutted at 28 um, two of each column lay a third of
-# a pitch off, and the router finds no access to off-track pins), and the gap clears the 0.072 um
-# that wide M4 needs between the SRAMs' obstructions.
-set sram_pitch 28.08
+# The SRAMs of a column stand on the shortest pitch that is a whole number of M4 tracks and
+# leaves at least sram_gap between them, the spacing that wide M4 needs between the SRAMs'
+# obstructions: 28.08 um for the 28 um macro. Abutted at 28 um, two of each column lay a third of
+# a track off, and the router found no access to their off-track M4 pins.
+set sram_track_layer M4
+set sram_gap 0.072
 
 # pins
 # The pins use the middle span, between the keep-outs of the two columns. North: the enqueue
