@@ -285,9 +285,10 @@ HANDOFF_NETLIST_dtb_top := $(BUILD)/dtb_top/6_final.v
 
 # hand-off SDCs
 # Each level and mode is timed as sign-off times it at SS, on the final layout with sign-off's
-# own parasitics, and written back with the reference registers named. The signed-off runs of
-# both levels must be of the files in the build now, and since the kit has one extraction
-# corner, the three SPEFs of a run must be equal and the slow one is handed off.
+# own parasitics, and written back with the reference registers named. The same session writes
+# the worst slacks by port group and clock that the hand-off SDC must reproduce. The signed-off
+# runs of both levels must be of the files in the build now, and since the kit has one
+# extraction corner, the three SPEFs of a run must be equal and the slow one is handed off.
 SIGNOFF_RUNS := $(BUILD)/signoff
 HANDOFF_SDC := $(BUILD)/handoff_sdc
 HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,func shift,$(HANDOFF_SDC)/$(level).$(mode).sdc))
@@ -314,32 +315,51 @@ $(HANDOFF_SDCS): $(HANDOFF_SDC)/%.sdc: FORCE
 	@echo "hand-off SDC $*, log in $(HANDOFF_SDC)/$*.log"
 	LEVEL=$(level) MODE=$(lastword $(subst ., ,$*)) CORNER=SS DEF=$(HANDOFF_DEF_$(level)) \
 		VIEWS=$(ECO)/dtb_thread/views SIGNOFF_RUN=$(SIGNOFF_RUNS)/$(level).eco SDC=constraints/$*.sdc OUT=$@.part \
+		TIMING_GROUPS=$(HANDOFF_SDC)/$*.groups \
 		$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/handoff_sdc.tcl > $(HANDOFF_SDC)/$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_SDC)/$*.log; exit 1; }
 	mv $@.part $@
 
 # The hand-off's SDCs, read on the hand-off's netlists, Liberty views and SPEF with the kit's
-# libraries, must give sign-off's worst setup at SS and hold at FF within 1 ps.
+# libraries, must give sign-off's worst setup at SS and hold at FF within 1 ps, and at SS the
+# worst setup and hold of every port group and clock pair, with the failing and unconstrained
+# endpoints, of sign-off's constraints in the sessions that wrote them.
 handoff-sdc-check:
-	python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF) --signoff $(SIGNOFF_RUNS) --out $(HANDOFF_SDC)/check
+	python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF) --signoff $(SIGNOFF_RUNS) --reference $(HANDOFF_SDC) \
+		--out $(HANDOFF_SDC)/check
 
-# The partition's functional SDC without one budget, in a copy of the hand-off, must fail.
+# The case takes the setup budget of enq_valid, at the start of the partition's worst setup path,
+# out of the partition's functional SDC in a copy of the hand-off, and the check must fail on the
+# figures named and pass the rest. It is timed at SS alone, where the groups are compared.
 HANDOFF_CASE := $(HANDOFF_SDC)/case
+HANDOFF_CASES := no_budget
+handoff_case_sdc_no_budget := dtb_thread.func
+handoff_case_fails_no_budget := "dtb_thread func SS setup: hand-off" "dtb_thread func SS groups: .*in:enq_valid core_clk setup: hand-off none"
+handoff_case_result_no_budget := 0 passed, 2 failed
+
 handoff-sdc-check-case:
-	rm -rf $(HANDOFF_CASE)
-	mkdir -p $(HANDOFF_CASE)/views/sdc
-	for folder in lib netlist spef; do ln -s $(abspath $(HANDOFF))/$$folder $(HANDOFF_CASE)/views/$$folder; done
-	sed -f tests/cases/handoff_sdc_no_budget.sed $(HANDOFF)/sdc/dtb_thread.func.sdc > $(HANDOFF_CASE)/views/sdc/dtb_thread.func.sdc
-	@if cmp -s $(HANDOFF)/sdc/dtb_thread.func.sdc $(HANDOFF_CASE)/views/sdc/dtb_thread.func.sdc; then \
-		echo "handoff-sdc-check-case: tests/cases/handoff_sdc_no_budget.sed no longer changes the SDC"; exit 1; fi
-	@if python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF_CASE)/views --signoff $(SIGNOFF_RUNS) \
-		--levels dtb_thread --modes func --out $(HANDOFF_CASE) > $(HANDOFF_CASE)/result.txt; then \
-		cat $(HANDOFF_CASE)/result.txt; echo "handoff-sdc-check-case: the check passed an SDC without a budget"; exit 1; fi
-	@cat $(HANDOFF_CASE)/result.txt
-	@grep -q "^FAIL: dtb_thread func SS setup: hand-off" $(HANDOFF_CASE)/result.txt \
-		&& grep -qx "handoff-sdc-check: 1 passed, 1 failed" $(HANDOFF_CASE)/result.txt \
-		|| { echo "handoff-sdc-check-case: the check did not fail setup alone"; exit 1; }
-	@echo "handoff-sdc-check-case: the check failed the SDC without a budget, as it must"
+	$(MAKE) --no-print-directory -j 3 $(addprefix handoff-sdc-case-,$(HANDOFF_CASES))
+
+handoff-sdc-case-%: sdc = $(handoff_case_sdc_$*)
+handoff-sdc-case-%:
+	@rm -rf $(HANDOFF_CASE)/$*
+	@mkdir -p $(HANDOFF_CASE)/$*/views/sdc
+	@for folder in lib netlist spef; do ln -s $(abspath $(HANDOFF))/$$folder $(HANDOFF_CASE)/$*/views/$$folder; done
+	sed -f tests/cases/handoff_sdc_$*.sed $(HANDOFF)/sdc/$(sdc).sdc > $(HANDOFF_CASE)/$*/views/sdc/$(sdc).sdc
+	@if cmp -s $(HANDOFF)/sdc/$(sdc).sdc $(HANDOFF_CASE)/$*/views/sdc/$(sdc).sdc; then \
+		echo "handoff-sdc-case-$*: tests/cases/handoff_sdc_$*.sed no longer changes the SDC"; exit 1; fi
+	@if python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF_CASE)/$*/views --signoff $(SIGNOFF_RUNS) \
+		--reference $(HANDOFF_SDC) --levels $(firstword $(subst ., ,$(sdc))) --modes $(lastword $(subst ., ,$(sdc))) \
+		--corners SS --jobs 1 --out $(HANDOFF_CASE)/$* > $(HANDOFF_CASE)/$*/result.txt; then \
+		cat $(HANDOFF_CASE)/$*/result.txt; echo "handoff-sdc-case-$*: the check passed"; exit 1; fi
+	@cat $(HANDOFF_CASE)/$*/result.txt
+	@for line in $(handoff_case_fails_$*); do \
+		grep "^FAIL: " $(HANDOFF_CASE)/$*/result.txt | grep -q -- "$$line" \
+			|| { echo "handoff-sdc-case-$*: no failure on $$line"; exit 1; }; \
+	done
+	@grep -qx "handoff-sdc-check: $(handoff_case_result_$*)" $(HANDOFF_CASE)/$*/result.txt \
+		|| { echo "handoff-sdc-case-$*: the check did not fail on these alone"; exit 1; }
+	@echo "handoff-sdc-case-$*: the check failed, as it must"
 
 # scan_en in shift mode, from the hand-off views: its tree, latest arrival and worst slacks,
 # setup at SS and hold at FF, of both levels. Each session stops where scan_en reaches no load or

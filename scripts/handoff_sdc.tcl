@@ -46,3 +46,10 @@ set channel [open $::env(OUT) w]
 puts $channel "# $level, $::env(MODE) mode, after routing, with the reference registers of the SS corner; the DTB hand-off notes give the reason of each exception"
 puts -nonewline $channel $text
 close $channel
+
+# Sign-off's constraints by port group and clock, which the hand-off SDC must reproduce, timed as
+# sign-off times them
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+source scripts/timing_groups.tcl

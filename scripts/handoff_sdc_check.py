@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# Hand-off SDCs timed on the hand-off views against sign-off's worst setup at SS and hold at FF
+# Hand-off SDCs timed on the hand-off views against sign-off's worst setup at SS and hold at FF,
+# and against sign-off's constraints by port group and clock at SS
 
 import argparse
 import json
@@ -12,6 +13,8 @@ from pathlib import Path
 
 LEVELS = ["dtb_thread", "dtb_top"]
 CHECKS = [("SS", "setup", "max"), ("FF", "hold", "min")]
+SIDES = {"max": "setup", "min": "hold"}
+GROUP_CORNER = "SS"
 LIMIT_PS = 1.0
 TIMEOUT_S = 3600
 
@@ -24,9 +27,12 @@ def parse_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True, type=Path)
     parser.add_argument("--signoff", required=True, type=Path, help="folder of the sign-off runs")
+    parser.add_argument("--reference", required=True, type=Path,
+                        help="folder of LEVEL.MODE.groups, sign-off's constraints by group")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--levels", nargs="+", default=LEVELS)
     parser.add_argument("--modes", nargs="+", help="default: every mode of the sign-off report")
+    parser.add_argument("--corners", nargs="+", default=[corner for corner, *_ in CHECKS])
     parser.add_argument("--jobs", type=int, default=3)
     return parser.parse_args()
 
@@ -44,6 +50,10 @@ def read_sdc_faults(sdc):
 def run_session(arguments, level, mode, corner):
     log = arguments.out / f"{level}.{mode}.{corner}.log"
     environment = dict(os.environ, LEVEL=level, MODE=mode, CORNER=corner, HANDOFF=str(arguments.handoff))
+    if corner == GROUP_CORNER:
+        groups = arguments.out / f"{level}.{mode}.groups"
+        groups.unlink(missing_ok=True)
+        environment["TIMING_GROUPS"] = str(groups)
     command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/handoff_sdc_check.tcl"]
     try:
         with open(log, "w") as output:
@@ -61,6 +71,62 @@ def run_session(arguments, level, mode, corner):
         elif re.match(r"(Error|Warning)", line) and not ALLOWED_WARNING.search(line):
             faults.append(f"{line.strip()} ({log})")
     return slacks, faults
+
+
+def read_groups(path):
+    """{(group, clock, check): (worst slack in ps, failing endpoints)} and the unconstrained endpoints"""
+    groups = {}
+    unconstrained = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) == 6 and fields[0] == "group" and fields[3] in SIDES:
+            groups[(fields[1], fields[2], SIDES[fields[3]])] = (float(fields[4]), int(fields[5]))
+        elif len(fields) >= 2 and fields[0] == "unconstrained" and fields[1].isdigit():
+            unconstrained = (int(fields[1]), fields[2:])
+        else:
+            raise ValueError(f"{path}:{number}: unparsed line")
+    if unconstrained is None:
+        raise ValueError(f"{path} gives no unconstrained endpoints")
+    if not groups:
+        raise ValueError(f"{path} gives no group")
+    return groups, unconstrained
+
+
+def slack_text(figure):
+    return "none" if figure is None else f"{figure[0]:+.3f} ps, {figure[1]} failing"
+
+
+def compare_groups(label, handoff_file, reference_file):
+    """One report line: every group's worst slack within the limit, and the same endpoint counts"""
+    try:
+        handoff, handoff_open = read_groups(handoff_file)
+        reference, reference_open = read_groups(reference_file)
+    except (OSError, ValueError) as error:
+        return f"{label} groups: {error}", False
+    differences = []
+    largest = 0.0
+    for key in sorted(set(handoff) | set(reference)):
+        measured = handoff.get(key)
+        signed = reference.get(key)
+        if measured is not None and signed is not None:
+            largest = max(largest, abs(measured[0] - signed[0]))
+            if abs(measured[0] - signed[0]) <= LIMIT_PS and measured[1] == signed[1]:
+                continue
+        differences.append(f"{' '.join(key)}: hand-off {slack_text(measured)}, sign-off {slack_text(signed)}")
+    if handoff_open[0] != reference_open[0]:
+        counts = [f"{side} {count}" + (f" ({' '.join(names[:4])})" if names else "")
+                  for side, (count, names) in (("hand-off", handoff_open), ("sign-off", reference_open))]
+        differences.append(f"unconstrained endpoints: {', '.join(counts)}")
+    count = len(set(handoff) | set(reference))
+    if differences:
+        shown = "; ".join(differences[:6])
+        more = f"; and {len(differences) - 6} more" if len(differences) > 6 else ""
+        return (f"{label} groups: {len(differences)} of {count} setup and hold figures by port group "
+                f"and clock differ from sign-off's constraints: {shown}{more}"), False
+    failing = sum(figure[1] for figure in handoff.values())
+    return (f"{label} groups: {count} setup and hold figures by port group and clock as with "
+            f"sign-off's constraints, within {largest:.3f} ps; failing endpoints {failing}, "
+            f"unconstrained endpoints {handoff_open[0]}"), True
 
 
 def main():
@@ -84,7 +150,7 @@ def main():
                 lines.append((f"{level} {mode}: no hand-off SDC {sdc}", False))
                 continue
             faults = read_sdc_faults(sdc)
-            for corner, check, side in CHECKS:
+            for corner, check, side in [entry for entry in CHECKS if entry[0] in arguments.corners]:
                 key = f"{check}_slack_{mode}_{corner}_ns"
                 signed = figures.get(key)
                 jobs.append((level, mode, corner, check, side, signed, key, faults))
@@ -111,6 +177,10 @@ def main():
                 text = (f"{label}: hand-off {'none' if measured is None else f'{measured:+.3f} ps'}, "
                         f"sign-off {'none' if signed is None else f'{signed * 1000:+.3f} ps'}")
             lines.append((text + "".join(f"; {fault}" for fault in faults), not faults))
+            if corner == GROUP_CORNER:
+                lines.append(compare_groups(f"{level} {mode} {corner}",
+                                            arguments.out / f"{level}.{mode}.groups",
+                                            arguments.reference / f"{level}.{mode}.groups"))
 
     for text, passed in lines:
         print(("PASS: " if passed else "FAIL: ") + text)

@@ -1,4 +1,5 @@
-# Worst setup and hold slack of one hand-off SDC at one corner, from the hand-off views alone, in sta
+# Worst setup and hold slack of one hand-off SDC at one corner, from the hand-off views alone, in
+# sta, and by port group and clock where TIMING_GROUPS names a file for them
 
 set level $::env(LEVEL)
 set corner $::env(CORNER)
@@ -26,4 +27,7 @@ set sta_gated_clock_checks_enabled 1
 
 foreach side {max min} {
     puts [format "handoff-sdc: worst %s %.6f" $side [expr {[sta::worst_slack_cmd $side] * 1e9}]]
+}
+if {[info exists ::env(TIMING_GROUPS)]} {
+    source scripts/timing_groups.tcl
 }
