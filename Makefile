@@ -328,14 +328,23 @@ handoff-sdc-check:
 	python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF) --signoff $(SIGNOFF_RUNS) --reference $(HANDOFF_SDC) \
 		--out $(HANDOFF_SDC)/check
 
-# The case takes the setup budget of enq_valid, at the start of the partition's worst setup path,
-# out of the partition's functional SDC in a copy of the hand-off, and the check must fail on the
-# figures named and pass the rest. It is timed at SS alone, where the groups are compared.
+# Each case takes one constraint out of one hand-off SDC, in a copy of the hand-off, and the check
+# must fail on the figures named and pass the rest: the setup budget of enq_valid, at the start of
+# the partition's worst setup path; the budgets of ahb_hrdata; and the bound on the crossings from
+# core_clk into the fab_clk D pins in shift mode. The last two leave each level's worst slacks as
+# they are. The cases are timed at SS alone, where the groups are compared, and run side by side,
+# one session each.
 HANDOFF_CASE := $(HANDOFF_SDC)/case
-HANDOFF_CASES := no_budget
+HANDOFF_CASES := no_budget no_ahb_budget no_shift_exception
 handoff_case_sdc_no_budget := dtb_thread.func
 handoff_case_fails_no_budget := "dtb_thread func SS setup: hand-off" "dtb_thread func SS groups: .*in:enq_valid core_clk setup: hand-off none"
 handoff_case_result_no_budget := 0 passed, 2 failed
+handoff_case_sdc_no_ahb_budget := dtb_top.func
+handoff_case_fails_no_ahb_budget := "dtb_top func SS groups: .*out:ahb_hrdata fab_clk setup: hand-off none" "unconstrained endpoints: hand-off 32 (ahb_hrdata"
+handoff_case_result_no_ahb_budget := 1 passed, 1 failed
+handoff_case_sdc_no_shift_exception := dtb_top.shift
+handoff_case_fails_no_shift_exception := "dtb_top shift SS groups: .*clock:core_clk fab_clk setup: hand-off"
+handoff_case_result_no_shift_exception := 1 passed, 1 failed
 
 handoff-sdc-check-case:
 	$(MAKE) --no-print-directory -j 3 $(addprefix handoff-sdc-case-,$(HANDOFF_CASES))
