@@ -233,11 +233,45 @@ sign-off does, and an integrator's timer should be set up alike. The worst
 setup slack at SS and the worst hold slack at FF must come within 1 ps of the
 figures in the sign-off report of the late change. A missing figure or file, an
 error or warning of the timer other than the tap cells' missing view, and an SDC
-that reads another file or names a path of the build machine fail too. ``make
-handoff-sdc-check-case`` deletes the setup budget of ``enq_valid``, the start of
-the partition's worst setup path, from the partition's functional SDC in a copy
-of the hand-off (``tests/cases/handoff_sdc_no_budget.sed``). It passes only if
-the check then fails the partition's setup at SS and passes its hold at FF.
+that reads another file or names a path of the build machine fail too.
+
+A budget or an exception away from the worst path does not move those two
+figures, so the check also compares the constraints group by group at SS. The
+session that writes a hand-off SDC times the project's SDC right after, and
+records for each port group (the ports of one bus, such as ``ahb_hrdata`` or
+``rpl_uop``, by the clock of their budget) and each pair of clocks the worst
+setup and hold slack and the number of failing endpoints, with the endpoints
+that have no check at all. The hand-off SDC must give the same groups, each
+within 1 ps, with the same endpoint counts. A group on one side alone fails, as
+does a lost output budget, which leaves its outputs unconstrained. The
+comparison is made at SS because both sides count the budgets from the same SS
+registers there.
+
+``make handoff-sdc-check-case`` takes one constraint out of a copy of the
+hand-off in each of three cases, timed at SS, and passes only if the check
+fails each of them on the group named and passes the rest:
+
+.. list-table:: Failing cases of the hand-off SDC check
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Case (``tests/cases/``)
+     - Constraint taken out
+     - Must fail
+   * - ``handoff_sdc_no_budget.sed``
+     - Setup budget of ``enq_valid``, the start of the partition's worst
+       setup path, in the partition's functional SDC
+     - The partition's worst setup, and the ``enq_valid`` group
+   * - ``handoff_sdc_no_ahb_budget.sed``
+     - Budgets of ``ahb_hrdata`` in the top's functional SDC
+     - The ``ahb_hrdata`` group, and 32 unconstrained outputs
+   * - ``handoff_sdc_no_shift_exception.sed``
+     - Bound of one core period from ``core_clk`` to the ``fab_clk`` D pins
+       in the top's shift SDC
+     - The setup of the ``core_clk`` to ``fab_clk`` pair
+
+The last two leave the top's worst setup and hold as they are, so only the
+comparison by group finds them.
 
 The figures below are from ``make handoff-sdc-check`` in run 014, whose
 sign-off reports give the sign-off column. Every figure is within 1 ps, the

@@ -126,7 +126,7 @@ and calls `make ci`.
 | `make eco` | the late change: `eco/late_change.patch` on a copy of the sources, its synthesis, `flow/eco_thread.tcl` on the routed partition, and the GDS of both levels |
 | `make eco-collision` | the collision run on both partition netlists: it must fail on the frozen one and pass on the changed one |
 | `make handoff` | GDS, LEF, Liberty by corner, netlists, sign-off's SPEF and SDCs written as sign-off timed them, of both levels, with the late change, in `build/handoff`, with a manifest of SHA-256, size and path (`doc/handoff.rst`); it needs the sign-off runs of the late change |
-| `make handoff-sdc-check`, `make handoff-sdc-check-case` | the hand-off SDCs timed on the hand-off views alone against sign-off's worst setup at SS and hold at FF, within 1 ps; its failing case must fail |
+| `make handoff-sdc-check`, `make handoff-sdc-check-case` | the hand-off SDCs timed on the hand-off views alone against sign-off's worst setup at SS and hold at FF, and at SS against sign-off's constraints by port group and clock pair, within 1 ps with the same failing and unconstrained endpoints; its three failing cases must fail |
 | `make flat-timing`, `make flat-timing-eco` | flat timing across both levels, the partition budgets and the skew between the levels in all eight placements |
 | `make scan-en-report`, `make scan-en-report-case` | `scan_en` in shift mode from the hand-off views: its tree, latest arrival and worst setup at SS and hold at FF at both levels; its case must stop on the functional SDC |
 | `make path-dtb_top FROM=port TO=pin`, `make port-fanout-dtb_top` | the top's worst slow-corner path between two points after hold repair, and what each decode, flush and retirement input reaches (a `$` in a name is written `$$`) |
