@@ -220,7 +220,8 @@ Each exception in the hand-off SDCs is one of these:
        bound. Their hold is not checked: the D pins take data only in a
        capture cycle, and capture pulses ``core_clk`` and ``fab_clk`` in
        separate cycles, as for any two asynchronous clocks, so no crossing is
-       launched and captured by the same edge.
+       launched and captured by the same edge. The test program must keep
+       that rule (see `Scan`_).
 
 Checking the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -423,6 +424,16 @@ flops and the eight partitions, through 218 buffers and inverters, with +6649.3 
 of setup at SS and +42.1 ps of hold at FF; in a partition it reaches 2,202 scan
 flops and 70 clock gates through 114, with +6548.1 ps and +36.3 ps (``make
 scan-en-report`` on the hand-off views of run 014).
+
+The shift timing of the hand-off rests on two rules of the DTB integration
+notes, which the integrator's test program must keep:
+
+* A capture cycle pulses ``core_clk`` and ``fab_clk`` in separate tester
+  cycles, never together (section "Scan"). The top's shift SDC checks no hold
+  from either clock into the other clock's D pins, so a capture edge on both
+  clocks at once can corrupt a crossing that no timing report shows.
+* ``core_rst_n`` is held high during shift, because it resets the
+  synchronizer flops asynchronously (section "Resets").
 
 Power
 -----
