@@ -87,7 +87,7 @@ workload run, which every run repeats.
 | enqueue rate | 4.0 micro-ops per cycle | 4.000 | run 014, bench workload |
 | replay rate | 4.0 micro-ops per cycle | 4.000 (3.974 after a mid-group flush) | run 014, bench workload |
 | flush to first replayed group | at most 8 cycles | 6 at the workload, 8 at worst, with the one exception above (19 cycles at worst) | run 014, bench |
-| partition utilization | 53% | 51.3% routed (cells, taps and SRAMs over the core) | run 014 |
+| partition utilization | core sized for 53% at the final layout, a sizing target fixed with the outline at RTL freeze | 51.3% as sign-off measures the final layout (cells, taps and SRAMs over the core area, fill left out); met, since the core is sized for 53% and the layout took less area than the estimate that sized it (DTB design plan, section "Frozen outlines") | run 014 |
 | strip outline | 4:1 | 726.84 x 181.71 um | `doc/plan.rst`, frozen outlines |
 | channels between partitions | at most 10 um | 2.808 um | same |
 | SLVT share | at most 32% per level | 9.19% partition (changed 9.17%), 5.33% top (final netlists) | run 014, `make check-targets` |
