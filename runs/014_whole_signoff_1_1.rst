@@ -9,9 +9,9 @@ as ``make signoff SIGNOFF_RECORD=1`` on 15 cores. Every step passed::
 The layouts (partition, top, late change and views, 4 threads) took about
 4 minutes. The two partition runs ended after 728 and 734 s, the two top runs
 after 3516 and 3549 s, flat timing and the hand-off with its SDC check after
-3680 s, and the targets after 3800 s. The build of ``/work/main`` at the same
-commit, made beside it for the trials below, gave the same final DEF of both
-levels, byte for byte. The figures of ``runs/signoff.csv`` come from this run
+3680 s, and the targets after 3800 s. A second build at the same commit, made
+beside it for the trials below, gave the same final DEF of both levels, byte
+for byte. The figures of ``runs/signoff.csv`` come from this run
 (commit ``f93d8a5``).
 
 The run covers the corrections since version 1.0: ``dec_mask`` off the delay

@@ -28,13 +28,15 @@ The steps were the four layout steps and, from the run's log::
     handoff-sdc-check-case: passed after 4406 s
     scan-en-report: passed after 4470 s
     scan-en-report-case: passed after 4478 s
+    flat-timing-case: passed after 4526 s
     check-targets-eco: passed after 4527 s
     check-targets: passed after 4527 s
 
-``flat-timing-case`` is the failing case of flat timing, run within the
-``flat-timing`` step. The equivalence steps prove the placed netlists of both
-levels equal to the RTL with ``scan_en`` held low (``EQUIVALENT``); the final
-netlists are proved by sign-off's own equivalence check in each whole run.
+``flat-timing-case`` is the failing case of flat timing, a step of its own that
+runs after ``flat-timing`` in the same job, and it ended that phase. The
+equivalence steps prove the placed netlists of both levels equal to the RTL
+with ``scan_en`` held low (``EQUIVALENT``); the final netlists are proved by
+sign-off's own equivalence check in each whole run.
 
 Verdicts
 --------
