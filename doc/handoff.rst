@@ -176,7 +176,12 @@ partition's ports, and at the top
 ``u_counters.g_thread[1].g_kind[0].value[11]`` for ``core_clk`` and
 ``u_config_cdc.snap_req`` for ``fab_clk``). Setup at SS then counts from the
 same registers as in sign-off, and hold at FF from registers whose clock
-differs from sign-off's FF register by a fraction of a picosecond. OpenSTA
+differs from sign-off's FF register. In the partition that is a fraction of a
+picosecond. At the top a port group's hold at FF can differ from sign-off's
+by a few picoseconds (up to 2.2 ps on ``core_clk`` and 3.0 ps on ``fab_clk``
+on run 014's hand-off), optimistic for inputs and pessimistic for outputs, so
+the hand-off SDC check compares the port groups at SS and only the levels'
+worst hold at FF. OpenSTA
 also lacks the layout database through which ``at_mean_arrival`` leaves SRAMs
 and partitions out of the mean.
 
