@@ -219,8 +219,10 @@ end, next to the alignment, so from south to north the columns hold
 ``u_sram_2``, ``u_sram_3``, ``u_sram_0``, ``u_sram_1`` (west) and
 ``u_sram_6``, ``u_sram_7``, ``u_sram_4``, ``u_sram_5`` (east). The macro has
 its signal pins on one long side, so the west column is mirrored to make both
-columns face the middle. The four SRAMs of a column abut, and one keep-out of
-2 um goes around the column.
+columns face the middle. The four SRAMs of a column stand 28.08 um apart, the
+28 um macro and 0.08 um, so that every SRAM's M4 pins lie on the M4 tracks and
+wide M4 clears the gap between them. One keep-out of 2 um goes around the
+column.
 
 The enqueue input register lies along the north edge under the ``enq_`` pins,
 and the replay alignment and stage register along the south edge over the
@@ -333,8 +335,8 @@ channel of 2.808 um. The plan first had an 80 um pitch, a multiple of the
 the partition at 46.6% utilization. The cost of 60.048 um is in the feeds
 (see `Power`_).
 
-The height clears the 116 um that a column of four abutted SRAMs (112 um)
-needs with its keep-out of 2 um above and below. Across the width the two
+The height clears the 116.24 um that a column of four SRAMs (112.24 um at
+their pitch) needs with its keep-out of 2 um above and below. Across the width the two
 columns with their keep-outs take 20.72 um, which leaves a middle span of
 35.66 um for the logic and the pins.
 
