@@ -187,9 +187,12 @@ package dtb_bench_pkg;
       $display("counters since the last core reset: enqueued %0d, dropped %0d, flushes %0d, replayed %0d, unmatched %0d, empty retirements %0d",
                totals[CNT_ENQUEUED], totals[CNT_DROPPED], totals[CNT_FLUSHES], totals[CNT_REPLAYED],
                totals[CNT_UNMATCHED], totals[CNT_EMPTY_RETIRE]);
+      $display("memory-ordering flushes: %0d judged, %0d past %0d cycles to a first group, %0d to a first micro-op, %0d with a grant of c+6 lost",
+               model.flushes_judged, model.past_bound_any, LATENCY_BOUND, model.past_bound_uop, model.lost_grants);
+      $display("memory-ordering flushes without a first group: %0d, without a first micro-op: %0d",
+               model.without_group, model.without_uop_group);
       $display("largest latency from a memory-ordering flush: %0d cycles to its first group, %0d to its first micro-op",
                model.max_flush_to_replay, model.max_flush_to_first_uop);
-      $display("flushes past the bound after their grant of c+6 was lost: %0d", model.excused_flushes);
       if (model.max_flush_to_replay >= 0) $display("FIGURE flush_to_replay_cycles %0d", model.max_flush_to_replay);
       if (model.max_flush_to_first_uop >= 0) $display("FIGURE flush_to_first_uop_cycles %0d", model.max_flush_to_first_uop);
       if (model.errors == 0) begin
@@ -238,7 +241,7 @@ package dtb_bench_pkg;
     endfunction
 
     function void core_reset_asserted();
-      model.enter_reset();
+      model.enter_reset(cyc);
       reset_cycle = cyc;
       core_reset_edge = $realtime + core_period * ((reset_offset < 0.5) ? 0.5 - reset_offset : 1.5 - reset_offset);
     endfunction
@@ -1604,12 +1607,6 @@ package dtb_bench_pkg;
 
     // flush latency search
 
-    // worst excused flush of the search and its pattern
-    int excused_any = -1;
-    int excused_uop = -1;
-    int excused_count = 0;
-    string excused_pattern = "";
-
     // A memory-ordering flush with micro-ops names row 0. Without them it names the youngest
     // micro-op, or an unmatched tag while rename still waits for that micro-op.
     function void pattern_flush(ref port_in_t port, input int thread, bit uops);
@@ -1635,14 +1632,13 @@ package dtb_bench_pkg;
       return text;
     endfunction
 
-    // one pattern, printed if a flush misses the bound
+    // one pattern, printed if a flush passes the bound
     task run_pattern(string name, pattern_flush_t flushes[$], inout int worst_any, inout int worst_uop,
                      output bit missed);
       int first_record = model.records.size();
       int start = cyc + 1;
       int last_offset = 0;
       string result = "";
-      bit excused;
 
       foreach (flushes[i]) if (flushes[i].offset > last_offset) last_offset = flushes[i].offset;
       for (int offset = 0; offset <= last_offset; offset++) begin
@@ -1654,32 +1650,21 @@ package dtb_bench_pkg;
         send(port);
       end
       wait_idle(2);
+      model.check_latency(cyc);
 
       missed = 1'b0;
-      excused = 1'b0;
       for (int i = first_record; i < model.records.size(); i++) begin
         dtb_flush_record record = model.records[i];
-        int any = (record.first_any < 0) ? -1 : record.first_any - record.cycle;
-        int uop = (record.first_nonempty < 0) ? -1 : record.first_nonempty - record.cycle;
-        if (!record.excused && any > worst_any) worst_any = any;
-        if (!record.excused && uop > worst_uop) worst_uop = uop;
-        if (record.excused) begin
-          excused = 1'b1;
-          excused_count++;
-          if (any > excused_any) begin
-            excused_any = any;
-            excused_pattern = {name, ":", pattern_text(flushes)};
-          end
-          if (uop > excused_uop) excused_uop = uop;
-        end
-        if (record.late) missed = 1'b1;
+        if (record.any_cycles > worst_any) worst_any = record.any_cycles;
+        if (record.uop_cycles > worst_uop) worst_uop = record.uop_cycles;
+        if (record.any_cycles > LATENCY_BOUND || record.uop_cycles > LATENCY_BOUND) missed = 1'b1;
         if (i > first_record) result = {result, ","};
-        result = {result, $sformatf(" +%0d: %0d/%0d", record.cycle - start, any, uop)};
-        if (record.late) result = {result, " late"};
-        if (record.excused) result = {result, " excused"};
+        result = {result, $sformatf(" +%0d: %0d/%0d", record.cycle - start, record.any_cycles, record.uop_cycles)};
+        if (record.any_missing) result = {result, " none"};
+        if (record.third_lost) result = {result, " lost"};
       end
-      if (missed) $display("latency miss %s: flushes%s | first group/first micro-op after%s", name, pattern_text(flushes), result);
-      else if (excused) $display("latency excused %s: flushes%s | first group/first micro-op after%s", name, pattern_text(flushes), result);
+      if (missed) $display("latency past %0d cycles, %s: flushes%s | first group/first micro-op after%s",
+                           LATENCY_BOUND, name, pattern_text(flushes), result);
     endtask
 
     function pattern_flush_t pattern_entry(int offset, bit [7:0] threads, bit [7:0] uops);
@@ -1743,7 +1728,8 @@ package dtb_bench_pkg;
       int first;
       bit missed;
 
-      error_limit = 2000;
+      error_limit = 200;
+      model.report_late = 1'b0;
       enqueue_each(3);
       idle(4);
 
@@ -1778,17 +1764,16 @@ package dtb_bench_pkg;
       misses += missed;
 
       // The grant of c+6 goes to thread 1 because thread 0's group of c+4 was dropped at
-      // rename, and a flush of thread 1 in c+6 takes it. Thread 2 then leaves in c+9, which
-      // the bound allows for this case alone.
+      // rename, and a flush of thread 1 in c+6 takes it. Thread 2 then leaves in c+9.
       first = model.records.size();
       flushes = '{pattern_entry(0, 8'b0000_0111, 8'b0000_0111), pattern_entry(1, 8'b0000_1000, 8'b0000_1000),
                   pattern_entry(5, 8'b0000_0001, 8'b0000_0001), pattern_entry(6, 8'b0000_0010, 8'b0000_0010)};
       run_pattern("grant of c+6 lost", flushes, worst_any, worst_uop, missed);
       patterns++;
       misses += missed;
-      if (!model.records[first].excused || model.records[first].first_any != model.records[first].cycle + 9)
-        fail($sformatf("grant of c+6 lost: flush of cycle %0d excused %b, first group after %0d cycles, expected 9",
-                       model.records[first].cycle, model.records[first].excused,
+      if (!model.records[first].third_lost || model.records[first].first_any != model.records[first].cycle + 9)
+        fail($sformatf("grant of c+6 lost: flush of cycle %0d, grant lost %b, first group after %0d cycles, expected 9",
+                       model.records[first].cycle, model.records[first].third_lost,
                        model.records[first].first_any - model.records[first].cycle));
 
       // The lost grant followed by a flush of another thread in every cycle up to c+last.
@@ -1816,10 +1801,9 @@ package dtb_bench_pkg;
         misses += missed;
       end
 
-      $display("flush latency search: %0d patterns, %0d with a flush past %0d cycles; largest %0d cycles to a first group, %0d to a first micro-op",
+      $display("flush latency search: %0d patterns, %0d with a flush past %0d cycles; largest found %0d cycles to a first group, %0d to a first micro-op",
                patterns, misses, LATENCY_BOUND, worst_any, worst_uop);
-      $display("flush latency search: %0d excused flushes, largest %0d cycles to a first group, %0d to a first micro-op, first reached by %s",
-               excused_count, excused_any, excused_uop, excused_pattern);
+      model.report_late = 1'b1;
       for (int t = 0; t < THREADS; t++) retire_all(t);
     endtask
 

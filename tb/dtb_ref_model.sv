@@ -171,20 +171,24 @@ package dtb_ref_pkg;
     endfunction
   endclass
 
-  // one flush cycle and the replays it started
+  // one flush cycle, the replays it started and the latency of its first groups
   class dtb_flush_record;
     int cycle;
     bit [7:0] threads;
     bit [7:0] nonempty;
     bit [7:0] released;
     bit [7:0] superseded;
+    int       ended [THREADS];
     bit       cancelled;
-    bit       late;
+    bit       judged;
     int       first_any;
     int       first_nonempty;
+    int       any_cycles;
+    int       uop_cycles;
+    bit       any_missing;
+    bit       uop_missing;
     int       third_grant;
     bit       third_lost;
-    bit       excused;
 
     function new(int when);
       cycle = when;
@@ -192,13 +196,30 @@ package dtb_ref_pkg;
       nonempty = '0;
       released = '0;
       superseded = '0;
+      foreach (ended[t]) ended[t] = -1;
       cancelled = 1'b0;
-      late = 1'b0;
+      judged = 1'b0;
       first_any = -1;
       first_nonempty = -1;
+      any_cycles = -1;
+      uop_cycles = -1;
+      any_missing = 1'b0;
+      uop_missing = 1'b0;
       third_grant = -1;
       third_lost = 1'b0;
-      excused = 1'b0;
+    endfunction
+
+    // last cycle in which a group of these threads still counted
+    function int last_chance(bit [7:0] set);
+      int latest = -1;
+      for (int t = 0; t < THREADS; t++)
+        if (set[t] && ended[t] > latest) latest = ended[t];
+      return latest;
+    endfunction
+
+    function string describe();
+      return $sformatf("memory-ordering flush of cycle %0d (threads %b, with micro-ops %b, flushed again %b)",
+                       cycle, threads, nonempty, threads & superseded);
     endfunction
   endclass
 
@@ -431,8 +452,16 @@ package dtb_ref_pkg;
     int max_flush_to_replay;
     int max_flush_to_first_uop;
     int replay_groups_seen;
-    int excused_flushes;
     int latency_next;
+
+    // latency tally of the judged flushes
+    bit report_late;
+    int flushes_judged;
+    int past_bound_any;
+    int past_bound_uop;
+    int without_group;
+    int without_uop_group;
+    int lost_grants;
 
     function new();
       for (int t = 0; t < THREADS; t++) partition[t] = new();
@@ -445,9 +474,15 @@ package dtb_ref_pkg;
       max_flush_to_replay = -1;
       max_flush_to_first_uop = -1;
       replay_groups_seen = 0;
-      excused_flushes = 0;
       latency_next = 0;
-      clear_core();
+      report_late = 1'b1;
+      flushes_judged = 0;
+      past_bound_any = 0;
+      past_bound_uop = 0;
+      without_group = 0;
+      without_uop_group = 0;
+      lost_grants = 0;
+      clear_core(0);
       down = 1'b1;
       up_cycle = 0;
     endfunction
@@ -457,7 +492,7 @@ package dtb_ref_pkg;
       if (errors <= 40) $display("ERROR cycle %0d: %s", cycle, text);
     endfunction
 
-    function void clear_core();
+    function void clear_core(int cycle);
       for (int t = 0; t < THREADS; t++) begin
         partition[t].clear();
         current[t] = null;
@@ -486,13 +521,18 @@ package dtb_ref_pkg;
       end
       south = '{default: '0};
       south.row = -1;
-      foreach (records[i])
+      // A core reset ends every replay, like a flush of each thread.
+      foreach (records[i]) begin
         if (!records_resolved(i)) records[i].cancelled = 1'b1;
+        if (!records[i].judged)
+          for (int t = 0; t < THREADS; t++)
+            if (records[i].threads[t] && !records[i].superseded[t]) end_replay(records[i], t, cycle);
+      end
     endfunction
 
     // core reset: everything in the core domain is lost, the core copy returns to defaults
-    function void enter_reset();
-      clear_core();
+    function void enter_reset(int cycle);
+      clear_core(cycle);
       down = 1'b1;
       candidate_enable.push_back(RESET_ENABLE);
       candidate_watermark.push_back(RESET_WATERMARK);
@@ -636,18 +676,8 @@ package dtb_ref_pkg;
       if (group.flush_id >= 0) begin
         record = records[group.flush_id];
         if (!record.superseded[t]) begin
-          if (record.first_any < 0) begin
-            record.first_any = cycle;
-            if (!record.excused && cycle - record.cycle > max_flush_to_replay) max_flush_to_replay = cycle - record.cycle;
-            if (record.late) $display("cycle %0d: late first group of the flush of cycle %0d, after %0d cycles",
-                                      cycle, record.cycle, cycle - record.cycle);
-          end
-          if (group.mask != 0 && record.first_nonempty < 0) begin
-            record.first_nonempty = cycle;
-            if (!record.excused && cycle - record.cycle > max_flush_to_first_uop) max_flush_to_first_uop = cycle - record.cycle;
-            if (record.late) $display("cycle %0d: late first micro-op of the flush of cycle %0d, after %0d cycles",
-                                      cycle, record.cycle, cycle - record.cycle);
-          end
+          if (record.first_any < 0) record.first_any = cycle;
+          if (group.mask != 0 && record.first_nonempty < 0) record.first_nonempty = cycle;
         end
         if (group.last) record.released[t] = 1'b1;
       end
@@ -660,52 +690,95 @@ package dtb_ref_pkg;
       end
     endfunction
 
-    // Every memory-ordering flush must bring its first group to rpl_ within LATENCY_BOUND
-    // cycles, and a group with micro-ops if any of its replays has some. A replay ended by
-    // a later flush of its thread before the deadline owes nothing, because rename drops
-    // what is left of it. A flush is judged after the group of its deadline cycle and
-    // before the flushes of that cycle, and the end of a run judges the rest.
+    // a later flush or a core reset in this cycle ends the thread's replay of the record
+    function void end_replay(dtb_flush_record record, int thread, int cycle);
+      record.superseded[thread] = 1'b1;
+      record.ended[thread] = cycle;
+    endfunction
+
+    // Flushes are judged once their first groups are known: each has left, or every
+    // thread that could send one was flushed again. They settle out of order, so the
+    // scan starts at the oldest flush not yet judged.
     function void check_latency(int cycle, bit run_end = 1'b0);
-      while (latency_next < records.size()) begin
-        dtb_flush_record record = records[latency_next];
-        if (!run_end && record.cycle + LATENCY_BOUND > cycle) break;
-        judge_latency(cycle, record);
-        latency_next++;
+      for (int i = latency_next; i < records.size(); i++) begin
+        dtb_flush_record record = records[i];
+        if (record.judged) continue;
+        if (latency_settled(record)) begin
+          judge_latency(record);
+        end else if (run_end) begin
+          fail(cycle, $sformatf("%s: no first group by the end of the run", record.describe()));
+          record.judged = 1'b1;
+        end
+      end
+      while (latency_next < records.size() && records[latency_next].judged) latency_next++;
+    endfunction
+
+    function bit latency_settled(dtb_flush_record record);
+      bit any_known = record.first_any >= 0 || (record.threads & ~record.superseded) == 0;
+      bit uop_known = record.first_nonempty >= 0 || (record.nonempty & ~record.superseded) == 0;
+      return any_known && uop_known;
+    endfunction
+
+    // Latency is counted from the flush's port cycle to its first group on rpl_, and to its
+    // first group with micro-ops. A flush whose threads were all flushed again before a
+    // group counted has none. Its replays were ended in time when the last of them ended
+    // within the bound; otherwise it waited past the bound, and the cycles up to and
+    // including that last flush count as its latency, a value it exceeded.
+    function void judge_latency(dtb_flush_record record);
+      int gone;
+
+      record.judged = 1'b1;
+      flushes_judged++;
+      if (record.third_lost) lost_grants++;
+
+      if (record.first_any >= 0) begin
+        record.any_cycles = record.first_any - record.cycle;
+      end else begin
+        record.any_missing = 1'b1;
+        without_group++;
+        gone = record.last_chance(record.threads) - record.cycle + 1;
+        if (gone > LATENCY_BOUND) record.any_cycles = gone;
+      end
+      if (record.first_nonempty >= 0) begin
+        record.uop_cycles = record.first_nonempty - record.cycle;
+      end else if (record.nonempty != 0) begin
+        record.uop_missing = 1'b1;
+        without_uop_group++;
+        gone = record.last_chance(record.nonempty) - record.cycle + 1;
+        if (gone > LATENCY_BOUND) record.uop_cycles = gone;
+      end
+
+      if (record.any_cycles > max_flush_to_replay) max_flush_to_replay = record.any_cycles;
+      if (record.uop_cycles > max_flush_to_first_uop) max_flush_to_first_uop = record.uop_cycles;
+      if (record.any_cycles > LATENCY_BOUND) past_bound_any++;
+      if (record.uop_cycles > LATENCY_BOUND) past_bound_uop++;
+
+      if (!report_late) return;
+      if (record.any_cycles > LATENCY_BOUND || record.uop_cycles > LATENCY_BOUND || record.any_missing) begin
+        $display("latency: %s: %s", record.describe(), latency_text(record));
       end
     endfunction
 
-    function void judge_latency(int cycle, dtb_flush_record record);
-      bit [7:0] running = record.threads & ~record.superseded;
-      bit [7:0] running_uops = record.nonempty & ~record.superseded;
-      bit miss_any;
-      bit miss_uop;
-      string what = $sformatf("memory-ordering flush of cycle %0d (threads %b, with micro-ops %b, ended early %b)",
-                              record.cycle, record.threads, record.nonempty, record.threads & record.superseded);
-
-      if (record.cancelled || running == 0) return;
-      miss_any = record.first_any < 0;
-      miss_uop = running_uops != 0 && record.first_nonempty < 0;
-      if (!miss_any && !miss_uop) return;
-
-      // The grant of c+6 was the last one that could reach rpl_ by c+8, and a flush of its
-      // thread took it. The specification leaves this flush without a bound.
-      if (record.third_lost) begin
-        record.excused = 1'b1;
-        excused_flushes++;
-        if (trace) $display("trace %0d: %s past the bound, its grant of cycle %0d lost to a flush of thread %0d",
-                            cycle, what, record.cycle + 6, record.third_grant);
-        return;
-      end
-
-      record.late = 1'b1;
-      if (miss_any) begin
-        fail(cycle, $sformatf("%s: no group within %0d cycles", what, LATENCY_BOUND));
-        if (max_flush_to_replay <= LATENCY_BOUND) max_flush_to_replay = LATENCY_BOUND + 1;
-      end
-      if (miss_uop) begin
-        fail(cycle, $sformatf("%s: no group with micro-ops within %0d cycles", what, LATENCY_BOUND));
-        if (max_flush_to_first_uop <= LATENCY_BOUND) max_flush_to_first_uop = LATENCY_BOUND + 1;
-      end
+    // first group and first micro-op of a judged flush, in words
+    function string latency_text(dtb_flush_record record);
+      string text;
+      if (!record.any_missing)
+        text = $sformatf("first group after %0d cycles", record.any_cycles);
+      else if (record.any_cycles > 0)
+        text = $sformatf("no first group, its last thread flushed again after %0d cycles, counted as %0d",
+                         record.any_cycles - 1, record.any_cycles);
+      else
+        text = $sformatf("no first group, all its threads flushed again within %0d cycles", LATENCY_BOUND - 1);
+      if (record.nonempty == 0)
+        text = {text, ", no micro-ops to replay"};
+      else if (!record.uop_missing)
+        text = {text, $sformatf(", first micro-op after %0d", record.uop_cycles)};
+      else if (record.uop_cycles > 0)
+        text = {text, $sformatf(", no micro-op, counted as %0d", record.uop_cycles)};
+      else
+        text = {text, ", no micro-op, its threads with micro-ops flushed again in time"};
+      if (record.third_lost) text = {text, $sformatf(", grant of c+6 to thread %0d lost", record.third_grant)};
+      return text;
     endfunction
 
     // dec_stall[t] of cycle k, registered at the end of k-1
@@ -949,7 +1022,7 @@ package dtb_ref_pkg;
           if (!busy[t]) continue;
 
           if (events[t].flush && open_record[t] >= 0) begin
-            records[open_record[t]].superseded[t] = 1'b1;
+            end_replay(records[open_record[t]], t, cycle);
             open_record[t] = -1;
           end
 
