@@ -42,6 +42,19 @@ package dtb_bench_pkg;
     bit [7:0] uops;
   } pattern_flush_t;
 
+  // results of one family of latency patterns
+  typedef struct {
+    string name;
+    int    patterns;
+    int    lost_grants;
+    int    past_bound;
+    int    largest_any;
+    string pattern_any;
+    int    largest_uop;
+    string pattern_uop;
+    int    histogram [32];
+  } pattern_tally_t;
+
   // AHB pins and fab_rst_n for one fabric cycle
   typedef struct {
     bit        select;
@@ -1607,6 +1620,11 @@ package dtb_bench_pkg;
 
     // flush latency search
 
+    localparam int DIRECTED = 0;
+    localparam int SEEDED = 1;
+    localparam int AROUND_LOST = 2;
+    pattern_tally_t tally [3];
+
     // A memory-ordering flush with micro-ops names row 0. Without them it names the youngest
     // micro-op, or an unmatched tag while rename still waits for that micro-op.
     function void pattern_flush(ref port_in_t port, input int thread, bit uops);
@@ -1621,50 +1639,90 @@ package dtb_bench_pkg;
       end
     endfunction
 
-    function string pattern_text(pattern_flush_t flushes[$]);
-      string text = "";
-      foreach (flushes[i]) begin
-        if (i > 0) text = {text, ","};
-        text = {text, $sformatf(" +%0d", flushes[i].offset)};
-        for (int t = 0; t < THREADS; t++)
-          if (flushes[i].threads[t]) text = {text, $sformatf(" %0d%s", t, flushes[i].uops[t] ? "u" : "e")};
+    // flushes as sent, "+6 2u" for thread 2 with micro-ops in cycle +6
+    function string port_text(int offset, port_in_t port);
+      string text = $sformatf(" +%0d", offset);
+      for (int t = 0; t < THREADS; t++) begin
+        if (!port.fl_valid[t]) continue;
+        text = {text, $sformatf(" %0d", t)};
+        if (model.partition[t].find(port.fl_tag[12*t +: 12]) == 0) text = {text, "u"};
+        else text = {text, "e"};
       end
       return text;
     endfunction
 
-    // one pattern, printed if a flush passes the bound
-    task run_pattern(string name, pattern_flush_t flushes[$], inout int worst_any, inout int worst_uop,
-                     output bit missed);
-      int first_record = model.records.size();
+    function string record_text(dtb_flush_record record, int start);
+      string text = $sformatf(" +%0d: ", record.cycle - start);
+      if (!record.any_missing) text = {text, $sformatf("%0d", record.any_cycles)};
+      else if (record.any_cycles > 0) text = {text, $sformatf("none(%0d)", record.any_cycles)};
+      else text = {text, "none"};
+      if (record.nonempty == 0) text = {text, "/-"};
+      else if (!record.uop_missing) text = {text, $sformatf("/%0d", record.uop_cycles)};
+      else if (record.uop_cycles > 0) text = {text, $sformatf("/none(%0d)", record.uop_cycles)};
+      else text = {text, "/none"};
+      if (record.third_lost) text = {text, " lost"};
+      return text;
+    endfunction
+
+    // One pattern. The index of its first record and its flushes as sent are returned for
+    // the directed cases.
+    task run_pattern(int family, string name, pattern_flush_t flushes[$], output int first_record, output string sent);
       int start = cyc + 1;
       int last_offset = 0;
+      int worst_any = -1;
+      int worst_uop = -1;
+      bit lost = 1'b0;
       string result = "";
 
+      first_record = model.records.size();
+      sent = "";
       foreach (flushes[i]) if (flushes[i].offset > last_offset) last_offset = flushes[i].offset;
+
       for (int offset = 0; offset <= last_offset; offset++) begin
         port_in_t port = idle_in();
         foreach (flushes[i])
           if (flushes[i].offset == offset)
             for (int t = 0; t < THREADS; t++)
               if (flushes[i].threads[t]) pattern_flush(port, t, flushes[i].uops[t]);
+        if (port.fl_valid != 0) begin
+          if (sent != "") sent = {sent, ","};
+          sent = {sent, port_text(offset, port)};
+        end
         send(port);
       end
       wait_idle(2);
       model.check_latency(cyc);
 
-      missed = 1'b0;
       for (int i = first_record; i < model.records.size(); i++) begin
         dtb_flush_record record = model.records[i];
+        if (!record.judged) fail($sformatf("%s: flush of cycle %0d not judged after the pattern", name, record.cycle));
         if (record.any_cycles > worst_any) worst_any = record.any_cycles;
         if (record.uop_cycles > worst_uop) worst_uop = record.uop_cycles;
-        if (record.any_cycles > LATENCY_BOUND || record.uop_cycles > LATENCY_BOUND) missed = 1'b1;
+        lost |= record.third_lost;
         if (i > first_record) result = {result, ","};
-        result = {result, $sformatf(" +%0d: %0d/%0d", record.cycle - start, record.any_cycles, record.uop_cycles)};
-        if (record.any_missing) result = {result, " none"};
-        if (record.third_lost) result = {result, " lost"};
+        result = {result, record_text(record, start)};
       end
-      if (missed) $display("latency past %0d cycles, %s: flushes%s | first group/first micro-op after%s",
-                           LATENCY_BOUND, name, pattern_text(flushes), result);
+
+      tally[family].patterns++;
+      tally[family].lost_grants += lost;
+      if (worst_any > LATENCY_BOUND || worst_uop > LATENCY_BOUND) tally[family].past_bound++;
+      if (worst_any >= 0) tally[family].histogram[(worst_any < 31) ? worst_any : 31]++;
+      if (family == DIRECTED || worst_any > LATENCY_BOUND && worst_any > tally[family].largest_any)
+        $display("pattern %s: flushes%s | first group/first micro-op after%s", name, sent, result);
+      if (worst_any > tally[family].largest_any) begin
+        tally[family].largest_any = worst_any;
+        tally[family].pattern_any = {name, ":", sent};
+      end
+      if (worst_uop > tally[family].largest_uop) begin
+        tally[family].largest_uop = worst_uop;
+        tally[family].pattern_uop = {name, ":", sent};
+      end
+    endtask
+
+    task run_fixed(int family, string name, pattern_flush_t flushes[$]);
+      int first_record;
+      string sent;
+      run_pattern(family, name, flushes, first_record, sent);
     endtask
 
     function pattern_flush_t pattern_entry(int offset, bit [7:0] threads, bit [7:0] uops);
@@ -1718,91 +1776,134 @@ package dtb_bench_pkg;
       flushes.sort(entry) with (entry.offset);
     endfunction
 
-    // The error limit is raised so that the search goes on past a miss and prints them all.
+    // The lost grant: a flush F in c names threads 0 to 3. Thread 0's grant of c+4 is cut
+    // by its flush in c+4, thread 1's grant of c+5 by its flush in c+5, and thread 2's grant
+    // of c+6 by its flush in c+6 or c+7. Thread 3's first group then waits below every new
+    // first group. Alone, nothing else is new and it is granted in c+7. With flushes of
+    // threads 4 in c+1 and 5 in c+2, their cohorts take c+7 and c+8, the new cohorts of the
+    // three cuts take c+9 to c+11, and thread 3 is granted in c+12.
+    task lost_grant_case(int cut, bit others, bit uops, int expected);
+      pattern_flush_t flushes[$];
+      bit [7:0] with_uops = uops ? 8'hFF : 8'h00;
+      string name = $sformatf("lost grant, cut in c+%0d", cut);
+      dtb_flush_record record;
+      int first_record;
+      string sent;
+
+      if (others) name = {name, ", two cohorts waiting"};
+      else name = {name, ", alone"};
+      if (uops) name = {name, ", micro-ops"};
+      else name = {name, ", empty groups"};
+
+      wait_idle(4);
+      flushes = '{pattern_entry(0, 8'b0000_1111, with_uops), pattern_entry(4, 8'b0000_0001, with_uops),
+                  pattern_entry(5, 8'b0000_0010, with_uops), pattern_entry(cut, 8'b0000_0100, with_uops)};
+      if (others) begin
+        flushes.push_back(pattern_entry(1, 8'b0001_0000, with_uops));
+        flushes.push_back(pattern_entry(2, 8'b0010_0000, with_uops));
+      end
+      flushes.sort(entry) with (entry.offset);
+      run_pattern(DIRECTED, name, flushes, first_record, sent);
+
+      record = model.records[first_record];
+      expect_first_group(name, record, 3, expected);
+      if (uops && record.first_nonempty != record.first_any)
+        fail($sformatf("%s: first micro-op in c+%0d, expected with the first group", name, record.first_nonempty - record.cycle));
+      if (!uops && record.nonempty != 0) fail({name, ": a first group with micro-ops"});
+      if (record.third_grant != 2 || !record.third_lost)
+        fail($sformatf("%s: grant of c+6 to thread %0d, lost %b, expected thread 2 lost", name, record.third_grant, record.third_lost));
+      if (!record.threads[3] || record.superseded[3]) fail({name, ": thread 3 no longer waits"});
+    endtask
+
+    // The model's first group and the design's first group of the waiting thread on rpl_
+    // must both leave in c+expected.
+    function void expect_first_group(string name, dtb_flush_record record, int thread, int expected);
+      int seen = -1;
+      foreach (seen_log[i])
+        if (seen_log[i].cycle > record.cycle && seen_log[i].thread == thread && seen_log[i].first) begin
+          seen = seen_log[i].cycle - record.cycle;
+          break;
+        end
+      $display("%s: flush in cycle %0d, first group of thread %0d in c+%0d, model c+%0d, expected c+%0d",
+               name, record.cycle, thread, seen, record.first_any - record.cycle, expected);
+      if (seen != expected || record.first_any != record.cycle + expected)
+        fail($sformatf("%s: first group in c+%0d, model c+%0d, expected c+%0d", name, seen,
+                       record.first_any - record.cycle, expected));
+    endfunction
+
     task flush_latency_search();
       pattern_flush_t flushes[$];
-      int worst_any = -1;
-      int worst_uop = -1;
-      int patterns = 0;
-      int misses = 0;
-      int first;
-      bit missed;
+      string names [3] = '{"directed", "seeded", "seeded around the lost grant"};
+      int first_record;
+      string sent;
 
       error_limit = 200;
       model.report_late = 1'b0;
+      foreach (tally[f]) begin
+        tally[f].name = names[f];
+        tally[f].largest_any = -1;
+        tally[f].largest_uop = -1;
+      end
       enqueue_each(3);
       idle(4);
 
-      // directed patterns, the open cases of the design review first
-      flushes = '{pattern_entry(0, 8'b1110_1101, 8'b1010_0001), pattern_entry(4, 8'b1100_0001, 8'b1100_0001)};
-      run_pattern("cut in c+4", flushes, worst_any, worst_uop, missed);
-      patterns++;
-      misses += missed;
-      flushes = '{pattern_entry(0, 8'b1110_1101, 8'b1010_0001), pattern_entry(1, 8'b0000_0010, 8'b0000_0010),
-                  pattern_entry(2, 8'b0001_0000, 8'b0001_0000), pattern_entry(4, 8'b0000_0001, 8'b0000_0001)};
-      run_pattern("cut with three flushes", flushes, worst_any, worst_uop, missed);
-      patterns++;
-      misses += missed;
-      flushes = '{pattern_entry(0, 8'b0000_1111, 8'b0000_1111), pattern_entry(1, 8'b0001_0000, 8'b0000_0000)};
-      run_pattern("empty behind three", flushes, worst_any, worst_uop, missed);
-      patterns++;
-      misses += missed;
-      flushes = '{pattern_entry(0, 8'b0111_1111, 8'b0111_1111), pattern_entry(1, 8'b1000_0000, 8'b0000_0000)};
-      run_pattern("empty behind seven", flushes, worst_any, worst_uop, missed);
-      patterns++;
-      misses += missed;
-      flushes = '{pattern_entry(0, 8'b1111_1111, 8'b0000_0001), pattern_entry(1, 8'b1111_1110, 8'b0000_0010),
-                  pattern_entry(2, 8'b1111_1100, 8'b0000_0100)};
-      run_pattern("empty groups in three flushes", flushes, worst_any, worst_uop, missed);
-      patterns++;
-      misses += missed;
-      flushes = '{pattern_entry(0, 8'b1000_0001, 8'b1000_0001), pattern_entry(1, 8'b0100_0010, 8'b0100_0010),
-                  pattern_entry(2, 8'b0010_0100, 8'b0010_0100), pattern_entry(3, 8'b0001_1000, 8'b0001_1000),
-                  pattern_entry(4, 8'b1111_1111, 8'b1111_1111)};
-      run_pattern("cut of every thread", flushes, worst_any, worst_uop, missed);
-      patterns++;
-      misses += missed;
+      // directed cases of the lost grant of c+6, each with the cycle of its first group
+      for (int cut = 6; cut <= 7; cut++)
+        for (int others = 0; others <= 1; others++)
+          for (int uops = 1; uops >= 0; uops--)
+            lost_grant_case(cut, others, uops, others ? 14 : 9);
 
-      // The grant of c+6 goes to thread 1 because thread 0's group of c+4 was dropped at
-      // rename, and a flush of thread 1 in c+6 takes it. Thread 2 then leaves in c+9.
-      first = model.records.size();
+      // directed patterns, the open cases of the design review first
+      run_fixed(DIRECTED, "cut in c+4", '{pattern_entry(0, 8'b1110_1101, 8'b1010_0001), pattern_entry(4, 8'b1100_0001, 8'b1100_0001)});
+      run_fixed(DIRECTED, "cut with three flushes",
+                '{pattern_entry(0, 8'b1110_1101, 8'b1010_0001), pattern_entry(1, 8'b0000_0010, 8'b0000_0010),
+                  pattern_entry(2, 8'b0001_0000, 8'b0001_0000), pattern_entry(4, 8'b0000_0001, 8'b0000_0001)});
+      run_fixed(DIRECTED, "empty behind three", '{pattern_entry(0, 8'b0000_1111, 8'b0000_1111), pattern_entry(1, 8'b0001_0000, 8'b0000_0000)});
+      run_fixed(DIRECTED, "empty behind seven", '{pattern_entry(0, 8'b0111_1111, 8'b0111_1111), pattern_entry(1, 8'b1000_0000, 8'b0000_0000)});
+      run_fixed(DIRECTED, "empty groups in three flushes",
+                '{pattern_entry(0, 8'b1111_1111, 8'b0000_0001), pattern_entry(1, 8'b1111_1110, 8'b0000_0010),
+                  pattern_entry(2, 8'b1111_1100, 8'b0000_0100)});
+      run_fixed(DIRECTED, "cut of every thread",
+                '{pattern_entry(0, 8'b1000_0001, 8'b1000_0001), pattern_entry(1, 8'b0100_0010, 8'b0100_0010),
+                  pattern_entry(2, 8'b0010_0100, 8'b0010_0100), pattern_entry(3, 8'b0001_1000, 8'b0001_1000),
+                  pattern_entry(4, 8'b1111_1111, 8'b1111_1111)});
+
+      // The example of the specification: thread 0's group of c+4 is dropped at rename, the
+      // grant of c+6 goes to thread 1 and a flush of thread 1 in c+6 takes it. Thread 2 then
+      // leaves in c+9, and in c+19 with a flush of another thread in every cycle to c+12,
+      // because each new cohort goes ahead of its waiting first group.
       flushes = '{pattern_entry(0, 8'b0000_0111, 8'b0000_0111), pattern_entry(1, 8'b0000_1000, 8'b0000_1000),
                   pattern_entry(5, 8'b0000_0001, 8'b0000_0001), pattern_entry(6, 8'b0000_0010, 8'b0000_0010)};
-      run_pattern("grant of c+6 lost", flushes, worst_any, worst_uop, missed);
-      patterns++;
-      misses += missed;
-      if (!model.records[first].third_lost || model.records[first].first_any != model.records[first].cycle + 9)
-        fail($sformatf("grant of c+6 lost: flush of cycle %0d, grant lost %b, first group after %0d cycles, expected 9",
-                       model.records[first].cycle, model.records[first].third_lost,
-                       model.records[first].first_any - model.records[first].cycle));
-
-      // The lost grant followed by a flush of another thread in every cycle up to c+last.
-      // Each new cohort goes ahead of thread 2's waiting first group.
+      run_pattern(DIRECTED, "grant of c+6 lost", flushes, first_record, sent);
+      expect_first_group("grant of c+6 lost", model.records[first_record], 2, 9);
       for (int last = 7; last <= 12; last++) begin
         lost_grant_chain(last, flushes);
-        run_pattern($sformatf("grant of c+6 lost, flushes to c+%0d", last), flushes, worst_any, worst_uop, missed);
-        patterns++;
-        misses += missed;
+        run_pattern(DIRECTED, $sformatf("grant of c+6 lost, flushes to c+%0d", last), flushes, first_record, sent);
       end
+      expect_first_group("grant of c+6 lost, flushes to c+12", model.records[first_record], 2, 19);
 
-      // seeded search
       for (int i = 0; i < 320; i++) begin
         random_pattern(flushes);
-        run_pattern($sformatf("search %0d", i), flushes, worst_any, worst_uop, missed);
-        patterns++;
-        misses += missed;
+        run_fixed(SEEDED, $sformatf("search %0d", i), flushes);
       end
 
-      // seeded search around the lost grant
       for (int i = 0; i < 160; i++) begin
         lost_grant_pattern(flushes);
-        run_pattern($sformatf("lost grant %0d", i), flushes, worst_any, worst_uop, missed);
-        patterns++;
-        misses += missed;
+        run_fixed(AROUND_LOST, $sformatf("lost grant %0d", i), flushes);
       end
 
-      $display("flush latency search: %0d patterns, %0d with a flush past %0d cycles; largest found %0d cycles to a first group, %0d to a first micro-op",
-               patterns, misses, LATENCY_BOUND, worst_any, worst_uop);
+      // A bounded search finds the worst of what it tried, which is no limit of the design.
+      foreach (tally[f]) begin
+        string spread = "";
+        for (int k = 0; k < 32; k++)
+          if (tally[f].histogram[k] != 0) spread = {spread, $sformatf(" %0d:%0d", k, tally[f].histogram[k])};
+        $display("flush latency search, %s: %0d patterns, %0d with a grant of c+6 lost, %0d with a flush past %0d cycles; patterns by their slowest first group:%s",
+                 tally[f].name, tally[f].patterns, tally[f].lost_grants, tally[f].past_bound, LATENCY_BOUND, spread);
+        $display("flush latency search, %s: largest found %0d cycles to a first group, by %s",
+                 tally[f].name, tally[f].largest_any, tally[f].pattern_any);
+        $display("flush latency search, %s: largest found %0d cycles to a first micro-op, by %s",
+                 tally[f].name, tally[f].largest_uop, tally[f].pattern_uop);
+      end
       model.report_late = 1'b1;
       for (int t = 0; t < THREADS; t++) retire_all(t);
     endtask
