@@ -42,6 +42,13 @@ package dtb_bench_pkg;
     bit [7:0] uops;
   } pattern_flush_t;
 
+  // a flush of whichever thread the arbiter grants in cycle 'offset', 'delay' cycles later
+  typedef struct {
+    int offset;
+    int delay;
+    bit uops;
+  } pattern_cut_t;
+
   // results of one family of latency patterns
   typedef struct {
     string name;
@@ -1622,8 +1629,9 @@ package dtb_bench_pkg;
 
     localparam int DIRECTED = 0;
     localparam int SEEDED = 1;
-    localparam int AROUND_LOST = 2;
-    pattern_tally_t tally [3];
+    localparam int SWEEP = 2;
+    localparam int AROUND_LOST = 3;
+    pattern_tally_t tally [4];
 
     // A memory-ordering flush with micro-ops names row 0. Without them it names the youngest
     // micro-op, or an unmatched tag while rename still waits for that micro-op.
@@ -1639,14 +1647,15 @@ package dtb_bench_pkg;
       end
     endfunction
 
-    // flushes as sent, "+6 2u" for thread 2 with micro-ops in cycle +6
-    function string port_text(int offset, port_in_t port);
+    // flushes as sent, "+6 2u*" for thread 2 with micro-ops in cycle +6 after a grant
+    function string port_text(int offset, port_in_t port, bit [7:0] cut);
       string text = $sformatf(" +%0d", offset);
       for (int t = 0; t < THREADS; t++) begin
         if (!port.fl_valid[t]) continue;
         text = {text, $sformatf(" %0d", t)};
         if (model.partition[t].find(port.fl_tag[12*t +: 12]) == 0) text = {text, "u"};
         else text = {text, "e"};
+        if (cut[t]) text = {text, "*"};
       end
       return text;
     endfunction
@@ -1664,9 +1673,11 @@ package dtb_bench_pkg;
       return text;
     endfunction
 
-    // One pattern. The index of its first record and its flushes as sent are returned for
-    // the directed cases.
-    task run_pattern(int family, string name, pattern_flush_t flushes[$], output int first_record, output string sent);
+    // One pattern. A cut flushes the thread that the arbiter grants in its cycle, in that
+    // cycle or the next, as found in the model. The pattern's records and its flushes as
+    // sent are returned for the directed cases.
+    task run_pattern(int family, string name, pattern_flush_t flushes[$], pattern_cut_t cuts[$],
+                     output int first_record, output string sent);
       int start = cyc + 1;
       int last_offset = 0;
       int worst_any = -1;
@@ -1677,18 +1688,32 @@ package dtb_bench_pkg;
       first_record = model.records.size();
       sent = "";
       foreach (flushes[i]) if (flushes[i].offset > last_offset) last_offset = flushes[i].offset;
+      foreach (cuts[i]) if (cuts[i].offset + cuts[i].delay > last_offset) last_offset = cuts[i].offset + cuts[i].delay;
 
       for (int offset = 0; offset <= last_offset; offset++) begin
         port_in_t port = idle_in();
+        bit [7:0] cut = '0;
+        int foreseen = -2;
         foreach (flushes[i])
           if (flushes[i].offset == offset)
             for (int t = 0; t < THREADS; t++)
               if (flushes[i].threads[t]) pattern_flush(port, t, flushes[i].uops[t]);
+        foreach (cuts[i])
+          if (cuts[i].offset + cuts[i].delay == offset) begin
+            int target = (cuts[i].delay == 0) ? model.next_grant(cyc + 1) : model.granted_at[model.slot_of(cyc)];
+            if (cuts[i].delay == 0) foreseen = target;
+            if (target >= 0 && !port.fl_valid[target]) begin
+              pattern_flush(port, target, cuts[i].uops);
+              cut[target] = 1'b1;
+            end
+          end
         if (port.fl_valid != 0) begin
           if (sent != "") sent = {sent, ","};
-          sent = {sent, port_text(offset, port)};
+          sent = {sent, port_text(offset, port, cut)};
         end
         send(port);
+        if (foreseen > -2 && foreseen != model.granted_at[model.slot_of(cyc)])
+          fail($sformatf("%s: model granted %0d in cycle %0d, foreseen %0d", name, model.granted_at[model.slot_of(cyc)], cyc, foreseen));
       end
       wait_idle(2);
       model.check_latency(cyc);
@@ -1720,9 +1745,10 @@ package dtb_bench_pkg;
     endtask
 
     task run_fixed(int family, string name, pattern_flush_t flushes[$]);
+      pattern_cut_t cuts[$];
       int first_record;
       string sent;
-      run_pattern(family, name, flushes, first_record, sent);
+      run_pattern(family, name, flushes, cuts, first_record, sent);
     endtask
 
     function pattern_flush_t pattern_entry(int offset, bit [7:0] threads, bit [7:0] uops);
@@ -1730,6 +1756,14 @@ package dtb_bench_pkg;
       entry.offset = offset;
       entry.threads = threads;
       entry.uops = uops & threads;
+      return entry;
+    endfunction
+
+    function pattern_cut_t pattern_cut(int offset, int delay, bit uops);
+      pattern_cut_t entry;
+      entry.offset = offset;
+      entry.delay = delay;
+      entry.uops = uops;
       return entry;
     endfunction
 
@@ -1784,6 +1818,7 @@ package dtb_bench_pkg;
     // three cuts take c+9 to c+11, and thread 3 is granted in c+12.
     task lost_grant_case(int cut, bit others, bit uops, int expected);
       pattern_flush_t flushes[$];
+      pattern_cut_t cuts[$];
       bit [7:0] with_uops = uops ? 8'hFF : 8'h00;
       string name = $sformatf("lost grant, cut in c+%0d", cut);
       dtb_flush_record record;
@@ -1803,7 +1838,7 @@ package dtb_bench_pkg;
         flushes.push_back(pattern_entry(2, 8'b0010_0000, with_uops));
       end
       flushes.sort(entry) with (entry.offset);
-      run_pattern(DIRECTED, name, flushes, first_record, sent);
+      run_pattern(DIRECTED, name, flushes, cuts, first_record, sent);
 
       record = model.records[first_record];
       expect_first_group(name, record, 3, expected);
@@ -1831,9 +1866,85 @@ package dtb_bench_pkg;
                        record.first_any - record.cycle, expected));
     endfunction
 
+    // Sweep of lost grants. A flush F names four threads, taken as logical threads 0 to 3
+    // and rotated onto the real ones. Its grant of c+4 is cut in c+4, dropped by a flush in
+    // c+5, or taken by an older cohort E of two threads whose own first grant was cut. Its
+    // grant of c+5 is cut in c+5, dropped, or kept. Its grant of c+6 is cut in c+6 or
+    // dropped. More flushes over up to twelve cycles from c+1, in every cycle or every
+    // other one, name the threads outside F and E in turn, all with micro-ops or every
+    // other one without. Each combination runs on its own rotation.
+    localparam int SWEEP_MASKS = 4;
+    localparam int SWEEP_EARLY = 3;
+    localparam int SWEEP_SECOND = 3;
+    localparam int SWEEP_THIRD = 2;
+    localparam int SWEEP_MORE = 7;
+    localparam int SWEEP_SPACING = 2;
+    localparam int SWEEP_PATTERNS = SWEEP_MASKS * SWEEP_EARLY * SWEEP_SECOND * SWEEP_THIRD * SWEEP_MORE * SWEEP_SPACING;
+
+    function void sweep_pattern(int index, output pattern_flush_t flushes[$], output pattern_cut_t cuts[$]);
+      bit [3:0] masks [SWEEP_MASKS] = '{4'b1111, 4'b0000, 4'b0111, 4'b1000};
+      int more_span [SWEEP_MORE] = '{0, 3, 3, 7, 7, 12, 12};
+      int rest = index;
+      int mask = rest % SWEEP_MASKS;
+      int early;
+      int second;
+      int third;
+      int more;
+      int spacing;
+      int rotation;
+      int base;
+      int pool [$];
+      bit [7:0] members = '0;
+      bit [7:0] uops = '0;
+
+      rest /= SWEEP_MASKS;
+      early = rest % SWEEP_EARLY;
+      rest /= SWEEP_EARLY;
+      second = rest % SWEEP_SECOND;
+      rest /= SWEEP_SECOND;
+      third = rest % SWEEP_THIRD;
+      rest /= SWEEP_THIRD;
+      more = rest % SWEEP_MORE;
+      rest /= SWEEP_MORE;
+      spacing = 1 + rest;
+      rotation = (index + index / THREADS) % THREADS;
+      flushes.delete();
+      cuts.delete();
+      base = (early == 2) ? 1 : 0;
+
+      for (int i = 0; i < 4; i++) begin
+        members[(i + rotation) % THREADS] = 1'b1;
+        uops[(i + rotation) % THREADS] = masks[mask][i];
+      end
+      flushes.push_back(pattern_entry(base, members, uops));
+
+      // c+4
+      if (early == 2) begin
+        bit [7:0] older = 8'(1 << ((4 + rotation) % THREADS)) | 8'(1 << ((5 + rotation) % THREADS));
+        flushes.push_back(pattern_entry(0, older, older));
+        cuts.push_back(pattern_cut(4, 0, 1'b1));
+      end else begin
+        cuts.push_back(pattern_cut(base + 4, early, masks[mask][0]));
+      end
+
+      // c+5 and c+6
+      if (second < 2) cuts.push_back(pattern_cut(base + 5, second, masks[mask][1]));
+      cuts.push_back(pattern_cut(base + 6, third, masks[mask][2]));
+
+      // more flushes, one per cycle, threads outside F and E in turn
+      for (int i = (early == 2) ? 6 : 4; i < THREADS; i++) pool.push_back((i + rotation) % THREADS);
+      for (int i = 0; i * spacing < more_span[more]; i++) begin
+        int thread = pool[i % pool.size()];
+        bit with_uops = (more % 2 == 1) || (i % 2 == 0);
+        flushes.push_back(pattern_entry(base + 1 + i * spacing, 8'(1 << thread), with_uops ? 8'hFF : 8'h00));
+      end
+      flushes.sort(entry) with (entry.offset);
+    endfunction
+
     task flush_latency_search();
       pattern_flush_t flushes[$];
-      string names [3] = '{"directed", "seeded", "seeded around the lost grant"};
+      pattern_cut_t cuts[$];
+      string names [4] = '{"directed", "seeded", "lost-grant sweep", "seeded around the lost grant"};
       int first_record;
       string sent;
 
@@ -1874,17 +1985,22 @@ package dtb_bench_pkg;
       // because each new cohort goes ahead of its waiting first group.
       flushes = '{pattern_entry(0, 8'b0000_0111, 8'b0000_0111), pattern_entry(1, 8'b0000_1000, 8'b0000_1000),
                   pattern_entry(5, 8'b0000_0001, 8'b0000_0001), pattern_entry(6, 8'b0000_0010, 8'b0000_0010)};
-      run_pattern(DIRECTED, "grant of c+6 lost", flushes, first_record, sent);
+      run_pattern(DIRECTED, "grant of c+6 lost", flushes, cuts, first_record, sent);
       expect_first_group("grant of c+6 lost", model.records[first_record], 2, 9);
       for (int last = 7; last <= 12; last++) begin
         lost_grant_chain(last, flushes);
-        run_pattern(DIRECTED, $sformatf("grant of c+6 lost, flushes to c+%0d", last), flushes, first_record, sent);
+        run_pattern(DIRECTED, $sformatf("grant of c+6 lost, flushes to c+%0d", last), flushes, cuts, first_record, sent);
       end
       expect_first_group("grant of c+6 lost, flushes to c+12", model.records[first_record], 2, 19);
 
       for (int i = 0; i < 320; i++) begin
         random_pattern(flushes);
         run_fixed(SEEDED, $sformatf("search %0d", i), flushes);
+      end
+
+      for (int i = 0; i < SWEEP_PATTERNS; i++) begin
+        sweep_pattern(i, flushes, cuts);
+        run_pattern(SWEEP, $sformatf("sweep %0d", i), flushes, cuts, first_record, sent);
       end
 
       for (int i = 0; i < 160; i++) begin

@@ -846,14 +846,31 @@ package dtb_ref_pkg;
       return -1;
     endfunction
 
-    // replay arbiter and south register for cycle k
-    function void arbiter_step(int cycle);
+    // the replay a thread's partition holds in cycle k, a P1 that has not reached it yet included
+    function dtb_replay replay_at(int thread, int cycle);
+      dtb_replay found = current[thread];
+      foreach (activations[i])
+        if (activations[i].thread == thread && activations[i].cycle <= cycle) found = activations[i].replay;
+      return found;
+    endfunction
+
+    // The grant of cycle k depends only on earlier cycles, so the bench can ask for it
+    // before it drives the inputs of cycle k.
+    function int next_grant(int cycle);
+      bit [7:0] fresh;
+      bit [7:0] eligible;
+      bit third;
+      if (down) return -1;
+      return arbiter_choice(cycle, fresh, eligible, third);
+    endfunction
+
+    // grant of cycle k by the rules of the arbiter, with the new cohort and the eligible threads
+    function int arbiter_choice(int cycle, output bit [7:0] fresh, output bit [7:0] eligible, output bit third);
       bit [7:0] request;
       bit [7:0] more;
       bit [7:0] first_new;
       bit [7:0] stage_first;
       bit [7:0] empty;
-      bit [7:0] eligible;
       bit [7:0] granted;
       bit [7:0] second_members;
       bit [7:0] third_members;
@@ -865,33 +882,20 @@ package dtb_ref_pkg;
       int second_grant;
       int third_grant;
       int chosen = -1;
-      replay_group_t taken;
-
-      south = '{default: '0};
-      south.row = -1;
-      cohort_at[slot_of(cycle)] = '0;
-      granted_at[slot_of(cycle)] = -1;
-      eligible_at[slot_of(cycle)] = '0;
-      if (down) return;
-
-      // P1 of flushes two cycles old replaces the sequencer state
-      while (activations.size() != 0 && activations[0].cycle <= cycle) begin
-        dtb_activation started = activations.pop_front();
-        current[started.thread] = started.replay;
-      end
 
       // partition requests
       for (int t = 0; t < THREADS; t++) begin
+        dtb_replay replay = replay_at(t, cycle);
         int left = 0;
         first_new[t] = 1'b0;
         stage_first[t] = 1'b0;
         empty[t] = 1'b0;
-        if (current[t] != null) begin
-          if (cycle >= current[t].request_cycle) left = current[t].groups.size();
+        if (replay != null) begin
+          if (cycle >= replay.request_cycle) left = replay.groups.size();
           if (left >= 1) begin
-            first_new[t] = cycle == current[t].request_cycle;
-            stage_first[t] = current[t].groups[0].first;
-            empty[t] = current[t].groups[0].mask == 0;
+            first_new[t] = cycle == replay.request_cycle;
+            stage_first[t] = replay.groups[0].first;
+            empty[t] = replay.groups[0].mask == 0;
           end
         end
         request[t] = left >= 1;
@@ -927,17 +931,45 @@ package dtb_ref_pkg;
 
       // rules in order, lowest thread first within a rule
       chosen = pick_first(third_waiting, empty);
-      if (chosen >= 0) begin
-        dtb_replay replay = current[chosen];
-        if (replay.flush_id >= 0) records[replay.flush_id].third_grant = chosen;
-      end
+      third = chosen >= 0;
       if (chosen < 0) chosen = pick_first(second_waiting, empty);
       if (chosen < 0) chosen = pick_first(eligible & first_new, empty);
       if (chosen < 0) chosen = pick_first(waiting, empty);
       for (int i = 1; i <= THREADS && chosen < 0; i++)
         if (eligible[(last_granted + i) % THREADS]) chosen = (last_granted + i) % THREADS;
 
-      cohort_at[slot_of(cycle)] = eligible & first_new;
+      fresh = eligible & first_new;
+      return chosen;
+    endfunction
+
+    // replay arbiter and south register for cycle k
+    function void arbiter_step(int cycle);
+      bit [7:0] fresh;
+      bit [7:0] eligible;
+      bit third;
+      int chosen;
+      replay_group_t taken;
+
+      south = '{default: '0};
+      south.row = -1;
+      cohort_at[slot_of(cycle)] = '0;
+      granted_at[slot_of(cycle)] = -1;
+      eligible_at[slot_of(cycle)] = '0;
+      if (down) return;
+
+      // P1 of flushes two cycles old replaces the sequencer state
+      while (activations.size() != 0 && activations[0].cycle <= cycle) begin
+        dtb_activation started = activations.pop_front();
+        current[started.thread] = started.replay;
+      end
+
+      chosen = arbiter_choice(cycle, fresh, eligible, third);
+      if (third) begin
+        dtb_replay replay = current[chosen];
+        if (replay.flush_id >= 0) records[replay.flush_id].third_grant = chosen;
+      end
+
+      cohort_at[slot_of(cycle)] = fresh;
       granted_at[slot_of(cycle)] = chosen;
       eligible_at[slot_of(cycle)] = eligible;
 
