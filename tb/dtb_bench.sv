@@ -1931,7 +1931,7 @@ package dtb_bench_pkg;
       if (second < 2) cuts.push_back(pattern_cut(base + 5, second, masks[mask][1]));
       cuts.push_back(pattern_cut(base + 6, third, masks[mask][2]));
 
-      // more flushes, one per cycle, threads outside F and E in turn
+      // more flushes, threads outside F and E in turn
       for (int i = (early == 2) ? 6 : 4; i < THREADS; i++) pool.push_back((i + rotation) % THREADS);
       for (int i = 0; i * spacing < more_span[more]; i++) begin
         int thread = pool[i % pool.size()];
