@@ -733,8 +733,13 @@ again in c+5 and of thread 1 in c+6, all with micro-ops. With one more flush
 with micro-ops in each of c+2 to c+4 (threads 4, 5 and 6) and c+7 to c+12
 (threads 7, 3, 0, 4, 5 and 6), thread 2's first group, which is also the
 flush's first micro-op, leaves in c+19. The testbench counts every flush in
-its latency figures, and the largest that its latency search finds is
-LATENCY_FIGURES. These are the largest found, not limits.
+its latency figures, and the largest that its latency search (run
+``flush_latency``) finds is 20 cycles, to the first group and to the first
+micro-op: a flush of threads 2 to 5 with micro-ops whose grants go to thread 2
+in c+4 (cut in c+4), thread 3 in c+5 (dropped by a flush in c+6) and thread 4
+in c+6 (cut in c+6), with a flush of threads 6, 7, 0 and 1 in turn in every
+cycle from c+1 to c+12, sends thread 5's first group in c+20. These are the
+largest found, not limits.
 
 A design that keeps the bound must choose the group in the return cycle from
 the flushes on the port in that cycle. The DTB design plan, section "Lost
