@@ -1850,6 +1850,38 @@ package dtb_bench_pkg;
       if (!record.threads[3] || record.superseded[3]) fail({name, ": thread 3 no longer waits"});
     endtask
 
+    // A flush F in c names threads 0 to 2, thread 4 is flushed in c+2, thread 0 again in c+4
+    // and thread 1 in c+6. Thread 0's grant of c+4 is cut at the south register, and thread
+    // 1's grant of c+5 is dropped at rename, so F's cohort is not served and is granted
+    // again in its third cycle. Thread 2 goes ahead of thread 4's new first group and
+    // leaves in c+8. With empty groups in F the cycles are the same.
+    task regrant_case(bit uops);
+      pattern_flush_t flushes[$];
+      pattern_cut_t cuts[$];
+      string name = uops ? "grant of c+5 dropped, micro-ops" : "grant of c+5 dropped, empty groups";
+      dtb_flush_record record;
+      int first_record;
+      string sent;
+
+      wait_idle(4);
+      flushes = '{pattern_entry(0, 8'b0000_0111, uops ? 8'hFF : 8'h00), pattern_entry(2, 8'b0001_0000, 8'hFF),
+                  pattern_entry(4, 8'b0000_0001, 8'hFF), pattern_entry(6, 8'b0000_0010, 8'hFF)};
+      run_pattern(DIRECTED, name, flushes, cuts, first_record, sent);
+
+      record = model.records[first_record];
+      expect_first_group(name, record, 2, 8);
+      if (uops && record.first_nonempty != record.first_any)
+        fail($sformatf("%s: first micro-op in c+%0d, expected with the first group", name, record.first_nonempty - record.cycle));
+      if (!uops && record.nonempty != 0) fail({name, ": a first group with micro-ops"});
+      if (record.third_grant != 2 || record.third_lost)
+        fail($sformatf("%s: grant of c+6 to thread %0d, lost %b, expected thread 2 kept", name, record.third_grant, record.third_lost));
+
+      // the two earlier grants as seen on rpl_
+      expect_no_group(record.cycle + 1, record.cycle + 7, 0, name);
+      if (groups_of(1, record.cycle + 7, record.cycle + 7) != 1)
+        fail({name, ": no dropped group of thread 1 in c+7"});
+    endtask
+
     // The model's first group and the design's first group of the waiting thread on rpl_
     // must both leave in c+expected.
     function void expect_first_group(string name, dtb_flush_record record, int thread, int expected);
@@ -1963,6 +1995,10 @@ package dtb_bench_pkg;
         for (int others = 0; others <= 1; others++)
           for (int uops = 1; uops >= 0; uops--)
             lost_grant_case(cut, others, uops, others ? 14 : 9);
+
+      // the cohort granted again in its third cycle after two lost grants
+      regrant_case(1'b1);
+      regrant_case(1'b0);
 
       // directed patterns, the open cases of the design review first
       run_fixed(DIRECTED, "cut in c+4", '{pattern_entry(0, 8'b1110_1101, 8'b1010_0001), pattern_entry(4, 8'b1100_0001, 8'b1100_0001)});
