@@ -200,11 +200,13 @@ runs of the testbench (``+test=NAME``), and the random run uses seeds 1 to 4.
        could meet it.
      - ``+test=replay_cases`` (a first group cut by a flush of its thread in
        c+4) and ``+test=flush_latency`` (the flush latency search: flushes in
-       every cycle with cut grants and groups dropped at rename, the bound of
-       eight cycles checked for every flush). The search finds first groups and first micro-ops
-       after at most 8 cycles, and its directed pattern with a lost grant of c+6
-       leaves in c+9 as the exception allows. The protocol model checks the
-       bound for two threads, and for three threads with reduced traffic.
+       every cycle with cut grants and groups dropped at rename, every flush
+       counted). Its directed pattern with a lost grant of c+6 leaves in c+9,
+       and the search's largest, 20 cycles, comes from a pattern with a lost grant
+       of c+6 (case 20).
+       The protocol model checks the bound with no exception for two threads,
+       and for three threads with reduced traffic; the lost grant of c+6
+       needs four threads at least, beyond the model.
    * - 19
      - A flush names only threads whose first groups are empty while first
        groups of earlier flushes still wait in their stage registers. Waiting
@@ -217,8 +219,8 @@ runs of the testbench (``+test=NAME``), and the random run uses seeds 1 to 4.
        which goes ahead of younger cohorts and of waiting first groups, so its
        empty group leaves by c+8 under the same exception as case 18.
      - ``+test=flush_latency`` (an empty-only flush between flushes with
-       micro-ops in every cycle, in the flush latency search). Every run of
-       the list now gives at most 8 cycles to a first group.
+       micro-ops in every cycle, in the flush latency search). The runs other
+       than ``flush_latency`` give at most 7 cycles to a first group.
    * - 20
      - A flush in c names threads 0, 1 and 2 with micro-ops, a flush in c+1
        names thread 3, thread 0 is flushed again in c+5 and thread 1, granted
