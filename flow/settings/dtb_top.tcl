@@ -187,9 +187,10 @@ set partition_clock_buffer BUFx12f_ASAP7_75t_SL
 # extracted wires of the routed top (stage 5_hold): the estimates after the tree and at global
 # route put the registers 50 to 60 ps apart from where routing puts them, and unevenly so, and
 # repair against them added 4,951 hold buffers, 3,136 of them at the decode register's inputs.
-# Hold is aimed 12 ps past zero: on the extracted wires the flow's last hold slack at the fast
-# corner equalled sign-off's (10.9 ps both), and the top needs 10.
-set hold_margin 12
+# Hold is aimed 15 ps past zero. The top needs 10 at sign-off, whose reading of the inputs' hold
+# paths came 3.0 ps under the flow's (fl_slot[9], 9.2 against 12.2 ps), and the cells that the
+# repair adds are routed after it.
+set hold_margin 15
 set hold_repair routed
 set routed_stage 5_hold
 # The two largest delay cells, which the libraries' list keeps from every other repair, serve the
@@ -197,6 +198,10 @@ set routed_stage 5_hold
 # smaller two and the plain buffers as well, the repair took those for nine cells in ten and
 # added 3,057 of them; with these two alone it added 1,617.
 set hold_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The routed hold repair keeps the setup slack that the top is to have at sign-off, 105 ps at SS,
+# and the 8.4 ps by which sign-off read the top's worst setup path under the flow (fl_valid[4],
+# 140.2 against 148.6 ps).
+set hold_setup_margin 113
 
 # global route
 # The partition's adjustments left 110 tracks of overflow on M2 and M4 in the bands, one or two
