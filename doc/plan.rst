@@ -714,6 +714,14 @@ M8 straps of its rail under it. In the bands an M6 pair runs in the first rows
 next to the partitions. The partition pitch of 60.048 um is six M7 pitches and
 three M9 pitches, so every placement sees the same grid.
 
+Each M5 strap drops a stack of vias to every rail that it crosses, and the
+stack's M4 pads take the M4 tracks beside the strap. In the 15 um of each band
+next to the partitions, where global route packs the bands' horizontal wires,
+that column of pads is where the route overflowed (run 013). The M6 pair feeds
+the straps there, so in those rows each rail keeps the stack of every other
+strap column of its net, alternating from row to row. Every strap column then
+keeps half its pads, and every rail is still fed every 20 um (run 017).
+
 The block is fed from the core's grid above it through pads of 16 um on a
 40 um grid for each rail. Each feed is the set of M9 strap segments under its
 pad, which is how the IR analysis applies it and how the DTB integration notes
@@ -858,6 +866,41 @@ retirement registers, 28 on scan links of which 4 into the counters, 532 at the
 replay outputs and return registers, 8 in the stall unit, 6 others) and 26,711
 cells of the top's own (run 014).
 
+Most of those cells padded ends that already met the margin. The repair by
+default keeps a reserve: it pads every end whose hold slack at FF is under
+about 40 ps, 28 ps past the margin, and in run 014 only 78 ends were under the
+margin. Before the repair the replay outputs had 15.6 to 37.6 ps of hold at FF
+and 52.9 to 97.7 ps at SS, against a minimum output delay of zero. The south
+register is clocked within 3.4 ps of the registers' mean arrival at both
+corners. On the tightest output (``rpl_uop[116]`` at FF) the reference
+register's late clock came 35.4 ps after the south register's early one, and
+the clock-to-output time and the output inverter (55.0 ps) covered that, the
+8 ps of uncertainty and 15.6 ps more. So no output needed a cell, and each of
+the 532 came from the reserve. The decode register inputs also have a minimum
+delay of zero, and only their port buffer and wire (20 to 40 ps at FF) stand
+against the same spread. The decode registers were clocked up to 7.4 ps after
+the mean at FF (229.6 against 222.2 ps), so 16 of their 552 ends fell under
+12 ps, ``dec_mask`` worst at -14.7 ps, since its port buffer is a plain one.
+The other 517 cells came from the reserve. The decode class follows that
+offset from layout to layout: on the layout of run 017 the decode registers
+come up to 13.3 ps after the mean and 441 of them need a cell at 15 ps.
+Clocking them earlier would remove the class at its cause, but it would take
+them further ahead of the partitions, whose early bound has the least room of
+all (see `Partition port budgets`_).
+
+The routed repair therefore pads only the ends under its margin
+(``-hold_missed_only``). Since the repair then aims at the margin itself, the
+margin carries what sign-off reads under the flow: on the inputs' hold paths
+sign-off came 3.0 ps lower (``fl_slot[9]``, 9.2 against 12.2 ps), so the margin
+is 15 ps for the top's 10. The repair keeps 113 ps of setup slack, the top's
+goal of 105 ps at sign-off and the 8.4 ps by which sign-off read the top's worst
+setup path under the flow (``fl_valid[4]``, 140.2 against 148.6 ps). The input
+ports' own nets are left alone, so a cell goes after the port buffer, on the
+branch to the register that needs it, and never delays the port's other loads,
+as ``hold9256`` did on the worst path of run 014. The stage writes each new
+cell with the ends that it pads and the hold path that forced it to
+``reports/5_hold.cells.txt``. Run 017 has the counts by class.
+
 Resets
 ------
 
@@ -965,6 +1008,15 @@ took up the whole limit and built a tree of 17 levels whose registers' mean came
 130 ps later, and flat timing found top registers up to 27 ps after a
 partition's registers. At 55 ps, the span of both bounds, it found them up to
 46 ps before. At 30 ps both bounds held (run 014).
+
+Both bounds hold, but with little room: 1 to 2 ps to the early bound at SS in
+runs 014 and 017. The top registers that exchange data with one partition span
+21 to 33 ps at SS by themselves, from the flush unit's retirement flags, which
+the tree clocks early, to the stall unit's occupancy registers, so a partition
+has a window of only 2 to 14 ps at SS for 10 ps of room to both bounds, and its
+window at FF does not follow from a buffer's delay. Run 017 tried four ways of
+placing each partition's clock in its window, at the tree and on the routed
+wires, and none left more room at every placement, so the tree stays as it is.
 
 .. list-table:: Partition port budgets (ps) and the flat timing that set them
    :header-rows: 1
