@@ -333,6 +333,16 @@ compare.
      - not recorded
      - not measured
      - 61,871 (placed), 48%
+   * - 017
+     - 825b1b7
+     - ``dtb_top``
+     - routed, sign-off's slack, ir and clocks checks alone
+     - +161.5 (sign-off, SS)
+     - 0
+     - +13.2 (FF)
+     - 1 (M2)
+     - 0 (router)
+     - 26,075 cells of its own after routing
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -382,6 +392,10 @@ The records are:
 * ``016_replay_choice_trials.rst``: three designs that choose the replayed
   group in the return cycle, their placement paths and failing cases, and why
   the arbiter of 1.1 stays.
+* ``017_top_margins.rst``: the top's routed hold repair padding only the ends
+  under its margin, the hold cells by class and their causes, the trials of
+  placing the partitions' clocks against the bound between the levels, and
+  the M5 via stacks thinned in the band rows next to the partitions.
 
 Other runs
 ----------
