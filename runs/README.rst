@@ -343,6 +343,17 @@ compare.
      - 1 (M2)
      - 0 (router)
      - 26,075 cells of its own after routing
+   * - 018
+     - 08ea56e
+     - both levels, frozen and changed
+     - routed, whole sign-off: partitions SIGNOFF PASS, top SIGNOFF OPEN
+       (latency goals); flat timing and the hand-off SDC check fail
+     - partition +100.8, top +161.5 (sign-off, SS)
+     - 0
+     - partition +12.1, top +13.2 (FF)
+     - top 1 (M2), partition 1 (M4)
+     - 0
+     - top 3,428.6 (cells)
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -396,6 +407,9 @@ The records are:
   under its margin, the hold cells by class and their causes, the trials of
   placing the partitions' clocks against the bound between the levels, and
   the M5 via stacks thinned in the band rows next to the partitions.
+* ``018_whole_signoff_1_2.rst``: the whole sign-off of the candidate for 1.2,
+  with the latency goals open, the skew between the levels 0.6 ps over its
+  early bound and the top's hand-off hold at FF 1.3 ps from sign-off's.
 
 Other runs
 ----------
