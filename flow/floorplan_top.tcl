@@ -283,48 +283,4 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 pdngen
 
-# Via stacks in the packed rows
-# In the band rows next to the partitions the M5 straps drop a stack to every rail, and its M4
-# pads take the M4 tracks at each strap column, where global route packs the bands' wires. The
-# M6 pair in those rows feeds the straps, so each rail there keeps the stack of every other strap
-# column of its net, alternating from row to row. Every strap column then loses half its pads, and
-# every rail is still fed every 20 um.
-set stack_vias {VIA23_1_3_36_36 VIA34_1_2_58_52 VIA45_1_2_58_58}
-set packed_depth [expr {round($packed_rows_depth * $dbu)}]
-set row_west [expr {round($partition_x * $dbu)}]
-set row_east [expr {round(($partition_x + ($partition_count - 1) * $partition_pitch + $partition_width) * $dbu)}]
-set south_edge [expr {round($partition_y * $dbu)}]
-set north_edge [expr {round(($partition_y + $partition_height) * $dbu)}]
-set strap_pitch [expr {round([dict get $m5_strap pitch] * $dbu)}]
-set removed 0
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia]} {
-                set via [$box getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$box getBlockVia]
-                }
-                if {[$via getName] ni $stack_vias} {
-                    continue
-                }
-            } elseif {[[$box getTechLayer] getName] ne "M3" || [$box getDX] > 200 || [$box getDY] > 200} {
-                continue
-            }
-            set x [$box xCenter]
-            set y [$box yCenter]
-            set south [expr {$y < $south_edge && $y > $south_edge - $packed_depth}]
-            set north [expr {$y > $north_edge && $y < $north_edge + $packed_depth}]
-            if {$x < $row_west || $x > $row_east || !($south || $north)} {
-                continue
-            }
-            if {($x / $strap_pitch + $y / $row_step) % 2} {
-                odb::dbSBox_destroy $box
-                incr removed
-            }
-        }
-    }
-}
-puts "power: $removed vias and M3 pads of the M5 stacks taken out of the packed rows"
-
 save_stage 2_floorplan 1

@@ -133,9 +133,6 @@ set m9_strap {width 2.0 spacing 8.008 pitch 20.016}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
-# Depth of the band rows next to the partitions where global route packs the bands' wires, and
-# where each rail keeps the M5 stack of every other strap column
-set packed_rows_depth 15.0
 
 # routing
 set signal_layers M2-M7
