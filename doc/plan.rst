@@ -717,10 +717,12 @@ three M9 pitches, so every placement sees the same grid.
 Each M5 strap drops a stack of vias to every rail that it crosses, and the
 stack's M4 pads take the M4 tracks beside the strap. In the 15 um of each band
 next to the partitions, where global route packs the bands' horizontal wires,
-that column of pads is where the route overflowed (run 013). The M6 pair feeds
-the straps there, so in those rows each rail keeps the stack of every other
-strap column of its net, alternating from row to row. Every strap column then
-keeps half its pads, and every rail is still fed every 20 um (run 017).
+that column of pads is where the route overflowed (run 013). Keeping only
+every other stack of each rail in those rows, where the M6 pair also feeds the
+straps, took the overflow from 4 tracks to 1 (run 017). It also moved the
+placement and with it the tree, and flat timing then found the top's registers
+0.6 ps past the early bound between the levels against partitions 6 and 7
+(run 018). The grid keeps every stack, and the 4 tracks stay open.
 
 The block is fed from the core's grid above it through pads of 16 um on a
 40 um grid for each rail. Each feed is the set of M9 strap segments under its
@@ -883,7 +885,7 @@ the mean at FF (229.6 against 222.2 ps), so 16 of their 552 ends fell under
 12 ps, ``dec_mask`` worst at -14.7 ps, since its port buffer is a plain one.
 The other 517 cells came from the reserve. The decode class follows that
 offset from layout to layout: on the layout of run 017 the decode registers
-come up to 13.3 ps after the mean and 441 of them need a cell at 15 ps.
+came up to 13.3 ps after the mean and 441 of them needed a cell at 15 ps.
 Clocking them earlier would remove the class at its cause, but it would take
 them further ahead of the partitions, whose early bound has the least room of
 all (see `Partition port budgets`_).
@@ -1009,8 +1011,9 @@ took up the whole limit and built a tree of 17 levels whose registers' mean came
 partition's registers. At 55 ps, the span of both bounds, it found them up to
 46 ps before. At 30 ps both bounds held (run 014).
 
-Both bounds hold, but with little room: 1 to 2 ps to the early bound at SS in
-runs 014 and 017. The top registers that exchange data with one partition span
+Both bounds hold with little room on the layout of run 014, which the top keeps:
+1.6 ps to the early bound at SS. On the layout of run 017 it was 1.3 ps with
+the flow's extraction and -0.6 ps with sign-off's (run 018). The top registers that exchange data with one partition span
 21 to 33 ps at SS by themselves, from the flush unit's retirement flags, which
 the tree clocks early, to the stall unit's occupancy registers, so a partition
 has a window of only 2 to 14 ps at SS for 10 ps of room to both bounds, and its
