@@ -104,7 +104,8 @@ by port group and clock passes at SS in both modes at both levels (54, 56, 77
 and 81 figures within 0.000 ps), and its three failing cases fail as they
 must.
 
-Both stay in ``signoff/pending`` (``level-skew`` and ``handoff-ff-hold``).
+The grid change was then taken back (``108645f``), which gave the placement
+and tree of run 014 again, and run 019 passed both steps.
 
 Other own steps
 ---------------

@@ -354,6 +354,17 @@ compare.
      - top 1 (M2), partition 1 (M4)
      - 0
      - top 3,428.6 (cells)
+   * - 019
+     - 108645f
+     - both levels, frozen and changed, the top's grid as in 1.1
+     - routed, whole sign-off: partitions SIGNOFF PASS, top SIGNOFF OPEN
+       (latency goals); every own step passes
+     - partition +100.8, top +140.4 (sign-off, SS)
+     - 0
+     - partition +12.1, top +12.9 (FF)
+     - top 4 (M4), partition 1 (M4)
+     - 0
+     - top 3,271.8 (cells)
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -410,6 +421,9 @@ The records are:
 * ``018_whole_signoff_1_2.rst``: the whole sign-off of the candidate for 1.2,
   with the latency goals open, the skew between the levels 0.6 ps over its
   early bound and the top's hand-off hold at FF 1.3 ps from sign-off's.
+* ``019_whole_signoff_1_2.rst``: the whole sign-off of the candidate for 1.2
+  with the top's grid of 1.1, every step passing and the top open on its
+  latency goals alone; ``runs/signoff.csv`` comes from it.
 
 Other runs
 ----------
