@@ -96,7 +96,7 @@ surrounds each SRAM column inside the partitions.
      - M4 and M6
      - 2.7 to 179.0 um from the south edge, about 1.1 um apart
 
-Pins are 0.3 um long and alternate between the two layers of their edge. The
+The table is ``make pin-spans`` of run 018, whose pins run 019 keeps. Pins are 0.3 um long and alternate between the two layers of their edge. The
 decoder must reach the north pins and rename the south pins in the middle of the
 strip, where the decode and return registers stand.
 
@@ -129,23 +129,23 @@ before and 7.0 ps after at SS, and 28.5 ps before and 8.1 ps after at FF.
    * - ``dtb_thread`` ``core_clk`` pin to its registers, in its views
      - 172.7
      - 112.9
-     - views of the changed partition, ideal pin, run 014
+     - views of the changed partition, ideal pin, runs 014 and 018 (recorded in 018)
    * - ``dtb_top`` ``core_clk`` port to the partitions' clock pins
      - 174.1 to 193.4
      - 113.1 to 128.7
-     - flow, run 014
+     - flow, runs 014 and 019 (recorded in 019 for the partitions' pins and registers)
    * - ``dtb_top`` ``core_clk`` port to the partitions' registers
      - 359.9 (348.8 to 368.4)
      - 235.7 (227.3 to 243.2)
-     - flow, run 014
+     - flow, runs 014 and 019
    * - ``dtb_top`` ``core_clk`` port to its own registers
      - 337.4
      - 222.2
-     - flow, run 014
+     - flow, runs 014 and 019
    * - ``dtb_top`` ``fab_clk`` port to its registers
      - 170.0
      - 102.9
-     - flow, run 014
+     - flow, runs 014 and 019
 
 Constraints
 -----------
