@@ -365,6 +365,16 @@ compare.
      - top 4 (M4), partition 1 (M4)
      - 0
      - top 3,271.8 (cells)
+   * - 020
+     - 0cdd3a1 with ``020_partition_clock_tree/design.patch``
+     - ``dtb_top``
+     - routed, flat timing with the flow's extraction; no sign-off check
+     - +76.9 (flat timing, SS)
+     - not recorded
+     - +12.9 (flat timing, FF)
+     - 1
+     - 0 (router)
+     - not recorded
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -424,6 +434,10 @@ The records are:
 * ``019_whole_signoff_1_2.rst``: the whole sign-off of the candidate for 1.2
   with the top's grid of 1.1, every step passing and the top open on its
   latency goals alone; ``runs/signoff.csv`` comes from it.
+* ``020_partition_clock_tree.rst``: a clock tree of the partitions' own with
+  their last two buffers' threshold voltages chosen at the routed stage, which
+  took the least room to the bounds between the levels from 1.3 to 9.8 ps but
+  cost setup and the output budgets of the replay requests; not taken.
 
 Other runs
 ----------
