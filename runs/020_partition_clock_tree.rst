@@ -95,6 +95,14 @@ Trials
      - Least room 9.8 ps (``u_thread_7``, FF, late) and 10.3 ps at SS
        (``u_thread_5``, early). Flat timing failed on setup and on a budget,
        below.
+   * - 9
+     - The builder at 30 ps with the partitions' buffers as its sinks, as in
+       run 019, then the buffers moved to their own tree and the builder's
+       buffers left without loads removed; no chain
+     - The top's tree as in run 019 (registers' mean 338.7 ps against
+       337.3 ps, flow, SS), 517 to 599 hold cells, but the partitions came
+       too late for the early bound even with the fastest trims: 7.8 to
+       14.6 ps of room by the flow's figures. Flat timing was not run.
 
 The routed stage's choice in trial 8, flow figures::
 
