@@ -1,6 +1,193 @@
 DTB release notes
 =================
 
+Version 1.2
+-----------
+
+Version 1.2 is commit ``1038033``. Its release run (run 021) built it from a
+clean clone with an empty build folder and ran ``make signoff
+SIGNOFF_RELEASE=1`` once. ``runs/signoff.csv`` comes from run 019, a ``make
+signoff SIGNOFF_RECORD=1`` of ``108645f``; the commits from there to
+``1038033`` add records and documents and change none of the build's inputs.
+The notes, records and README after ``1038033`` change none of them either.
+
+Version 1.2 does not meet the latency requirement: a memory-ordering flush whose
+grant in its sixth cycle is lost to a flush of the granted thread in that cycle
+or the next sends its first group after 8 cycles, and the design has no bound
+for such a flush. The top's sign-off shows this as its two latency goals, open
+at 20 cycles against 8, and the rest of the sign-off passes.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+* No change to the RTL. The one functional change planned for 1.2 was to
+  choose the replayed group in the return cycle, from the flushes on the port
+  in that cycle, so that a lost grant of c+6 costs no cycle. Three designs were
+  placed (run 016; DTB design plan, section "Lost grants"). The one that keeps
+  the bound misses setup at placement by 298.2 ps, and the two that close
+  timing (down to +24.1 ps) miss the bound, each with its failing case. The
+  arbiter of 1.1 therefore stays, and so does the partition.
+* The locked limits of the top bound the largest latency of every bench run
+  (``bench_max_flush_to_replay_cycles`` and
+  ``bench_max_flush_to_first_uop_cycles`` at 8). The testbench now counts every
+  flush in its latency figures, has directed runs of the lost grants (in c+6
+  and c+7, alone and with other cohorts waiting, with and without micro-ops)
+  with assertions on the cycle of the first group, and sweeps 1,008 lost-grant
+  patterns. The largest latency found is 20 cycles, a search result and not a
+  bound (DTB interface specification, section "Latency bound").
+* The design review of the replay choice is cases 20 to 26 of the design
+  review table, each with its fix and the test or run that covers it.
+* The top's routed hold repair pads only the ends under its margin, keeps
+  113 ps of setup, and leaves the input ports' own nets alone, so that a cell
+  goes on the branch to the register that needs it. Setup at SS went from
+  +89.9 to +140.4 ps and the hold cells from 1,260 to 320, with hold at FF at
+  +12.9 ps (runs 017, 019 and 021). ``reports/5_hold.cells.txt`` gives each
+  cell with the hold paths that forced it.
+* The hand-off SDC check compares every port group and clock pair at SS, with
+  failing and unconstrained endpoint counts, and has failing cases for a lost
+  AHB-Lite budget and a lost shift-mode exception beside the lost partition
+  budget (run 019).
+* The build reports the lockup latch's shift timing (``make
+  lockup-report-dtb_top``) and the pins by edge (``make pin-spans``), each with
+  a failing case. The SRAM pitch is computed from its LEF.
+* The integrator's test program must pulse ``core_clk`` and ``fab_clk`` in
+  separate capture cycles, which the top's shift-mode hold exception rests on;
+  the DTB hand-off notes list it.
+
+Two layout changes were tried and not taken: thinning the top's M5 via stacks
+next to the partitions cut the global route overflow to 1 track but moved the
+tree past the skew bound between the levels (runs 017 and 018), and a clock tree
+of the partitions' own took the least room to that bound from 1.3 to 9.8 ps but
+cost setup and the output budget of the replay requests (run 020).
+
+Version 1.1 stays buildable from its commit: ``git checkout f93d8a5`` in a
+clean clone, then ``make signoff SIGNOFF_RELEASE=1`` with an empty build
+folder, as run 015 did. Its copy of the top's limits predates the two latency
+goals, so against the current locked limits its lock check fails (``signoff
+lock`` at ``f93d8a5``); its whole sign-off was not run again.
+
+Signed off
+~~~~~~~~~~
+
+.. list-table:: Whole sign-off runs of the release (run 021)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Verdict
+   * - ``dtb_thread``
+     - SIGNOFF PASS, 29 checks passed
+   * - ``dtb_thread.eco``, the changed partition
+     - SIGNOFF PASS, 30 checks passed with ``[frozen]``
+   * - ``dtb_top``
+     - SIGNOFF FAIL on ``goals`` alone (``bench_max_flush_to_replay_cycles``
+       and ``bench_max_flush_to_first_uop_cycles`` 20, at most 8), 29 checks
+       passed, ``levels`` on the partition run included
+   * - ``dtb_top.eco``, the top with the changed partitions
+     - the same as ``dtb_top``
+
+The release bars allow nothing open, so the two goals that ``signoff/pending``
+lists fail the top's runs there; without the release bars the same runs read
+SIGNOFF OPEN (run 019). The whole run took 4,147 s, and every other step
+passed: the scan shift through all 34 chains and the known outputs after reset
+on the frozen and the changed netlists, the collision test (failing on the
+frozen partition, passing on the changed one), flat timing across both levels
+with its failing case, the hand-off SDC check with its three failing cases,
+the scan enable, lockup latch and pin reports with their cases, the targets,
+and the equivalence proofs of the placed netlists. The layouts came out the
+same as in run 019, byte for byte, and the record check passed in all four
+runs.
+
+Targets
+~~~~~~~
+
+.. list-table:: Targets against the figures of version 1.2
+   :header-rows: 1
+   :widths: 26 22 38 14
+
+   * - Target
+     - Required
+     - Measured
+     - Run
+   * - Core clock, setup at SS
+     - 1.25 ns
+     - partition +100.8 ps (changed +100.6), top +140.4 ps
+     - 021
+   * - Hold at FF
+     - met
+     - partition +12.1 ps (changed +12.1), top +12.9 ps
+     - 021
+   * - Fabric clock
+     - 2.5 ns
+     - met
+     - 021
+   * - Flush compare reserve for the late change
+     - at least 100 ps
+     - +134.5 ps at SS, +134.4 ps with the change (flow reports); the
+       partition is unchanged since
+     - 014
+   * - Enqueue and replay rate
+     - 4.0 micro-ops per cycle
+     - 4.000 each (3.974 after a mid-group flush)
+     - 021, bench workload
+   * - Flush to first replayed group
+     - at most 8 cycles
+     - 6 at the workload; missed after a lost grant of c+6, with no bound, 20
+       cycles the largest found
+     - 021, bench
+   * - Partition utilization
+     - 53%
+     - 51.3%, the core sized for 53% (DTB design plan, section "Frozen
+       outlines")
+     - 014, partition unchanged since
+   * - Strip outline, channels
+     - 4:1, at most 10 um
+     - 726.84 x 181.71 um, 2.808 um
+     - frozen outlines
+   * - SLVT share
+     - at most 32% per level
+     - 9.19% partition (changed 9.17%), 5.52% top
+     - 021, make check-targets
+   * - Static IR drop
+     - 3% per rail (2.2% top, 0.8% partition)
+     - partition 0.68% VDD, 0.67% VSS; top 1.38%, 1.27%; both levels 2.065%,
+       1.944%
+     - 021
+   * - Flat timing across both levels
+     - met, budgets and the skew bound held in all eight placements
+     - setup +120.3 ps at SS, hold +12.9 ps at FF; least budget margins 93.3
+       and 7.7 ps; skew at most 38.7 ps before and 8.1 ps after
+     - 021
+   * - Size
+     - about 22,000 cells per partition and 15,000 top
+     - 8,805 per partition, 19,550 top own at synthesis (89,990 in all)
+     - 021
+   * - Global route overflow
+     - none
+     - top 4 tracks, partition 1 (open)
+     - 019, 021
+
+Open
+~~~~
+
+* The latency requirement, as above. It stands in ``signoff/pending`` as the
+  top's two goals.
+* The skew between the levels keeps 1.3 ps to its early bound at SS and 6.9 ps
+  to its late bound at FF, where 10 ps was sought (runs 017, 020 and 021).
+* Global route leaves 4 single M4 tracks of overflow at the top and 1 in the
+  partition, which detailed routing clears; it stands in ``signoff/pending`` as
+  ``grt-overflow``.
+* 205 hold cells pad the decode register inputs, which are clocked late against
+  the reference register (runs 017 and 021).
+* The north and south pin spans of 110 um are set in the top's settings, not
+  computed.
+* The SRAM write clock inverted is a partition mutant that no bench catches
+  (run 014). At a release two reset mutants of the partition also survive,
+  since a release counts the level's own bench alone.
+* Flat timing's timer does not time the lockup latch's link in shift mode; the
+  flow's timer does (``make lockup-report-dtb_top``), and sign-off finds no
+  unconstrained endpoint in shift mode.
+
 Version 1.1
 -----------
 

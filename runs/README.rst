@@ -375,6 +375,17 @@ compare.
      - 1
      - 0 (router)
      - not recorded
+   * - 021
+     - 1038033
+     - both levels, frozen and changed
+     - routed, release run: partitions SIGNOFF PASS, top SIGNOFF FAIL on its
+       latency goals alone; every own step passes
+     - partition +100.8, top +140.4 (sign-off, SS)
+     - 0
+     - partition +12.1, top +12.9 (FF)
+     - top 4 (M4), partition 1 (M4)
+     - 0
+     - top 3,271.8 (cells)
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -438,6 +449,9 @@ The records are:
   their last two buffers' threshold voltages chosen at the routed stage, which
   took the least room to the bounds between the levels from 1.3 to 9.8 ps but
   cost setup and the output budgets of the replay requests; not taken.
+* ``021_release_1_2.rst``: the release run of version 1.2, the same layouts
+  and figures as run 019, the top failing the release bars on its latency
+  goals alone.
 
 Other runs
 ----------
