@@ -450,6 +450,13 @@ The row of partitions is centred, so that the decode register at the north
 middle and the south register at the south middle are equally far from both
 ends of the row.
 
+The north and south ports stand in a span centred on the strip, over the
+decode register and the south register. Each register is placed eight rows
+deep in the order of its ports, so two neighbours in a row are eight ports
+apart and must clear the 1.35 um scan flop. At 0.2 um a port they are 1.6 um
+apart. Each span is its edge's port count at that step, rounded up to whole
+10 um: the 543 north ports and the 536 south ports both get 110 um.
+
 Frozen outlines
 ~~~~~~~~~~~~~~~
 

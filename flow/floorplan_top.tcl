@@ -40,10 +40,10 @@ set middle [expr {$die_width / 2}]
 
 # pins
 foreach edge {north south} {
-    set span [set pin_span_$edge]
     set names [expand_ports [set pins_$edge]]
+    set span [expr {ceil([llength $names] * $port_step / $pin_span_round) * $pin_span_round}]
     set step [place_edge_pins $edge $names [expr {$middle - $span / 2}] [expr {$middle + $span / 2}] $pin_layers_vertical]
-    puts [format "pins: %d on the %s edge, %.3f um apart" [llength $names] $edge $step]
+    puts [format "pins: %d on the %s edge, %.3f um apart in a span of %.3f um" [llength $names] $edge $step $span]
 }
 foreach edge {west east} {
     set names [expand_ports [set pins_$edge]]

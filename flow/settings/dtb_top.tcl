@@ -86,8 +86,11 @@ set span_end_depth 6.0
 set pin_layers_vertical {M3 M5}
 set pin_layers_horizontal {M4 M6}
 set pin_length 0.3
-set pin_span_north 110.0
-set pin_span_south 110.0
+# The north and south ports stand about port_step apart over their registers, which are eight
+# rows deep, so that neighbours in a row (1.6 um apart) clear the 1.35 um scan flop. Each span is
+# its edge's port count at that step, rounded up to whole 10 um: 110 um for 543 and 536 ports.
+set port_step 0.2
+set pin_span_round 10.0
 set pins_north {
     dec_uop[0:255]
     dec_valid dec_thread dec_mask dec_tag core_clk core_rst_n dec_ready dec_stall
