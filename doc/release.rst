@@ -180,7 +180,8 @@ Open
 * 205 hold cells pad the decode register inputs, which are clocked late against
   the reference register (runs 017 and 021).
 * The north and south pin spans of 110 um are set in the top's settings, not
-  computed.
+  computed. The commit after the release that computes them (``22450ad``) gives
+  the same layouts.
 * The SRAM write clock inverted is a partition mutant that no bench catches
   (run 014). At a release two reset mutants of the partition also survive,
   since a release counts the level's own bench alone.

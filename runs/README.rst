@@ -479,3 +479,9 @@ Other runs
      - f09b348
      - Equal, in 5 s, with ``scan_en`` held at 0 and the SRAMs compared at
        their pins. This entry covers the partition only.
+   * - The top and the late change rebuilt from the build of run 021 with the
+       pin spans computed from the port counts (``make final-dtb_top eco``)
+     - 22450ad
+     - The top's floorplan, final DEF and GDS, the changed partition's final
+       DEF and the changed top's GDS equal run 021's byte for byte; both
+       spans come to 110 um.

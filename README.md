@@ -23,7 +23,9 @@ partition runs are SIGNOFF PASS. Both top runs fail the release bars on their tw
 alone, which `signoff/pending` lists, and read SIGNOFF OPEN without those bars (run 019). Every own
 check passed. `runs/signoff.csv` comes from run 019 (`runs/019_whole_signoff_1_2.rst`) at
 `108645f`, whose build inputs `1038033` keeps, and run 021 gave the same layouts byte for byte. The
-commits after `1038033` add records and documents only. The design is not signed off, since the
+commits after `1038033` add records and documents, and `22450ad`, which computes the north and
+south pin spans from the port counts (110 um, as they were typed in 1.2); rebuilt at `22450ad`, the
+top, the changed partition and the changed top came out byte for byte as in run 021. The design is not signed off, since the
 latency requirement is missed. Version 1.1 is commit `f93d8a5` (release run
 `runs/015_release_1_1.rst`).
 
@@ -81,8 +83,6 @@ Open and known limits:
 - Flat timing's timer leaves the lockup latch's paths unconstrained in shift mode; the flow's
   timer times them (+83.0 ps of hold into the latch at FF, run 021), and the top's sign-off finds
   no unconstrained endpoint in shift mode.
-- The north and south pin spans (110 um) are set in the top's settings, not computed; wider spans
-  overflowed more (run 017).
 - The static IR drop rests on a feed model: pads of 16 um on a 40 um grid over every other M9
   strap of each rail. It is an integration assumption until the core's pad grid is known.
 
