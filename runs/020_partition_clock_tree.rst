@@ -103,6 +103,16 @@ Trials
        337.3 ps, flow, SS), 517 to 599 hold cells, but the partitions came
        too late for the early bound even with the fastest trims: 7.8 to
        14.6 ps of room by the flow's figures. Flat timing was not run.
+   * - 10
+     - Trial 8 with the paths out of the partitions held to their output
+       budgets less the early bound in the flow (``set_max_delay
+       -ignore_clock_latency`` from the partitions' output pins, which cuts
+       their clocked check there)
+     - The top's tree came out 14 ps later after the tree (registers' mean
+       375.7 ps against 361.4 ps, flow, SS), and after routing its registers
+       lay 13.6 to 54.8 ps before the partitions' means at SS, past the early
+       bound in every placement even with the fastest trims. The cause of
+       the later tree was not traced. Flat timing was not run.
 
 The routed stage's choice in trial 8, flow figures::
 
