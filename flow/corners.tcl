@@ -82,9 +82,13 @@ proc port_registers {} {
 # The latest clock arrival inside a partition after its clock pin, from the max_clock_tree_path
 # table of its view at the pin's slew
 proc view_clock_delay {file pin slew} {
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
+    global view_text
+    if {![info exists view_text($file)]} {
+        set channel [open $file]
+        set view_text($file) [read $channel]
+        close $channel
+    }
+    set text $view_text($file)
     set start [string first "pin(\"$pin\")" $text]
     set at [string first max_clock_tree_path $text $start]
     if {$start < 0 || $at < 0

@@ -18,6 +18,11 @@ write_spef $spef
 read_spef $spef
 report_corners 5_hold_before_repair
 
+if {[info exists partition_master]} {
+    source flow/clock_trims.tcl
+    report_corners 5_hold_trimmed
+}
+
 # Every placed cell is locked, so that legalization moves only the cells that the repair adds.
 set masters {}
 foreach inst [$block getInsts] {

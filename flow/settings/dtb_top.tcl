@@ -184,6 +184,10 @@ set clock_port core_clk
 set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set partition_clock_buffer BUFx12f_ASAP7_75t_SL
+# Threshold voltages that the routed stage may give the clock buffers and gates, and the room to
+# the bounds between the levels beyond which it looks no further (flow/clock_trims.tcl)
+set clock_trims {R L SL}
+set clock_trim_goal 15
 
 # timing repair after the tree
 # Only setup is repaired after the tree and at global route. Hold is repaired once, on the
