@@ -38,34 +38,34 @@ dtb_top,bench_flush_to_first_uop_cycles,6
 dtb_top,bench_flush_to_replay_cycles,6
 dtb_top,bench_replay_uops_per_cycle,4
 dtb_top,bench_replay_uops_per_cycle_mid_group,3.974
-dtb_top,cell_area_um2,3271.84
+dtb_top,cell_area_um2,3294.28
 dtb_top,core_area_um2,130116
 dtb_top,die_area_um2,132074
 dtb_top,excepted_endpoints,278
 dtb_top,exceptions,13
-dtb_top,hold_slack_ns,0.012907
+dtb_top,hold_slack_ns,0.014814
 dtb_top,max_delays_ns,1.25
 dtb_top,period_ns,1.25
-dtb_top,power_mw,402.262
-dtb_top,setup_slack_ns,0.140382
+dtb_top,power_mw,402.298
+dtb_top,setup_slack_ns,0.154415
 dtb_top,synth_cells,19550
 dtb_top,timed_endpoints,25908
-dtb_top,wire_length_um,813056
+dtb_top,wire_length_um,813460
 dtb_top.eco,bench_enqueue_uops_per_cycle,4
 dtb_top.eco,bench_flush_to_first_uop_cycles,6
 dtb_top.eco,bench_flush_to_replay_cycles,6
 dtb_top.eco,bench_replay_uops_per_cycle,4
 dtb_top.eco,bench_replay_uops_per_cycle_mid_group,3.974
-dtb_top.eco,cell_area_um2,3271.84
+dtb_top.eco,cell_area_um2,3294.28
 dtb_top.eco,core_area_um2,130116
 dtb_top.eco,die_area_um2,132074
 dtb_top.eco,excepted_endpoints,278
 dtb_top.eco,exceptions,13
-dtb_top.eco,hold_slack_ns,0.012907
+dtb_top.eco,hold_slack_ns,0.014814
 dtb_top.eco,max_delays_ns,1.25
 dtb_top.eco,period_ns,1.25
-dtb_top.eco,power_mw,402.062
-dtb_top.eco,setup_slack_ns,0.140382
+dtb_top.eco,power_mw,402.097
+dtb_top.eco,setup_slack_ns,0.154415
 dtb_top.eco,synth_cells,19550
 dtb_top.eco,timed_endpoints,25908
-dtb_top.eco,wire_length_um,813056
+dtb_top.eco,wire_length_um,813460
