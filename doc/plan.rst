@@ -1018,15 +1018,31 @@ took up the whole limit and built a tree of 17 levels whose registers' mean came
 partition's registers. At 55 ps, the span of both bounds, it found them up to
 46 ps before. At 30 ps both bounds held (run 014).
 
-Both bounds hold with little room on the layout of run 014, which the top keeps:
-1.6 ps to the early bound at SS. On the layout of run 017 it was 1.3 ps with
-the flow's extraction and -0.6 ps with sign-off's (run 018). The top registers that exchange data with one partition span
-21 to 33 ps at SS by themselves, from the flush unit's retirement flags, which
-the tree clocks early, to the stall unit's occupancy registers, so a partition
-has a window of only 2 to 14 ps at SS for 10 ps of room to both bounds, and its
-window at FF does not follow from a buffer's delay. Run 017 tried four ways of
-placing each partition's clock in its window, at the tree and on the routed
-wires, and none left more room at every placement, so the tree stays as it is.
+The tree alone leaves little room. The top registers that exchange data with
+one partition span 21 to 33 ps at SS by themselves, from the flush unit's
+retirement flags and the return registers, which the tree clocks early, to the
+stall unit's occupancy registers and the counters' event registers, and the
+partitions' own clocks lay 21 ps apart, so the layout of run 019 kept 1.3 ps to
+the early bound at SS and 6.9 ps to the late one at FF. Moving the partitions'
+clocks by new wires or by a tree of their own moved the rest of the flow with
+them (runs 017 and 020).
+
+So the routed stage trims the tree instead, before its hold repair
+(``flow/clock_trims.tcl``). Every clock buffer and clock gate on the way to
+those registers and to the partitions' clock pins may take the R, L or SL
+version of its cell, which has the same layout, so no wire is drawn again. A
+slower version adds about three times as much delay at SS as at FF (a leaf
+``BUFx12f`` from SL to R: +10.8 ps at SS, +3.5 ps at FF), which is what the
+bounds need, since the top's registers lie further ahead of the partitions at
+SS. The script measures each cell's shift at both corners and changes one cell
+at a time while the room to both bounds, counted up to 15 ps for each
+partition and corner, grows. On the layout of run 019 it trimmed 13 cells and
+took the least room from 1.5 to 14.7 ps by the flow's extraction, and flat
+timing with sign-off's extraction measured 15.1 ps to the early bound and
+10.7 ps to the late one (run 022). The two extractions differ by up to 5 ps on
+single registers, which is why the script aims beyond 10 ps. The decode input
+registers come later with the rest, so their inputs take more hold cells
+(461 against 205).
 
 .. list-table:: Partition port budgets (ps) and the flat timing that set them
    :header-rows: 1

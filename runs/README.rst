@@ -386,6 +386,17 @@ compare.
      - top 4 (M4), partition 1 (M4)
      - 0
      - top 3,271.8 (cells)
+   * - 022
+     - 1709579 (trial 3)
+     - ``dtb_top``
+     - routed, sign-off ``--only parasitics,slack,clocks,electrical``, flat
+       timing with sign-off's extraction
+     - top +154.4 (sign-off, SS)
+     - 0
+     - top +14.8 (FF)
+     - 4 (M4), global route as in run 019
+     - not run
+     - not recorded
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -452,6 +463,11 @@ The records are:
 * ``021_release_1_2.rst``: the release run of version 1.2, the same layouts
   and figures as run 019, the top failing the release bars on its latency
   goals alone.
+* ``022_clock_trims.rst``: threshold-voltage trims of the top's clock buffers
+  and gates at the routed stage, which took the least room to the bounds
+  between the levels from 1.3 to 10.7 ps with sign-off's extraction and
+  raised the top's setup at SS, at the cost of 256 more hold cells on the
+  decode inputs.
 
 Other runs
 ----------
