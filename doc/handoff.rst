@@ -8,8 +8,8 @@ with the late change, that is the frozen RTL with the change as an ECO on the
 routed partition and the eight changed partitions in the top. The rules that the
 decoder, rename and the retirement unit must keep are in the DTB integration
 notes, and the ports, registers and cycle timing in the DTB interface
-specification. These notes are of version 1.2. The figures below are from the
-release run of 1.2 (run 021) unless another run is named.
+specification. These notes are of version 1.2.1. The figures below are from
+the release run of 1.2.1 (run 024) unless another run is named.
 
 What is delivered
 -----------------
@@ -19,9 +19,9 @@ What is delivered
 sign-off runs of the late change, whose SPEF and timing the SPEF and SDC views
 come from, so ``make signoff`` must have run on the same files first.
 ``doc/handoff_manifest.txt`` is that manifest as ``make handoff`` wrote it in
-run 021, for the layouts of commit ``1038033`` and that run's sign-off runs.
+run 024, for the layouts of commit ``87264ee`` and that run's sign-off runs.
 The layouts of both levels repeat byte for byte at a fixed thread count: runs
-019 and 021 gave the same final DEFs and GDS.
+023 and 024 gave the same final DEFs and GDS.
 The kit has one extraction corner, so each level has one SPEF, which serves the
 three timing corners.
 
@@ -96,7 +96,7 @@ surrounds each SRAM column inside the partitions.
      - M4 and M6
      - 2.7 to 179.0 um from the south edge, about 1.1 um apart
 
-The table is ``make pin-spans`` of run 021. Pins are 0.3 um long and
+The table is ``make pin-spans`` of run 024. Pins are 0.3 um long and
 alternate between the two layers of their edge. The decoder must reach the
 north pins and rename the south pins in the middle of the strip, where the
 decode and return registers stand.
@@ -106,18 +106,19 @@ Port timing
 
 The top's budgets by interface are those of the DTB integration notes, section
 "Port timing", with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load. The top's
-sign-off meets them at every corner: the worst setup at SS is +140.4 ps
+sign-off meets them at every corner: the worst setup at SS is +154.4 ps
 (``fl_valid[4]`` into the flush register ``thread_fl_valid[4]``), the worst
-output setup at SS +223.2 ps (``scan_out[6]``), the worst output hold at FF
-+46.0 ps (``rpl_uop[117]``), and the ``core_clk`` port registers stand within
-15.7 ps of their clock's mean at SS, against 62.5 ps allowed. The partition's
+output setup at SS +224.3 ps (``scan_out[6]``), the worst output hold at FF
++49.5 ps (``rpl_uop[117]``), and the ``core_clk`` port registers stand within
+15.5 ps of their clock's mean at SS, against 62.5 ps allowed. The partition's
 budgets, which a reuse of the partition in another top must keep, are in the
 DTB design plan, section "Partition port budgets". They count from the mean
 clock arrival at the partition's registers and rest on a bound on the skew
 between the top's registers that exchange data with a partition and that
 partition's registers: at most 15 ps after their mean and at most 40 ps before
-it. Flat timing measures it in every placement; the worst are 38.7 ps before
-and 6.8 ps after at SS, and 28.6 ps before and 8.1 ps after at FF.
+it. Flat timing measures it in every placement. At SS the top's registers lie
+from 24.9 ps to 1.0 ps before their partition's mean, and at FF from 24.7 ps
+before to 4.3 ps after it.
 
 .. list-table:: Clock insertion delay to the registers' mean (ps), routed
    :header-rows: 1
@@ -132,21 +133,21 @@ and 6.8 ps after at SS, and 28.6 ps before and 8.1 ps after at FF.
      - 112.9
      - views of the changed partition, ideal pin, runs 014 and 018 (recorded in 018)
    * - ``dtb_top`` ``core_clk`` port to the partitions' clock pins
-     - 174.1 to 193.4
-     - 113.1 to 128.7
-     - flow, runs 014, 019 and 021 (recorded in 019 for the partitions' pins and registers)
+     - 189.6 to 193.1
+     - 118.5 to 128.4
+     - flow, run 023
    * - ``dtb_top`` ``core_clk`` port to the partitions' registers
-     - 359.9 (348.8 to 368.4)
-     - 235.7 (227.3 to 243.2)
-     - flow, runs 014 and 019
+     - 366.1 (364.2 to 368.2)
+     - 237.8 (233.1 to 242.9)
+     - flow, run 023
    * - ``dtb_top`` ``core_clk`` port to its own registers
-     - 337.4
-     - 222.2
-     - flow, runs 014 and 019
+     - 346.2
+     - 225.0
+     - flow, run 023
    * - ``dtb_top`` ``fab_clk`` port to its registers
      - 170.0
      - 102.9
-     - flow, runs 014 and 019
+     - flow, runs 014, 019 and 023
 
 Constraints
 -----------
@@ -173,7 +174,7 @@ need not be the same at every corner. OpenSTA keeps one reference register for
 each port and clock edge, the last one that it reads, so a second register for
 the minimum delays would be lost there, and the hand-off SDCs name sign-off's
 SS registers alone (``u_replay_align.rpl_uop[8]`` for the partition's ports,
-and at the top ``u_counters.g_thread[1].g_kind[5].value[23]`` for ``core_clk``
+and at the top ``u_replay_return.rpl_uop[352]`` for ``core_clk``
 and ``u_config_cdc.snap_req`` for ``fab_clk``). Setup at SS then counts from the
 same registers as in sign-off, and hold at FF from registers whose clock
 differs from sign-off's FF register. In the partition that is a fraction of a
@@ -279,7 +280,7 @@ fails each of them on the group named and passes the rest:
 The last two leave the top's worst setup and hold as they are, so only the
 comparison by group finds them.
 
-The figures below are from ``make handoff-sdc-check`` in run 021, whose
+The figures below are from ``make handoff-sdc-check`` in run 024, whose
 sign-off reports give the sign-off column. Every figure is within 1 ps, the
 shift mode included, since the shift SDCs no longer hold ``scan_en``
 constant. The comparisons by port group and clock pair came out within
@@ -328,16 +329,16 @@ endpoint.
    * - ``dtb_top``
      - func
      - setup, SS
-     - +140.382
-     - +140.382
+     - +154.415
+     - +154.415
      - 0.000
      - pass
    * - ``dtb_top``
      - func
      - hold, FF
-     - +13.252
-     - +12.907
-     - +0.345
+     - +14.814
+     - +14.814
+     - 0.000
      - pass
    * - ``dtb_top``
      - shift
@@ -349,9 +350,9 @@ endpoint.
    * - ``dtb_top``
      - shift
      - hold, FF
-     - +13.252
-     - +12.907
-     - +0.345
+     - +14.814
+     - +14.814
+     - 0.000
      - pass
 
 In version 1.0 the shift SDCs held ``scan_en`` at 1, and the check missed three
@@ -361,10 +362,11 @@ disables that arc, so the registers behind clock gates lost their clock. With
 ``scan_en`` free that does not arise, and an integrator who times shift mode
 with the kit's libraries gets sign-off's figures.
 
-The levels' hold at FF comes out 0.051 ps (partition) and 0.345 ps (top) above
-sign-off, because the worst hold paths start at input ports and count from the
-SS register, whose early arrival at FF differs from that of sign-off's FF
-register by that much.
+The partition's hold at FF comes out 0.051 ps above sign-off, because its worst
+hold path starts at an input port and counts from the SS register, whose early
+arrival at FF differs from that of sign-off's FF register by that much. The
+top's worst hold path at FF is a scan link between two of its registers, which
+counts from no reference register, so both give the same figure.
 TT is not checked.
 
 Clocks, resets and crossings
@@ -466,7 +468,7 @@ removed, resized or moved, with the outline, pins, placement and clock tree
 kept, which the changed partition's sign-off checks against the frozen
 database. The script touches 48 nets, and sign-off's comparison counts 58
 nets routed again, since the router also moves some wires of their
-neighbours (run 014; the changed partition is the same in run 021). The
+neighbours (run 014; the changed partition is the same in run 024). The
 directed test ``collision`` fails on the frozen netlist and passes on the
 changed one (``make eco-collision``), and the top was signed off again with the
 eight changed partitions.
@@ -481,8 +483,10 @@ Known limits and open items
   that the testbench's search finds is 20 cycles (DTB interface specification,
   section "Latency bound"). The top's sign-off shows it as its two latency
   goals, open.
-* The skew between the levels keeps 1.3 ps of room to its early bound, where
-  10 ps was sought (runs 017 and 020).
+* The skew between the levels keeps 10.7 ps of room to its late bound at FF
+  with sign-off's extraction, and 15.1 ps to its early bound at SS. The flow's
+  own extraction put the least room at 14.7 ps; the two differ by up to 5 ps
+  on single registers (runs 022 and 023).
 * Global route leaves 4 single M4 tracks of overflow at the top in the south
   band's packed rows next to the partitions, and 1 in the partition; detailed
   routing clears them (run 013 for the cause).
@@ -504,6 +508,6 @@ the views, and it takes the SPEF and SDC views from the sign-off runs of the
 late change, which ``make signoff`` makes. On a machine of 15 cores, with 4
 threads for the layout, both levels, the late change and the views reach GDS in
 about 4 minutes, and ``make signoff`` takes about 69 minutes in all, with the
-four whole sign-off runs, the hand-off and the project's own checks (4,147 s in
-run 021).
+four whole sign-off runs, the hand-off and the project's own checks (4,764 s in
+run 024).
 The layouts repeat byte for byte at a fixed thread count.

@@ -1,6 +1,121 @@
 DTB release notes
 =================
 
+Version 1.2.1
+-------------
+
+Version 1.2.1 is commit ``87264ee``. It completes 1.2 with one layout
+change: the routed stage of the top trims the threshold voltage of its clock
+cells, so that the top's registers keep at least 10 ps of room to
+both bounds on the skew between the levels in every placement, where 1.2 kept
+1.3 ps. Its release run (run 024) built it from a clean clone with an empty
+build folder and ran ``make signoff SIGNOFF_RELEASE=1`` once.
+``runs/signoff.csv`` comes from the record run of ``1709579`` (run 023); the
+commits from there to ``87264ee`` change records and documents alone.
+
+The latency requirement is still missed, as in 1.2 (see `Version 1.2`_): the
+top's two latency goals stay open at 20 cycles against 8.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+* The top's routed stage, before its hold repair, gives 13 of its clock
+  buffers the LVT or RVT version of their cell (``flow/clock_trims.tcl``,
+  run 022). The cells keep their layout, so no wire changes. Flat timing
+  across both levels now measures 15.1 ps of room to the early bound (40 ps)
+  at SS and 10.7 ps to the late bound (15 ps) at FF, against 1.3 and 6.9 ps
+  (run 023).
+* The same trims delay the top's registers at SS more than at FF. Setup at SS
+  rose from +140.4 to +154.4 ps and hold at FF from +12.9 to +14.8 ps, and
+  the least budget margins in flat timing from 93.3 to 115.7 ps for setup and
+  from 7.7 to 15.0 ps for hold.
+* The decode input registers are clocked 11.7 ps later at SS and 3.5 ps later
+  at FF, so their inputs take 461 hold cells against 205, and the top 576 in
+  all against 320.
+* The north and south pin spans are computed from the port counts
+  (``22450ad``). They come to 110 um, as 1.2 typed them in, and the layouts
+  did not change.
+* The RTL, the partition, the constraints, the outline, the pins and the port
+  budgets are those of 1.2. The partition's layouts, frozen and changed, are
+  the same byte for byte.
+
+Version 1.2 stays buildable from its commit: ``git checkout 1038033`` in a
+clean clone, then ``make signoff SIGNOFF_RELEASE=1`` with an empty build
+folder, as run 021 did.
+
+Signed off
+~~~~~~~~~~
+
+.. list-table:: Whole sign-off runs of the release (run 024)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Verdict
+   * - ``dtb_thread``
+     - SIGNOFF PASS, 29 checks passed
+   * - ``dtb_thread.eco``, the changed partition
+     - SIGNOFF PASS, 30 checks passed with ``[frozen]``
+   * - ``dtb_top``
+     - SIGNOFF FAIL on ``goals`` alone (``bench_max_flush_to_replay_cycles``
+       and ``bench_max_flush_to_first_uop_cycles`` 20, at most 8), 29 checks
+       passed, ``levels`` on the partition run included
+   * - ``dtb_top.eco``, the top with the changed partitions
+     - the same as ``dtb_top``
+
+As in 1.2, the release bars allow nothing open, so the two goals fail the
+top's runs there, and without the release bars the same runs read SIGNOFF OPEN
+(run 023). The whole run took 4,764 s, and every other step passed, flat
+timing across both levels, frozen and changed, included. The layouts came out
+the same as in run 023, byte for byte, and the record check passed in all four
+runs.
+
+Targets
+~~~~~~~
+
+Every target of `Version 1.2`_ has the same figure in 1.2.1 but these, from
+runs 023 and 024:
+
+.. list-table:: Targets whose figures changed in version 1.2.1
+   :header-rows: 1
+   :widths: 26 22 38 14
+
+   * - Target
+     - Required
+     - Measured
+     - Run
+   * - Core clock, setup at SS
+     - 1.25 ns
+     - partition +100.8 ps (changed +100.6), top +154.4 ps
+     - 024
+   * - Hold at FF
+     - met
+     - partition +12.1 ps (changed +12.1), top +14.8 ps
+     - 024
+   * - SLVT share
+     - at most 32% per level
+     - 9.19% partition (changed 9.17%), 5.42% top
+     - 024, make check-targets
+   * - Flat timing across both levels
+     - met, budgets and the skew bound held in all eight placements
+     - setup +133.4 ps at SS, hold +12.9 ps at FF; least budget margins
+       115.7 and 15.0 ps; skew at most 24.9 ps before and 4.3 ps after
+     - 024
+
+Open
+~~~~
+
+* The latency requirement, as in 1.2.
+* Global route leaves 4 single M4 tracks of overflow at the top and 1 in the
+  partition, which detailed routing clears; it stands in ``signoff/pending`` as
+  ``grt-overflow``.
+* 461 hold cells pad the decode register inputs. They are clocked late against
+  the reference register, and the trims clock them later still, since they are
+  the early end of every partition's window at SS (runs 017 and 022).
+* The flow's extraction and sign-off's differ by up to 5 ps on single
+  registers' clocks (run 022), so the flow's 14.7 ps of room came to 10.7 ps.
+* The partition's mutants and flat timing's lockup latch, as in 1.2.
+
 Version 1.2
 -----------
 

@@ -397,6 +397,28 @@ compare.
      - 4 (M4), global route as in run 019
      - not run
      - not recorded
+   * - 023
+     - 1709579
+     - both levels, frozen and changed
+     - routed, whole sign-off: partitions SIGNOFF PASS, top SIGNOFF OPEN
+       (latency goals); every own step passes
+     - partition +100.8, top +154.4 (sign-off, SS)
+     - 0
+     - partition +12.1, top +14.8 (FF)
+     - top 4 (M4), partition 1 (M4)
+     - 0
+     - top 3,294.3 (cells)
+   * - 024
+     - 87264ee
+     - both levels, frozen and changed
+     - routed, release run: partitions SIGNOFF PASS, top SIGNOFF FAIL on its
+       latency goals alone; every own step passes
+     - partition +100.8, top +154.4 (sign-off, SS)
+     - 0
+     - partition +12.1, top +14.8 (FF)
+     - top 4 (M4), partition 1 (M4)
+     - 0
+     - top 3,294.3 (cells)
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -468,6 +490,13 @@ The records are:
   between the levels from 1.3 to 10.7 ps with sign-off's extraction and
   raised the top's setup at SS, at the cost of 256 more hold cells on the
   decode inputs.
+* ``023_whole_signoff_1_2_1.rst``: the whole sign-off with the clock trims,
+  every step passing, the top open on its latency goals alone and 10.7 ps of
+  least room to the bounds between the levels; ``runs/signoff.csv`` comes from
+  it.
+* ``024_release_1_2_1.rst``: the release run of version 1.2.1, the same
+  layouts and figures as run 023, the top failing the release bars on its
+  latency goals alone.
 
 Other runs
 ----------
