@@ -23,6 +23,7 @@ Both partition runs are SIGNOFF PASS. Both top runs fail the release bars on the
 goals alone, which `signoff/pending` lists, and read SIGNOFF OPEN without those bars (run 023).
 Every own check passed. `runs/signoff.csv` comes from run 023 (`runs/023_whole_signoff_1_2_1.rst`)
 at `1709579`, whose build inputs `87264ee` keeps, and run 024 gave the same layouts byte for byte.
+The commits after `87264ee` add records and documents alone.
 The design is not signed off, since the latency requirement is missed. Version 1.2 is commit
 `1038033` (release run `runs/021_release_1_2.rst`) and version 1.1 commit `f93d8a5` (release run
 `runs/015_release_1_1.rst`).
