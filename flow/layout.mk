@@ -17,7 +17,7 @@ layout-always:
 # stages of each level in order, and the script of each
 LAYOUT_STAGES_dtb_thread := 2_floorplan 3_1_scan 3_2_gpl 3_2_spare 3_3_stitch 3_4_place \
 	4_cts 5_1_grt 5_route 6_final
-LAYOUT_STAGES_dtb_top := 2_floorplan 3_1_scan 3_2_gpl 3_3_stitch 3_4_place \
+LAYOUT_STAGES_dtb_top := 2_floorplan 3_1_scan 3_2_gpl 3_2_spare 3_3_stitch 3_4_place \
 	4_cts 5_1_grt 5_route 5_hold 6_final
 layout_script_2_floorplan = flow/floorplan_$(patsubst dtb_%,%,$1).tcl flow/pins.tcl
 layout_script_3_1_scan = flow/scan_swap.tcl

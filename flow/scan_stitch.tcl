@@ -1,7 +1,7 @@
 # Scan chains stitched by location, after global placement
 
 source flow/open.tcl
-load_stage [expr {$level eq "dtb_thread" ? "3_2_spare" : "3_2_gpl"}]
+load_stage 3_2_spare
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -137,19 +137,91 @@ set late_change_nets {
     u_row_state.retire u_row_state.any_hit u_row_state.hit_inside u_row_state.freed_hit
 }
 
-# spare cells for the late change, placed around the compare loop
-# The kit has no two-input mux cell, so AO22 with an inverter stands in for one.
-set spare_region_pattern {u_row_state\.}
-set spare_cells {
-    NAND2x1_ASAP7_75t_R 4
-    NOR2x1_ASAP7_75t_R 4
-    XOR2x1_ASAP7_75t_R 4
-    XNOR2x1_ASAP7_75t_R 2
-    AO22x1_ASAP7_75t_R 4
-    AOI22x1_ASAP7_75t_R 2
-    AO21x1_ASAP7_75t_R 2
-    INVx1_ASAP7_75t_R 4
-    BUFx2_ASAP7_75t_R 4
+# spare cells
+# Clusters for later metal-only changes, each at the centre of the registers (and the drivers of
+# named nets) of the logic that it serves. The compare cluster is sized from the late change,
+# which needs 12 XNOR2, 4 AND4, 2 AND2, one OR2 and one inverter, with as many again of the
+# common kinds for a change of a control term. Gates are LVT, so that a change on the compare
+# loop's paths costs little; registers are the design's RVT scan flop. The kit has no two-input
+# mux, so AO22 with an inverter stands in for one. Every tenth cell is a tie cell for its
+# neighbours' inputs.
+set spare_density 0.3
+set spare_tie_group 10
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_macro_clearance {2.0 2.0}
+set spare_fixed_clearance 0.5
+set spare_clusters {
+    compare {
+        anchors {u_row_state.head_tag* fl_tag_q* fl_slot_q* u_row_state.last_freed_*}
+        nets {u_row_state.retire u_row_state.any_hit u_row_state.hit_inside u_row_state.freed_hit}
+        clock core_clk
+        cells {
+            XNOR2x1_ASAP7_75t_L 16
+            AND4x1_ASAP7_75t_L 6
+            AND2x2_ASAP7_75t_L 4
+            OR2x2_ASAP7_75t_L 4
+            INVx1_ASAP7_75t_L 4
+            NAND2x1_ASAP7_75t_L 4
+            NOR2x1_ASAP7_75t_L 4
+            XOR2x1_ASAP7_75t_L 4
+            AO21x1_ASAP7_75t_L 2
+            OA21x2_ASAP7_75t_L 2
+            AO22x1_ASAP7_75t_L 2
+            AOI22x1_ASAP7_75t_L 2
+            BUFx2_ASAP7_75t_L 2
+            SDFHx1_ASAP7_75t_R 2
+            TIEHIx1_ASAP7_75t_R 1
+        }
+    }
+    pointers {
+        anchors {u_row_state.head\[* u_row_state.tail* u_row_state.occupancy* u_replay_seq.*}
+        clock core_clk
+        cells {
+            NAND2x1_ASAP7_75t_L 4
+            NOR2x1_ASAP7_75t_L 4
+            INVx1_ASAP7_75t_L 4
+            AND2x2_ASAP7_75t_L 2
+            OR2x2_ASAP7_75t_L 2
+            XOR2x1_ASAP7_75t_L 2
+            XNOR2x1_ASAP7_75t_L 2
+            AO21x1_ASAP7_75t_L 2
+            OA21x2_ASAP7_75t_L 2
+            AO22x1_ASAP7_75t_L 2
+            BUFx2_ASAP7_75t_L 2
+            SDFHx1_ASAP7_75t_R 2
+            TIEHIx1_ASAP7_75t_R 1
+        }
+    }
+    enqueue {
+        anchors {enq_valid_q* enq_mask_q* enq_tag_q*}
+        clock core_clk
+        cells {
+            NAND2x1_ASAP7_75t_L 2
+            NOR2x1_ASAP7_75t_L 2
+            INVx1_ASAP7_75t_L 2
+            AND2x2_ASAP7_75t_L 2
+            OR2x2_ASAP7_75t_L 2
+            AO22x1_ASAP7_75t_L 2
+            BUFx2_ASAP7_75t_L 2
+            SDFHx1_ASAP7_75t_R 2
+            TIEHIx1_ASAP7_75t_R 1
+        }
+    }
+    replay {
+        anchors {u_replay_align.rpl_mask* u_replay_align.rpl_tag* u_replay_align.rpl_slot*}
+        clock core_clk
+        cells {
+            NAND2x1_ASAP7_75t_L 2
+            NOR2x1_ASAP7_75t_L 2
+            INVx1_ASAP7_75t_L 2
+            AND2x2_ASAP7_75t_L 2
+            OR2x2_ASAP7_75t_L 2
+            AO22x1_ASAP7_75t_L 2
+            BUFx2_ASAP7_75t_L 2
+            SDFHx1_ASAP7_75t_R 2
+            TIEHIx1_ASAP7_75t_R 1
+        }
+    }
 }
 
 # ports

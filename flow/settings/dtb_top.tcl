@@ -156,6 +156,108 @@ set fabric_clock fab_clk
 set lockup_latch DLLx1_ASAP7_75t_R
 set synchronizer_first_stage {u_.*sync.*\.meta}
 
+# spare cells
+# Clusters for later metal-only changes (flow/spares.tcl), one for each unit whose logic a change
+# is likely to touch: the flush and retirement registers at the west end, the decode input stage
+# with the stall logic in the north band, the arbiter and the south register in the south band,
+# the counters, and the AHB-Lite registers with their crossings, whose spare registers run on
+# fab_clk. The partitions' clearance covers the channels and twelve band rows above and below the
+# row, where the broadcast, the return mux and the partition resets sit.
+set spare_density 0.3
+set spare_tie_group 10
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_macro_clearance {2.808 3.24}
+set spare_fixed_clearance 1.0
+set spare_clusters {
+    flush {
+        anchors {u_flush_dist.*}
+        clock core_clk
+        cells {
+            NAND2x1_ASAP7_75t_L 3
+            NOR2x1_ASAP7_75t_L 3
+            INVx1_ASAP7_75t_L 3
+            AND2x2_ASAP7_75t_L 2
+            OR2x2_ASAP7_75t_L 2
+            XNOR2x1_ASAP7_75t_L 2
+            XOR2x1_ASAP7_75t_L 1
+            AO21x1_ASAP7_75t_L 2
+            AO22x1_ASAP7_75t_L 2
+            BUFx2_ASAP7_75t_L 2
+            SDFHx1_ASAP7_75t_R 2
+            TIEHIx1_ASAP7_75t_R 1
+        }
+    }
+    decode {
+        anchors {u_decode_in.enq_valid* u_decode_in.drop* u_decode_in.stall_prev* u_decode_in.enq_mask* u_stall.*}
+        clock core_clk
+        cells {
+            NAND2x1_ASAP7_75t_L 3
+            NOR2x1_ASAP7_75t_L 3
+            INVx1_ASAP7_75t_L 3
+            AND2x2_ASAP7_75t_L 2
+            OR2x2_ASAP7_75t_L 2
+            XOR2x1_ASAP7_75t_L 2
+            AO21x1_ASAP7_75t_L 2
+            OA21x2_ASAP7_75t_L 2
+            AO22x1_ASAP7_75t_L 2
+            BUFx2_ASAP7_75t_L 2
+            SDFHx1_ASAP7_75t_R 2
+            TIEHIx1_ASAP7_75t_R 1
+        }
+    }
+    return {
+        anchors {u_replay_arb.* u_replay_return.rpl_valid* u_replay_return.rpl_first* u_replay_return.rpl_last*
+            u_replay_return.rpl_thread* u_replay_return.rpl_mask*}
+        clock core_clk
+        cells {
+            NAND2x1_ASAP7_75t_L 3
+            NOR2x1_ASAP7_75t_L 3
+            INVx1_ASAP7_75t_L 3
+            AND2x2_ASAP7_75t_L 2
+            OR2x2_ASAP7_75t_L 2
+            AO21x1_ASAP7_75t_L 2
+            OA21x2_ASAP7_75t_L 2
+            AO22x1_ASAP7_75t_L 2
+            AOI22x1_ASAP7_75t_L 2
+            BUFx2_ASAP7_75t_L 2
+            SDFHx1_ASAP7_75t_R 2
+            TIEHIx1_ASAP7_75t_R 1
+        }
+    }
+    counters {
+        anchors {u_counters.*}
+        clock core_clk
+        cells {
+            XOR2x1_ASAP7_75t_L 3
+            AND2x2_ASAP7_75t_L 3
+            NAND2x1_ASAP7_75t_L 2
+            NOR2x1_ASAP7_75t_L 2
+            OR2x2_ASAP7_75t_L 2
+            INVx1_ASAP7_75t_L 2
+            AO21x1_ASAP7_75t_L 2
+            BUFx2_ASAP7_75t_L 2
+            SDFHx1_ASAP7_75t_R 2
+            TIEHIx1_ASAP7_75t_R 1
+        }
+    }
+    fabric {
+        anchors {u_ahb_regs.* u_config_cdc.*}
+        clock fab_clk
+        cells {
+            AO22x1_ASAP7_75t_L 3
+            NAND2x1_ASAP7_75t_L 2
+            NOR2x1_ASAP7_75t_L 2
+            INVx1_ASAP7_75t_L 2
+            AND2x2_ASAP7_75t_L 2
+            OR2x2_ASAP7_75t_L 2
+            AO21x1_ASAP7_75t_L 2
+            BUFx2_ASAP7_75t_L 2
+            SDFHx1_ASAP7_75t_R 2
+            TIEHIx1_ASAP7_75t_R 1
+        }
+    }
+}
+
 # global placement
 set place_density 0.55
 
