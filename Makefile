@@ -171,7 +171,7 @@ SIGNOFF_BUILD := final-dtb_thread final-dtb_top eco eco-views
 # constraint sessions three).
 SIGNOFF_PHASES := \
 	"signoff-run-dtb_thread signoff-run-dtb_thread.eco eq-dtb_thread+eq-dtb_top+check-feed-points" \
-	"signoff-run-dtb_top signoff-run-dtb_top.eco own-checks+own-checks-eco+eco-collision" \
+	"signoff-run-dtb_top signoff-run-dtb_top.eco own-checks+own-checks-eco+eco-collision+eco-spares-case" \
 	"flat-timing+flat-timing-case flat-timing-eco handoff+handoff-sdc-check+handoff-sdc-check-case+scan-en-report+scan-en-report-case+lockup-report-dtb_top+lockup-report-case+pin-spans+pin-spans-case" \
 	"check-targets check-targets-eco"
 SIGNOFF_STEPS := $(SIGNOFF_BUILD) $(subst +, ,$(subst ",,$(SIGNOFF_PHASES)))

@@ -53,6 +53,20 @@ $(ECO)/dtb_thread/6_final.odb: $(ECO)/dtb_thread/stamps/6_final
 		> $(@D)/logs/eco.log 2>&1 || { tail -20 $(@D)/logs/eco.log; exit 1; }
 	@grep -h "^eco: [0-9]\|^timing: eco " $(@D)/logs/eco.log
 
+# The change must stop, naming the gate, when the spares of a kind that it needs are gone. The
+# case takes every XNOR2 spare out of a copy of the routed partition in memory.
+.PHONY: eco-spares-case
+eco-spares-case: $(BUILD)/dtb_thread/6_final.odb
+	@rm -rf $(ECO)/spares_case
+	@mkdir -p $(ECO)/spares_case
+	@ECO_BUILD=$(ECO)/spares_case ECO_REMOVE_SPARES='XNOR2*' LEVEL=dtb_thread NUM_CORES=$(LAYOUT_THREADS) \
+		$(call route_script,flow/eco_thread.tcl) > $(ECO)/spares_case/eco.log 2>&1 \
+		&& { echo "spares case: the change went in without its XNOR2 spares"; exit 1; } || true
+	@grep -h "no free XNOR2 spare for eco_retiring_tag_equal_0" $(ECO)/spares_case/eco.log \
+		|| { tail -5 $(ECO)/spares_case/eco.log; echo "spares case: the change stopped for another reason"; exit 1; }
+	@test ! -e $(ECO)/spares_case/6_final.odb || { echo "spares case: a database was written"; exit 1; }
+	@echo "spares case: the change stops at its first XNOR2 gate"
+
 $(ECO)/dtb_thread/6_final.gds: $(ECO)/dtb_thread/6_final.odb flow/stream_gds.py
 	$(KLAYOUT) -zz -r flow/stream_gds.py -rd def_file=$(ECO)/dtb_thread/6_final.def -rd gds_file=$@ \
 		-rd top=dtb_thread -rd tech=$(LAYOUT_PLATFORM)/KLayout/asap7.lyt -rd lefs="$(LAYOUT_LEFS)" \

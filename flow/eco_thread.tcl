@@ -1,4 +1,4 @@
-# Late change on the routed partition
+# Late change on the routed partition, in metal alone, on its spare cells
 # A flush that names the row retiring in the same cycle must act from the new head. The retiring
 # row's tag (head_tag) is compared with the flush tag, and the match clears any_hit and hit_inside
 # and sets freed_hit, as the changed RTL has it:
@@ -8,9 +8,11 @@
 #   hit_inside   = |(hit & later_slot) && !retiring_hit
 #   freed_hit    = (last_freed_valid && last_freed_tag == fl_tag) || retiring_hit
 #
-# The four nets kept by name since synthesis carry the old values. Each of the three outputs gets
-# a gate right after its driver, so its loads and their wires stay as they are. Outline, pins,
-# every placed cell and the clock tree are kept.
+# The four nets kept by name since synthesis carry the old values. Each gate of the change takes
+# the nearest free spare of its kind, and each of the three outputs gets its gate right after its
+# driver, so its loads stay as they are. No cell is added, moved, resized or removed, and the fill
+# stays: only the wires of the nets that change are drawn again. Where no spare of a kind is
+# left, the script stops.
 
 source flow/open.tcl
 source flow/corners.tcl
@@ -27,6 +29,7 @@ dict for {layer adjustment} $layer_adjustments {
 }
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
 proc find_net {name} {
     set net [$::block findNet $name]
@@ -44,13 +47,98 @@ proc register_output {name} {
     return [[$inst findITerm QN] getNet]
 }
 
-proc new_cell {master name} {
-    set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
-    if {$cell eq "NULL"} {
-        error "cannot create $name ($master)"
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# free spares
+# A spare is free while its output drives no net. For the stopping case a kind can be taken out
+# of the database first (ECO_REMOVE_SPARES, a master pattern such as XNOR2*).
+set free {}
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
     }
-    lappend ::eco_cells $cell
-    return $cell
+    set master [[$inst getMaster] getName]
+    if {[info exists ::env(ECO_REMOVE_SPARES)] && [string match $::env(ECO_REMOVE_SPARES) $master]} {
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net isDoNotTouch]} {
+                $net setDoNotTouch 0
+                $iterm disconnect
+                $net setDoNotTouch 1
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        continue
+    }
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] eq "NULL"} {
+        dict lappend free [regsub {x[0-9p]+_ASAP7.*$} $master ""] $inst
+    }
+}
+if {$removed} {
+    puts "eco: $removed spares of $::env(ECO_REMOVE_SPARES) taken out for the stopping case"
+}
+puts "eco: free spares [join [lmap {kind cells} $free {list $kind [llength $cells]}] {, }]"
+
+# The nearest free spare of a kind to the cells that a gate joins, taken from the free list
+set used {}
+set touched {}
+proc take_spare {gate kind joined} {
+    global free used
+    if {![dict exists $free $kind] || ![llength [dict get $free $kind]]} {
+        error "eco: no free $kind spare for $gate"
+    }
+    set x 0.0
+    set y 0.0
+    foreach inst $joined {
+        lassign [centre $inst] cx cy
+        set x [expr {$x + $cx}]
+        set y [expr {$y + $cy}]
+    }
+    set x [expr {$x / [llength $joined]}]
+    set y [expr {$y / [llength $joined]}]
+    set best ""
+    foreach inst [dict get $free $kind] {
+        lassign [centre $inst] cx cy
+        set distance [expr {hypot($cx - $x, $cy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    set rest [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+    dict set free $kind $rest
+    lappend used [list $gate $best $best_distance]
+    return $best
+}
+
+# Spares, tie nets and the kept nets are marked untouchable for repair, which would also refuse
+# these connections.
+proc connect {cell pin net} {
+    set iterm [$cell findITerm $pin]
+    set old [$iterm getNet]
+    set kept_cell [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    foreach other [list $old $net] {
+        if {$other ne "NULL"} {
+            set kept($other) [$other isDoNotTouch]
+            $other setDoNotTouch 0
+            if {[lsearch -exact $::touched $other] < 0} {
+                lappend ::touched $other
+            }
+        }
+    }
+    $iterm connect $net
+    foreach other [array names kept] {
+        $other setDoNotTouch $kept($other)
+    }
+    $cell setDoNotTouch $kept_cell
 }
 
 # Nets take names apart from the cells' names: a netlist reader refuses a cell that is named like
@@ -61,148 +149,176 @@ proc new_net {name} {
     return $net
 }
 
-# The kept nets are marked untouchable for repair, which would also refuse these connections.
-proc connect {cell pin net} {
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$cell findITerm $pin] connect $net
-    $net setDoNotTouch $kept
-    if {[lsearch -exact $::touched $net] < 0} {
-        lappend ::touched $net
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
     }
+    error "[$net getName] has no driver"
 }
 
-set eco_cells {}
-set touched {}
+# wiring before the change, by layer, for the record
+proc wire_lengths {nets} {
+    set lengths {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        foreach {layer length} [wire_layers $wire] {
+            dict incr lengths $layer $length
+        }
+    }
+    return $lengths
+}
 
-# Fill goes first, so that the new cells find room next to their drivers.
-remove_fillers
+proc wire_layers {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set lengths {}
+    set last {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                $odb::dbWireDecoder_VWIRE]} {
+            set last {}
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [$decoder getPoint]
+            set layer [[$decoder getLayer] getName]
+            if {[llength $last]} {
+                dict incr lengths $layer [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+            dict incr lengths [[$decoder getLayer] getName] 0
+        }
+    }
+    return $lengths
+}
 
-# the registers on both sides of the compare
+# retiring_hit
 # Both tags come from QN pins, so the XNOR of the two inverted bits is their equality.
 set width 12
 set retire [find_net u_row_state.retire]
 set equal {}
+set equal_cells {}
 for {set bit 0} {$bit < $width} {incr bit} {
-    set cell [new_cell XNOR2x1_ASAP7_75t_R eco_retiring_tag_equal_$bit]
-    connect $cell A [register_output "u_row_state.head_tag\[$bit\]\$_DFF_P_"]
-    connect $cell B [register_output "fl_tag_q\[$bit\]\$_DFF_P_"]
-    set net [new_net eco_retiring_tag_equal_$bit]
+    set head [register_output "u_row_state.head_tag\[$bit\]\$_DFF_P_"]
+    set flush [register_output "fl_tag_q\[$bit\]\$_DFF_P_"]
+    set gate eco_retiring_tag_equal_$bit
+    set cell [take_spare $gate XNOR2 [list [driver_of $head] [driver_of $flush]]]
+    connect $cell A $head
+    connect $cell B $flush
+    set net [new_net $gate]
     connect $cell Y $net
     lappend equal $net
+    lappend equal_cells $cell
 }
 
-# retiring_hit and its complement
 set groups {}
+set group_cells {}
 for {set group 0} {$group < 3} {incr group} {
-    set cell [new_cell AND4x1_ASAP7_75t_R eco_retiring_tag_group_$group]
+    set gate eco_retiring_tag_group_$group
+    set cell [take_spare $gate AND4 [lrange $equal_cells [expr {4 * $group}] [expr {4 * $group + 3}]]]
     foreach pin {A B C D} net [lrange $equal [expr {4 * $group}] [expr {4 * $group + 3}]] {
         connect $cell $pin $net
     }
-    set net [new_net eco_retiring_tag_group_$group]
+    set net [new_net $gate]
     connect $cell Y $net
     lappend groups $net
+    lappend group_cells $cell
 }
-set cell [new_cell AND4x1_ASAP7_75t_R eco_retiring_hit]
+set hit_cell [take_spare eco_retiring_hit AND4 [list {*}$group_cells [driver_of $retire]]]
 foreach pin {A B C} net $groups {
-    connect $cell $pin $net
+    connect $hit_cell $pin $net
 }
-connect $cell D $retire
+connect $hit_cell D $retire
 set retiring_hit [new_net eco_retiring_hit]
-connect $cell Y $retiring_hit
-set cell [new_cell INVx1_ASAP7_75t_R eco_retiring_hit_n]
-connect $cell A $retiring_hit
+connect $hit_cell Y $retiring_hit
+set inverter [take_spare eco_retiring_hit_n INV [list $hit_cell]]
+connect $inverter A $retiring_hit
 set retiring_hit_n [new_net eco_retiring_hit_n]
-connect $cell Y $retiring_hit_n
+connect $inverter Y $retiring_hit_n
 
 # A gate after the driver of a kept net: the driver moves to a new net, and the gate drives the
-# kept net with all its loads.
-proc gate_after_driver {name master other} {
+# kept net with all its loads. The gate goes nearest to the driver, its loads and its other input.
+proc gate_after_driver {name kind other other_cell} {
     set net [find_net $name]
-    set drivers {}
+    set driver [driver_of $net]
+    set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend drivers $iterm
+        if {![$iterm isOutputSignal]} {
+            lappend loads [$iterm getInst]
         }
     }
-    if {[llength $drivers] != 1} {
-        error "$name has [llength $drivers] drivers"
-    }
-    set driver [lindex $drivers 0]
     set short [lindex [split $name .] end]
+    set cell [take_spare eco_$short $kind [list $driver $driver {*}$loads $other_cell]]
     set raw [new_net eco_${short}_frozen]
-    $net setDoNotTouch 0
-    $driver disconnect
-    $net setDoNotTouch 1
-    $driver connect $raw
-    set cell [new_cell $master eco_$short]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            connect $driver [[$iterm getMTerm] getName] $raw
+        }
+    }
     connect $cell A $raw
     connect $cell B $other
     connect $cell Y $net
 }
 
-gate_after_driver u_row_state.any_hit AND2x2_ASAP7_75t_R $retiring_hit_n
-gate_after_driver u_row_state.hit_inside AND2x2_ASAP7_75t_R $retiring_hit_n
-gate_after_driver u_row_state.freed_hit OR2x2_ASAP7_75t_R $retiring_hit
-puts "eco: [llength $eco_cells] cells added, [llength $touched] nets touched"
+gate_after_driver u_row_state.any_hit AND2 $retiring_hit_n $inverter
+gate_after_driver u_row_state.hit_inside AND2 $retiring_hit_n $inverter
+gate_after_driver u_row_state.freed_hit OR2 $retiring_hit $hit_cell
 
-# placement
-# Each new cell starts at the mean of the cells that it connects to, and legalization moves only
-# the new cells: every other cell is locked for it.
-proc connected_mean {cell} {
-    set xs {}
-    set ys {}
-    foreach iterm [$cell getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+# freed cells
+# A cell that the change leaves without loads is tied low at the nearest tie cell and becomes a
+# spare. This change frees none.
+set ties {}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_tie_* [$inst getName]]} {
+        lappend ties $inst
+    }
+}
+set freed 0
+foreach net $touched {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match spare_* [$inst getName]] || ![$iterm isOutputSignal]
+                || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
             continue
         }
-        foreach other [$net getITerms] {
-            set inst [$other getInst]
-            if {$inst ne $cell && [$inst isPlaced]} {
-                lassign [$inst getLocation] x y
-                lappend xs $x
-                lappend ys $y
+        lassign [centre $inst] x y
+        set nearest [lindex [lsort -real -index 0 [lmap tie $ties {
+            lassign [centre $tie] tx ty
+            list [expr {hypot($tx - $x, $ty - $y)}] $tie
+        }]] 0 1]
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                connect $inst [[$input getMTerm] getName] [[$nearest findITerm L] getNet]
             }
         }
+        $inst setDoNotTouch 1
+        incr freed
+        puts "eco: [$inst getName] freed, tied at [$nearest getName]"
     }
-    if {![llength $xs]} {
-        return {}
-    }
-    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
+puts "eco: $freed cells freed"
 
-# The gates first take the place of the cells they read from, in the order of creation, so that
-# the tree lands next to the tags and each gate next to its driver.
-foreach cell $eco_cells {
-    set location [connected_mean $cell]
-    if {![llength $location]} {
-        error "[$cell getName] connects to no placed cell"
-    }
-    $cell setLocation {*}$location
-    $cell setPlacementStatus PLACED
+foreach item $used {
+    lassign $item gate cell distance
+    lassign [centre $cell] x y
+    puts [format "eco: %s on %s (%s) at %.3f %.3f, %.2f um from the cells it joins" $gate [$cell getName] \
+        [[$cell getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$distance / $dbu}]]
 }
-
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $eco_cells $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-foreach cell $eco_cells {
-    lassign [$cell getLocation] x y
-    puts [format "eco: %s at %.3f %.3f" [$cell getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
+puts "eco: [llength $used] spares used, [llength $touched] nets touched"
+puts "eco: free spares left [join [lmap {kind cells} $free {list $kind [llength $cells]}] {, }]"
 
 # routing
 # Only the touched nets lose their wires; the router's incremental mode routes them again
 # between the wires that stay.
+set before [wire_lengths $touched]
 global_connect
 global_route -start_incremental
 foreach net $touched {
@@ -218,9 +334,15 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 if {[check_antennas -report_file [file join $out eco.antennas.txt]]} {
     error "antenna violations after the change; see [file join $out eco.antennas.txt]"
 }
+set after [wire_lengths $touched]
+foreach layer [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+    set old [expr {[dict exists $before $layer] ? [dict get $before $layer] : 0}]
+    set new [expr {[dict exists $after $layer] ? [dict get $after $layer] : 0}]
+    puts [format "eco: %s wire on the touched nets %.2f um before, %.2f um after" $layer \
+        [expr {$old / double($dbu)}] [expr {$new / double($dbu)}]]
+}
 
-# fill and outputs, as the final stage writes them
-filler_placement $fill_cells
+# outputs, as the final stage writes them
 global_connect
 check_placement -verbose
 write_db [file join $out 6_final.odb]

@@ -8,11 +8,12 @@ synth = "build/eco/dtb_thread/synth/dtb_thread.v"
 def = "build/eco/dtb_thread/6_final.def"
 gds = "build/eco/dtb_thread/6_final.gds"
 
-# The change adds gates next to the compare and keeps the outline, the pins, every placed cell
-# and the clock tree.
+# The change is made in metal on the partition's spare cells, so every base layer stays as frozen
+# (the same cells in the same places, fill included), with the outline, the pins and the clock
+# tree.
 [frozen]
 start = "build/dtb_thread/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 
 # modes
 [[mode]]
