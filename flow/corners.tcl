@@ -192,3 +192,27 @@ proc report_partition_clocks {stage scene} {
         [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $average \
         [expr {$average - $mean}] $mean]
 }
+
+# Parasitics of a stage's DEF from openroad's extraction, the one that sign-off reads. The
+# router's own extraction spreads a wire's coupling along it; openroad's puts the coupling of each
+# segment on its far node, which reads a long clock wire several ps later.
+proc extract_stage {def spef} {
+    global platform views level
+    set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+    foreach flavour {R L SL} {
+        lappend lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    lappend lefs $platform/lef/fakeregfile_64x64.lef
+    if {$level eq "dtb_top"} {
+        lappend lefs $views/dtb_thread.lef
+    }
+    set ::env(EXTRACT_LEFS) $lefs
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    set ::env(EXTRACT_RULES) [file join $platform rcx_patterns.rules]
+    set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+    set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+    exec $openroad -no_splash -no_init -threads $threads -exit flow/extract.tcl \
+        > [file rootname $spef].extract.log 2>@1
+    read_spef $spef
+}

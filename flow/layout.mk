@@ -28,7 +28,7 @@ layout_script_3_4_place = flow/detail_place.tcl
 layout_script_4_cts = flow/clock_tree.tcl flow/corners.tcl
 layout_script_5_1_grt = flow/global_route.tcl flow/corners.tcl
 layout_script_5_route = flow/detail_route.tcl flow/corners.tcl
-layout_script_5_hold = flow/route_hold.tcl flow/corners.tcl flow/clock_trims.tcl
+layout_script_5_hold = flow/route_hold.tcl flow/corners.tcl flow/clock_trims.tcl flow/extract.tcl
 layout_script_6_final = flow/final.tcl
 
 # What every stage of a level reads besides its script and the stage before it. The top reads

@@ -12,10 +12,7 @@ dict for {layer adjustment} $layer_adjustments {
 }
 set block [ord::get_db_block]
 
-set spef [file join $build 5_hold_before.spef]
-extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
-write_spef $spef
-read_spef $spef
+extract_stage [file join $build 5_route.def] [file join $build 5_hold_before.spef]
 report_corners 5_hold_before_repair
 
 if {[info exists partition_master]} {
@@ -156,8 +153,5 @@ if {[check_antennas -report_file [file join $build reports 5_hold.antennas.txt]]
 }
 save_stage 5_hold 1
 
-set spef [file join $build 5_hold.spef]
-extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
-write_spef $spef
-read_spef $spef
+extract_stage [file join $build 5_hold.def] [file join $build 5_hold.spef]
 report_corners 5_hold
