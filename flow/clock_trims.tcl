@@ -139,9 +139,34 @@ proc measure {} {
     }
 }
 
-# Shift of a cell's loads for each threshold voltage, measured at one pin that it clocks
+# Other masters that a cell may take: its twins of the other threshold voltages, and for a
+# partition's clock buffer also the smaller drives that fit in its place. At partition 4 of the
+# layout with spares the buffer's slowest threshold voltage still left the partition's registers
+# too early at FF, so its drive is the next step.
+proc alternatives {inst} {
+    global clock_trims partition_clock_sizes db
+    set master [[$inst getMaster] getName]
+    regexp {^(\S+)_ASAP7_75t_[A-Z]+$} $master -> size
+    set sizes [list $size]
+    if {[string match partition_clock_buffer_* [$inst getName]] && [info exists partition_clock_sizes]} {
+        set sizes $partition_clock_sizes
+    }
+    set width [[$inst getMaster] getWidth]
+    set result {}
+    foreach size $sizes {
+        foreach flavour $clock_trims {
+            set other [$db findMaster ${size}_ASAP7_75t_$flavour]
+            if {$other ne "NULL" && [$other getWidth] <= $width} {
+                lappend result [$other getName]
+            }
+        }
+    }
+    return $result
+}
+
+# Shift of a cell's loads for each master that it may take, measured at one pin that it clocks
 proc measure_shifts {} {
-    global candidates trim_sink shift db clock_port partitions clock_trims untouchable
+    global candidates trim_sink shift db clock_port partitions untouchable options
     array unset shift
     foreach cell $candidates {
         set inst [[ord::get_db_block] findInst $cell]
@@ -155,14 +180,13 @@ proc measure_shifts {} {
         foreach scene {ss ff} {
             set base($scene) [clock_value $owner $scene]
         }
-        foreach flavour $clock_trims {
-            regsub {_[A-Z]+$} $master _$flavour other
-            if {[$db findMaster $other] eq "NULL"} {
-                continue
-            }
+        if {![info exists options($cell)]} {
+            set options($cell) [alternatives $inst]
+        }
+        foreach other $options($cell) {
             $inst swapMaster [$db findMaster $other]
             foreach scene {ss ff} {
-                set shift($cell,$flavour,$scene) [expr {[clock_value $owner $scene] - $base($scene)}]
+                set shift($cell,$other,$scene) [expr {[clock_value $owner $scene] - $base($scene)}]
             }
         }
         $inst swapMaster [$db findMaster $master]
@@ -236,13 +260,15 @@ proc report_rooms {label choice} {
     return $least
 }
 
+# A cell that takes another drive has its pins elsewhere, so its nets are routed again with the
+# hold repair's cells.
+set clock_trim_rerouted {}
 for {set round 1} {$round <= 6} {incr round} {
     measure
     measure_shifts
     set current {}
     foreach cell $candidates {
-        regexp {_([A-Z]+)$} [[[$block findInst $cell] getMaster] getName] -> flavour
-        dict set current $cell $flavour
+        dict set current $cell [[[$block findInst $cell] getMaster] getName]
     }
     set least [report_rooms "round $round, [llength $candidates] cells, as routed" $current]
     set choice $current
@@ -250,15 +276,15 @@ for {set round 1} {$round <= 6} {incr round} {
     while {1} {
         set move {}
         foreach cell $candidates {
-            foreach flavour $clock_trims {
-                if {$flavour eq [dict get $choice $cell] || ![info exists shift($cell,$flavour,ss)]} {
+            foreach other $options($cell) {
+                if {$other eq [dict get $choice $cell] || ![info exists shift($cell,$other,ss)]} {
                     continue
                 }
-                set trial [dict replace $choice $cell $flavour]
+                set trial [dict replace $choice $cell $other]
                 set value [score $trial]
                 if {$value > $best + 1e-6} {
                     set best $value
-                    set move [list $cell $flavour]
+                    set move [list $cell $other]
                 }
             }
         }
@@ -268,11 +294,19 @@ for {set round 1} {$round <= 6} {incr round} {
         dict set choice {*}$move
     }
     set changed 0
-    dict for {cell flavour} $choice {
-        if {$flavour ne [dict get $current $cell]} {
+    dict for {cell master} $choice {
+        if {$master ne [dict get $current $cell]} {
             set inst [$block findInst $cell]
-            regsub {_[A-Z]+$} [[$inst getMaster] getName] _$flavour master
+            set width [[$inst getMaster] getWidth]
             $inst swapMaster [$db findMaster $master]
+            if {[[$inst getMaster] getWidth] != $width} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        dict set clock_trim_rerouted [$net getName] $net
+                    }
+                }
+            }
             puts "clock trims: $cell to $master"
             incr changed
         }

@@ -97,6 +97,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
+if {[info exists clock_trim_rerouted]} {
+    set touched [dict merge $touched $clock_trim_rerouted]
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -290,6 +290,9 @@ set partition_clock_buffer BUFx12f_ASAP7_75t_SL
 # the bounds between the levels beyond which it looks no further (flow/clock_trims.tcl)
 set clock_trims {R L SL}
 set clock_trim_goal 15
+# Drives that a partition's clock buffer may take in its place, which delay the partition further
+# than its slowest threshold voltage
+set partition_clock_sizes {BUFx12f BUFx10 BUFx8 BUFx6f}
 
 # timing repair after the tree
 # Only setup is repaired after the tree and at global route. Hold is repaired once, on the
