@@ -260,8 +260,11 @@ proc report_rooms {label choice} {
     return $least
 }
 
-# A cell that takes another drive has its pins elsewhere, so its nets are routed again with the
-# hold repair's cells.
+# A cell that takes another drive keeps its origin. The smaller drives' input pin covers that of
+# BUFx12f, so the tree's wire still lands on it, and only the output net, the short stub to the
+# partition's pin, is routed again with the hold repair's cells. Routing the tree's leaf net
+# again took partition 7's from 94 to 110 um and clocked the partition 14 ps later at SS than
+# the trims had measured.
 set clock_trim_rerouted {}
 for {set round 1} {$round <= 6} {incr round} {
     measure
@@ -302,7 +305,7 @@ for {set round 1} {$round <= 6} {incr round} {
             if {[[$inst getMaster] getWidth] != $width} {
                 foreach iterm [$inst getITerms] {
                     set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial]} {
+                    if {$net ne "NULL" && [$iterm isOutputSignal]} {
                         dict set clock_trim_rerouted [$net getName] $net
                     }
                 }
