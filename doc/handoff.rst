@@ -456,22 +456,107 @@ M9 straps of each rail are 20.016 um apart). Each feed is the set of M9 strap
 segments under its pad. The limit of 3% per rail is split into 2.2% for the top
 and 0.8% for a partition.
 
+Spare cells
+-----------
+
+Both levels hold spare cells for a change in metal alone. They stand in
+clusters among the registers of the logic that they serve, clear of the
+macros, the top's channels and the band rows next to the partitions. The DTB
+design plan (section "Spare cells") gives each cluster's mix and why.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+   :widths: 12 14 40 14 20
+
+   * - Level
+     - Cluster
+     - Serves
+     - Cells
+     - Flops (clock)
+   * - ``dtb_thread``
+     - ``compare``
+     - flush compare, last freed and retiring tags
+     - 65
+     - 2 (``core_clk``)
+   * - ``dtb_thread``
+     - ``pointers``
+     - head, tail, occupancy, replay sequencer
+     - 35
+     - 2 (``core_clk``)
+   * - ``dtb_thread``
+     - ``enqueue``
+     - enqueue register
+     - 19
+     - 2 (``core_clk``)
+   * - ``dtb_thread``
+     - ``replay``
+     - replay stage register
+     - 19
+     - 2 (``core_clk``)
+   * - ``dtb_top``
+     - ``flush``
+     - flush and retirement distribution
+     - 28
+     - 2 (``core_clk``)
+   * - ``dtb_top``
+     - ``decode``
+     - decode input stage and stall
+     - 29
+     - 2 (``core_clk``)
+   * - ``dtb_top``
+     - ``return``
+     - replay arbiter and south register
+     - 29
+     - 2 (``core_clk``)
+   * - ``dtb_top``
+     - ``counters``
+     - status counters
+     - 24
+     - 2 (``core_clk``)
+   * - ``dtb_top``
+     - ``fabric``
+     - AHB-Lite registers and crossings
+     - 22
+     - 2 (``fab_clk``)
+
+A spare is found by name: ``spare_CLUSTER_CELL_N`` (``spare_compare_XNOR2x1_3``,
+or ``spare_fabric_SDFHx1_0`` for a flop), with the tie-low cells ``spare_CLUSTER_tie_N`` driving the nets
+``spare_CLUSTER_tie_N_low``. Every spare gate's inputs are on a tie-low net and
+its output is open, so a gate is free while its output has no net. Each cluster
+has one unconnected tie-high cell. Spare flops are scan flops on the cluster's
+clock with their data input tied low. They are sinks of the clock tree and
+links of the scan chains, so a change that uses one keeps both.
+
+A metal-only change on either level goes in these steps, as
+``flow/eco_thread.tcl`` takes them for the late change:
+
+1. Read the routed database (``6_final.odb``) and the functional constraints.
+2. Write the change as gates of the kit's kinds, on nets found by name.
+3. For each gate, take the free spare of that kind nearest to the cells that it
+   joins. Stop if none is left: a new cell would change the base layers.
+4. Move the spare's inputs from its tie net to their nets and put its output on
+   a new net, or, for a gate after a driver, move the driver to a new net and
+   give the old net to the spare's output. Tie low, at the nearest tie cell,
+   the inputs of any cell that the change leaves without loads.
+5. Start an incremental global route, remove the wires of every net whose pins
+   changed (tie nets included), end the incremental route and route those nets
+   in detail. Leave the fill and every other wire as they are.
+6. Write the database, DEF and netlist, extract, and sign off with
+   ``base_layers`` in the ``[frozen]`` table.
+
 Late change
 -----------
 
 A memory-ordering flush whose tag names the row that retires in the same cycle
 replayed the freed row in the frozen design. The change feeds the retiring
 row's tag into the one-cycle flush compare beside the last freed row's tag
-(``dtb_row_state``), so such a flush acts from the new head. It was made by
-``flow/eco_thread.tcl`` on the routed partition database: 20 cells added, none
-removed, resized or moved, with the outline, pins, placement and clock tree
-kept, which the changed partition's sign-off checks against the frozen
-database. The script touches 48 nets, and sign-off's comparison counts 58
-nets routed again, since the router also moves some wires of their
-neighbours (run 014; the changed partition is the same in run 024). The
-directed test ``collision`` fails on the frozen netlist and passes on the
-changed one (``make eco-collision``), and the top was signed off again with the
-eight changed partitions.
+(``dtb_row_state``), so such a flush acts from the new head. It is made in
+metal alone on the partition's spare cells by ``flow/eco_thread.tcl``: 20
+spares are used and no cell is added, removed, resized or moved, so the changed
+partition's sign-off holds its base layers, outline, pins, placement and clock
+tree to the frozen database. The directed test ``collision`` fails on the
+frozen netlist and passes on the changed one (``make eco-collision``), and the
+top was signed off again with the eight changed partitions.
 
 Known limits and open items
 ---------------------------

@@ -160,8 +160,8 @@ compared with the tag of every live row and with the last freed tag, and the
 match, the slot and the pointers give the new tail and the replay start. The
 loop closes through the pointers and valid bits that it updates, so it cannot
 be pipelined. It keeps at least 100 ps of setup slack at sign-off so that the
-late change to the compare fits without a new stage, and spare cells for that
-change are placed next to it from the first floorplan.
+late change to the compare fits without a new stage, and a cluster of spare
+cells that can build that change stands next to it (see `Spare cells`_).
 
 A replay reads the first row in the cycle after P1, aligns it into the stage
 register one cycle later, and raises its request one cycle ahead of the data.
@@ -1039,10 +1039,26 @@ at a time while the room to both bounds, counted up to 15 ps for each
 partition and corner, grows. On the layout of run 019 it trimmed 13 cells and
 took the least room from 1.5 to 14.7 ps by the flow's extraction, and flat
 timing with sign-off's extraction measured 15.1 ps to the early bound and
-10.7 ps to the late one (run 022). The two extractions differ by up to 5 ps on
-single registers, which is why the script aims beyond 10 ps. The decode input
-registers come later with the rest, so their inputs take more hold cells
-(461 against 205).
+10.7 ps to the late one (run 022).
+
+The two extractions differed by up to 8.6 ps at single registers, always in
+the same direction. Sign-off extracts in OpenROAD, which puts the whole
+coupling of a wire segment on its far node and keeps a straight run as one
+segment, while the router spreads the coupling along the run, so a long clock
+wire reads later in sign-off's file (run 025). The routed stage therefore takes
+its parasitics from OpenROAD's extraction of its DEF (``flow/extract.tcl``),
+and the trims and the hold repair see sign-off's arrivals.
+
+With spares in the layout the binding case became partition 4 at FF, late,
+with its clock buffer already at the slowest threshold voltage. A partition's
+clock buffer may therefore also take a smaller drive (``BUFx10``, ``BUFx8`` or
+``BUFx6f``) at the same origin, which delays that partition alone. The smaller
+drives' input pin covers that of ``BUFx12f``, so the tree's wire still lands
+on it, and only the short stub to the partition's pin is routed again; routing
+the leaf net again made it up to 34 um longer and moved the partition 14 ps
+(run 026). The decode input registers come later with the rest, so their
+inputs take more hold cells (461 in 1.2.1 against 205 in 1.2, and 527 with
+the spares, run 025).
 
 .. list-table:: Partition port budgets (ps) and the flat timing that set them
    :header-rows: 1
@@ -1195,6 +1211,146 @@ An output's top-side figure counts only the top's loads on the pin's net, since
 the partition's last cell before the pin can also feed the partition's own logic.
 The earliest figures are the worse of SS and FF.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a change found after the base layers
+are cut can go in on metal alone. Spares stand in clusters, each at the
+registers of the logic that it serves, because a change is wired from the
+nearest spare of each kind and the wires from a distant cluster would cost the
+changed path its slack. The clusters are made after global placement
+(``flow/spares.tcl``, stage ``3_2_spare``) and are legalized with the rest of
+the cells at detailed placement.
+
+A cluster holds gates, two scan flops, one tie-high cell and a tie-low cell for
+every ten cells. The tie-low cells drive every gate input and every spare
+flop's data input of their group, and gate outputs are left open. The tie-high
+cell is unconnected and gives a change a constant 1. Gates are LVT, so that a
+change on a timed path costs little, and the flops are the design's RVT scan
+flop. The kit has no two-input multiplexer, so an AO22 with an inverter stands
+in for one.
+
+Each mix follows the changes that its logic can need. A term in a control
+equation takes an AND, OR, NAND or NOR gate, an AO21 or OA21 and an
+inverter. An enable that must be gated takes an AND2, or an AO22 and an
+inverter that hold the register's value. A register stage takes the two flops
+and a buffer. The partition's compare cluster is sized from the late change,
+which needs 12 XNOR2, 4 AND4, 2 AND2, one OR2 and one inverter (see `Late
+change`_), and holds 16, 6, 4, 4 and 4 of them beside a set of the common
+kinds. The top's mixes come from its units: tag and thread compares in the
+flush distribution, AND and XOR gates for the counters' increments, AO22 for
+the AHB-Lite read multiplexer, and the common kinds everywhere.
+
+.. list-table:: Spare clusters of the partition
+   :header-rows: 1
+   :widths: 14 40 30 16
+
+   * - Cluster
+     - Placed among
+     - Gates and flops
+     - Cells and area
+   * - ``compare``
+     - ``head_tag``, ``fl_tag_q``, ``fl_slot_q``, ``last_freed_*`` and the
+       drivers of ``retire``, ``any_hit``, ``hit_inside`` and ``freed_hit``
+     - 16 XNOR2, 6 AND4, 4 each of AND2, OR2, NAND2, NOR2, XOR2 and INV, 2
+       each of AO21, OA21, AO22, AOI22 and BUF, 2 flops
+     - 65 cells, 7.80 um²
+   * - ``pointers``
+     - head, tail and occupancy registers and the replay sequencer
+     - 4 each of NAND2, NOR2 and INV, 2 each of AND2, OR2, XOR2, XNOR2,
+       AO21, OA21, AO22 and BUF, 2 flops
+     - 35 cells, 3.66 um²
+   * - ``enqueue``
+     - the enqueue mask and tag registers along the north edge
+     - 2 each of NAND2, NOR2, INV, AND2, OR2, AO22 and BUF, 2 flops
+     - 19 cells, 2.06 um²
+   * - ``replay``
+     - the replay stage's mask, tag and slot registers along the south edge
+     - as ``enqueue``
+     - 19 cells, 2.06 um²
+
+.. list-table:: Spare clusters of the top
+   :header-rows: 1
+   :widths: 14 40 30 16
+
+   * - Cluster
+     - Placed among
+     - Gates and flops
+     - Cells and area
+   * - ``flush``
+     - the flush and retirement distribution at the west end
+     - 3 each of NAND2, NOR2 and INV, 2 each of AND2, OR2, XNOR2, AO21, AO22
+       and BUF, one XOR2, 2 flops
+     - 28 cells, 3.02 um²
+   * - ``decode``
+     - the decode input stage's valid, mask, drop and stall registers and the
+       stall logic
+     - 3 each of NAND2, NOR2 and INV, 2 each of AND2, OR2, XOR2, AO21, OA21,
+       AO22 and BUF, 2 flops
+     - 29 cells, 3.05 um²
+   * - ``return``
+     - the arbiter and the south register's control bits
+     - 3 each of NAND2, NOR2 and INV, 2 each of AND2, OR2, AO21, OA21, AO22,
+       AOI22 and BUF, 2 flops
+     - 29 cells, 2.99 um²
+   * - ``counters``
+     - the status counters
+     - 3 each of XOR2 and AND2, 2 each of NAND2, NOR2, OR2, INV, AO21 and
+       BUF, 2 flops
+     - 24 cells, 2.62 um²
+   * - ``fabric``
+     - the AHB-Lite registers and the crossings, on ``fab_clk``
+     - 3 AO22, 2 each of NAND2, NOR2, INV, AND2, OR2, AO21 and BUF, 2 flops
+     - 22 cells, 2.36 um²
+
+The partition's 138 spare cells take 15.57 um², 0.22% of its core, and the
+top's 132 take 14.04 um². They are counted apart from the synthesized cells in
+this plan and the README, and they count in utilization and in the SLVT share
+as placed (they hold no SLVT cell). With them the partition's final layout
+reads 51.2% utilization in sign-off (cells, taps and SRAMs over the core area),
+within the 53% for which its frozen outline was sized (run 027).
+
+Placement
+~~~~~~~~~
+
+A cluster's centre is the mean of its anchors: registers found by name, and
+for the compare cluster also the drivers of the four nets that the late change
+joins. Its cells are dealt out kind by kind, so that every part of the cluster
+has each kind near it, and laid along the rows at 30% density. The cluster then
+takes the nearest place, searched in rings of 1 um, whose footprint lies in the
+core and clear of the macros with their clearance, placement blockages and
+every cell that the floorplan fixed, with 1 um (0.5 um in the partition) around
+those. The clearance is the SRAM keep-out of 2 um in the partition. At the top
+it is the channel width (2.808 um) across the row of partitions and twelve rows
+(3.24 um) above and below it, so no cluster stands in a channel or in the band
+rows next to the partitions, where the broadcast, the return mux and the
+partition resets sit. In the north band the decode cluster therefore stands
+just above those rows, the nearest clear place to its anchors.
+
+Spare gates and tie cells are marked ``dont_touch``, and so are the tie nets,
+so that repair neither removes nor buffers them. Spare flops are left free:
+they go onto the clock tree as sinks from the tree's build on, so a change that
+uses one does not touch the tree, and repair may size them. Stitching takes
+them into the scan chains like any other flop, with ``scan_en`` on their scan
+enable, so a change that uses one keeps scan coverage. The chains stay equal
+within one flop.
+
+Finding and using a spare
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare cells are named ``spare_CLUSTER_CELL_N`` (``spare_compare_XNOR2x1_3``),
+tie-low cells ``spare_CLUSTER_tie_N``, and their nets
+``spare_CLUSTER_tie_N_low``. A spare gate is free while its output is
+unconnected, and a spare flop while its QN drives only the next flop's scan
+input. A change takes the free spare of each kind nearest to the cells that its
+gate joins, moves the gate's inputs from the tie net to their nets, and routes
+again only the nets whose pins changed. ``flow/eco_thread.tcl`` does this for
+the late change, and the hand-off notes list the steps for any other.
+
+The placement report (``build/LEVEL/reports/3_4_place.spares.txt``) gives each
+cluster's cells, area and extent after legalization, and the routing use of M2
+to M4 under it from a global route against that of the whole level.
+
 Late change
 -----------
 
@@ -1211,21 +1367,25 @@ the new head. In the changed RTL (``eco/late_change.patch``)::
 
 The frozen RTL keeps ``any_hit``, ``hit_inside``, ``freed_hit`` and ``retire``
 as named nets, and the layout leaves them untouched, so that the change finds
-them in the routed database. ``flow/eco_thread.tcl`` adds 20 cells: twelve
-XNOR gates on the QN outputs of ``head_tag`` and ``fl_tag_q``, an AND tree with
-``retire``, an inverter, and one gate right after the driver of each of the
-three nets, which keep their loads and wires. Every other cell is locked while
-the new ones are legalized next to their drivers, and only the touched nets
-are routed again. The outline, the pins, the budgets and the clock tree stay
-as frozen. The spare cells next to the compare loop were not needed, because
-the partition has room for new cells there.
+them in the routed database. The change is made in metal alone, on spare cells
+(``flow/eco_thread.tcl``). It needs 20 gates: twelve XNOR gates on the QN
+outputs of ``head_tag`` and ``fl_tag_q``, an AND tree with ``retire``, an
+inverter, and one gate right after the driver of each of the three nets, which
+keeps their loads. Each gate takes the free spare of its kind nearest to the
+cells that it joins, and only the nets whose pins changed are routed again,
+between the wires that stay. No cell is added, moved, resized or removed, and
+the fill stays, so every base layer is as frozen, which the changed
+partition's sign-off checks (``base_layers`` in its ``[frozen]`` table, with
+the ports, pins, pin order, outline, placement and clock tree). Where no free
+spare of a kind is left, the script stops and names the gate: ``make
+eco-spares-case`` takes the XNOR2 spares out of the database and sees it stop
+at the first XNOR gate.
 
 The top's database and netlist stay as frozen, since the partition's pins and
 timing at its ports do not change. Its GDS takes the changed partition's GDS,
 and its sign-off the changed partition's views. ``signoff/dtb_thread.eco.toml``
 and ``signoff/dtb_top.eco.toml`` sign the changed design off with the frozen
-limits. The partition's ``[frozen]`` table holds what must not change there,
-and the top is signed off on its frozen DEF and netlist themselves. The
+limits. The top is signed off on its frozen DEF and netlist themselves. The
 testbench's run ``collision`` joins the run list with the patch, and ``make
 eco-collision`` shows it failing on the frozen partition netlist and passing
 on the changed one.
