@@ -8,8 +8,8 @@ with the late change, that is the frozen RTL with the change as an ECO on the
 routed partition and the eight changed partitions in the top. The rules that the
 decoder, rename and the retirement unit must keep are in the DTB integration
 notes, and the ports, registers and cycle timing in the DTB interface
-specification. These notes are of version 1.2.1. The figures below are from
-the release run of 1.2.1 (run 024) unless another run is named.
+specification. These notes are of version 1.3. The figures below are from
+the release run of 1.3 (run 028) unless another run is named.
 
 What is delivered
 -----------------
@@ -19,9 +19,9 @@ What is delivered
 sign-off runs of the late change, whose SPEF and timing the SPEF and SDC views
 come from, so ``make signoff`` must have run on the same files first.
 ``doc/handoff_manifest.txt`` is that manifest as ``make handoff`` wrote it in
-run 024, for the layouts of commit ``87264ee`` and that run's sign-off runs.
+run 028, for the layouts of commit ``a8838ed`` and that run's sign-off runs.
 The layouts of both levels repeat byte for byte at a fixed thread count: runs
-023 and 024 gave the same final DEFs and GDS.
+027 and 028 gave the same final DEFs and GDS.
 The kit has one extraction corner, so each level has one SPEF, which serves the
 three timing corners.
 
@@ -96,7 +96,7 @@ surrounds each SRAM column inside the partitions.
      - M4 and M6
      - 2.7 to 179.0 um from the south edge, about 1.1 um apart
 
-The table is ``make pin-spans`` of run 024. Pins are 0.3 um long and
+The table is ``make pin-spans`` of run 028. Pins are 0.3 um long and
 alternate between the two layers of their edge. The decoder must reach the
 north pins and rename the south pins in the middle of the strip, where the
 decode and return registers stand.
@@ -106,19 +106,19 @@ Port timing
 
 The top's budgets by interface are those of the DTB integration notes, section
 "Port timing", with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load. The top's
-sign-off meets them at every corner: the worst setup at SS is +154.4 ps
-(``fl_valid[4]`` into the flush register ``thread_fl_valid[4]``), the worst
-output setup at SS +224.3 ps (``scan_out[6]``), the worst output hold at FF
-+49.5 ps (``rpl_uop[117]``), and the ``core_clk`` port registers stand within
-15.5 ps of their clock's mean at SS, against 62.5 ps allowed. The partition's
+sign-off meets them at every corner: the worst setup at SS is +152.7 ps
+(``dec_valid`` into the drop register ``u_decode_in.drop[7]``), the worst
+output setup at SS +251.6 ps (``scan_out[7]``), the worst output hold at FF
++57.1 ps (``rpl_uop[0]``), and the ``core_clk`` port registers stand within
+20.3 ps of their clock's mean at SS, against 62.5 ps allowed. The partition's
 budgets, which a reuse of the partition in another top must keep, are in the
 DTB design plan, section "Partition port budgets". They count from the mean
 clock arrival at the partition's registers and rest on a bound on the skew
 between the top's registers that exchange data with a partition and that
 partition's registers: at most 15 ps after their mean and at most 40 ps before
 it. Flat timing measures it in every placement. At SS the top's registers lie
-from 24.9 ps to 1.0 ps before their partition's mean, and at FF from 24.7 ps
-before to 4.3 ps after it.
+from 26.1 ps to 2.2 ps before their partition's mean, and at FF from 18.1 ps
+before to 4.7 ps after it.
 
 .. list-table:: Clock insertion delay to the registers' mean (ps), routed
    :header-rows: 1
@@ -129,25 +129,29 @@ before to 4.3 ps after it.
      - FF
      - Source
    * - ``dtb_thread`` ``core_clk`` pin to its registers, in its views
-     - 172.7
-     - 112.9
-     - views of the changed partition, ideal pin, runs 014 and 018 (recorded in 018)
+     - 165.9
+     - 106.6
+     - views of the changed partition, ideal pin
+   * - the same in flat timing, at each placement's pin slew
+     - 168.5 to 169.2
+     - 108.2 to 108.5
+     - flat timing, run 027
    * - ``dtb_top`` ``core_clk`` port to the partitions' clock pins
-     - 189.6 to 193.1
-     - 118.5 to 128.4
-     - flow, run 023
+     - 207.3 to 213.2
+     - 133.7 to 138.2
+     - flow, run 027
    * - ``dtb_top`` ``core_clk`` port to the partitions' registers
-     - 366.1 (364.2 to 368.2)
-     - 237.8 (233.1 to 242.9)
-     - flow, run 023
+     - 380.4 (376.7 to 381.9)
+     - 244.6 (242.6 to 246.9)
+     - flow, run 027
    * - ``dtb_top`` ``core_clk`` port to its own registers
-     - 346.2
-     - 225.0
-     - flow, run 023
+     - 359.1
+     - 233.5
+     - flow, run 027
    * - ``dtb_top`` ``fab_clk`` port to its registers
-     - 170.0
-     - 102.9
-     - flow, runs 014, 019 and 023
+     - 200.4
+     - 122.4
+     - flow, run 027
 
 Constraints
 -----------
@@ -173,9 +177,9 @@ Sign-off times one corner a session, and the register nearest the mean arrival
 need not be the same at every corner. OpenSTA keeps one reference register for
 each port and clock edge, the last one that it reads, so a second register for
 the minimum delays would be lost there, and the hand-off SDCs name sign-off's
-SS registers alone (``u_replay_align.rpl_uop[8]`` for the partition's ports,
-and at the top ``u_replay_return.rpl_uop[352]`` for ``core_clk``
-and ``u_config_cdc.snap_req`` for ``fab_clk``). Setup at SS then counts from the
+SS registers alone (``enq_uop_q[29]`` for the partition's ports, and at the
+top ``u_replay_return.rpl_uop[256]`` for ``core_clk`` and
+``u_ahb_regs.snap_select[9]`` for ``fab_clk``). Setup at SS then counts from the
 same registers as in sign-off, and hold at FF from registers whose clock
 differs from sign-off's FF register. In the partition that is a fraction of a
 picosecond. At the top a port group's hold at FF can differ from sign-off's
@@ -280,7 +284,7 @@ fails each of them on the group named and passes the rest:
 The last two leave the top's worst setup and hold as they are, so only the
 comparison by group finds them.
 
-The figures below are from ``make handoff-sdc-check`` in run 024, whose
+The figures below are from ``make handoff-sdc-check`` in run 028, whose
 sign-off reports give the sign-off column. Every figure is within 1 ps, the
 shift mode included, since the shift SDCs no longer hold ``scan_en``
 constant. The comparisons by port group and clock pair came out within
@@ -301,57 +305,57 @@ endpoint.
    * - ``dtb_thread``
      - func
      - setup, SS
-     - +100.622
-     - +100.622
+     - +97.978
+     - +97.978
      - 0.000
      - pass
    * - ``dtb_thread``
      - func
      - hold, FF
-     - +12.156
-     - +12.105
-     - +0.051
-     - pass
-   * - ``dtb_thread``
-     - shift
-     - setup, SS
-     - +6548.104
-     - +6548.104
+     - +11.491
+     - +11.491
      - 0.000
      - pass
    * - ``dtb_thread``
      - shift
+     - setup, SS
+     - +6570.841
+     - +6570.841
+     - 0.000
+     - pass
+   * - ``dtb_thread``
+     - shift
      - hold, FF
-     - +12.156
-     - +12.105
-     - +0.051
+     - +11.491
+     - +11.491
+     - 0.000
      - pass
    * - ``dtb_top``
      - func
      - setup, SS
-     - +154.415
-     - +154.415
+     - +152.651
+     - +152.651
      - 0.000
      - pass
    * - ``dtb_top``
      - func
      - hold, FF
-     - +14.814
-     - +14.814
+     - +15.520
+     - +15.520
      - 0.000
      - pass
    * - ``dtb_top``
      - shift
      - setup, SS
-     - +673.183
-     - +673.183
+     - +846.493
+     - +846.493
      - 0.000
      - pass
    * - ``dtb_top``
      - shift
      - hold, FF
-     - +14.814
-     - +14.814
+     - +15.520
+     - +15.520
      - 0.000
      - pass
 
@@ -362,11 +366,13 @@ disables that arc, so the registers behind clock gates lost their clock. With
 ``scan_en`` free that does not arise, and an integrator who times shift mode
 with the kit's libraries gets sign-off's figures.
 
-The partition's hold at FF comes out 0.051 ps above sign-off, because its worst
-hold path starts at an input port and counts from the SS register, whose early
-arrival at FF differs from that of sign-off's FF register by that much. The
-top's worst hold path at FF is a scan link between two of its registers, which
-counts from no reference register, so both give the same figure.
+The worst hold path at FF of both levels is a scan link between two of their
+registers (``u_replay_seq.more`` to ``u_replay_seq.group_tag[4]`` in the
+partition, ``u_decode_in.enq_uop[49]`` to ``enq_uop[56]`` at the top), which
+counts from no reference register, so both give the same figure. A path from
+an input port would count from the SS register, whose early arrival at FF can
+differ from that of sign-off's FF register by a fraction of a picosecond (0.051
+ps in the partition of 1.2.1).
 TT is not checked.
 
 Clocks, resets and crossings
@@ -415,11 +421,14 @@ clock gate. Chain 32 starts on ``fab_clk`` flops and passes the lockup latch
    * - Chains
      - Length
    * - Each partition's four chains
-     - 550, 551, 550 and 551
+     - 552, 553, 552 and 553
    * - Top chain 32
-     - 1,564
+     - 1,569
    * - Top chain 33
-     - 1,565
+     - 1,570
+
+The chains hold the spare flops too: eight in each partition and ten at the
+top.
 
 The shift test (``make scan-shift-dtb_thread scan-shift-dtb_top``) shifts a
 pattern through every chain of the final netlists and checks it at
@@ -427,12 +436,12 @@ pattern through every chain of the final netlists and checks it at
 
 ``scan_en`` is timed as data in shift mode against the 10 ns shift clock, with
 an input delay of 2.5 ns at the top's port (3 ns at a partition's). Across both
-levels its tree has 21,371 loads and 1,130 buffers and inverters, and its
-latest arrival at a load is 3613.4 ps at SS (flat timing). At the top alone it
-reaches 3,127 scan flops, 66 clock gates, the reset synchronizer's two flops and
-the eight partitions, through 218 buffers and inverters, with +6647.3 ps of
-setup at SS and +40.3 ps of hold at FF; in a partition it reaches 2,202 scan
-flops and 70 clock gates through 114, with +6548.1 ps and +36.3 ps (``make
+levels its tree has 21,445 loads and 1,448 buffers and inverters, and its
+latest arrival at a load is 3652.6 ps at SS (flat timing). At the top alone it
+reaches 3,137 scan flops, 66 clock gates, the reset synchronizer's two flops and
+the eight partitions, through 288 buffers and inverters, with +6635.5 ps of
+setup at SS and +52.2 ps of hold at FF; in a partition it reaches 2,210 scan
+flops and 70 clock gates through 145, with +6570.8 ps and +17.4 ps (``make
 scan-en-report`` on the hand-off views).
 
 The shift timing of the hand-off rests on two rules of the DTB integration
@@ -568,22 +577,28 @@ Known limits and open items
   that the testbench's search finds is 20 cycles (DTB interface specification,
   section "Latency bound"). The top's sign-off shows it as its two latency
   goals, open.
-* The skew between the levels keeps 10.7 ps of room to its late bound at FF
-  with sign-off's extraction, and 15.1 ps to its early bound at SS. The flow's
-  own extraction put the least room at 14.7 ps; the two differ by up to 5 ps
-  on single registers (runs 022 and 023).
-* Global route leaves 4 single M4 tracks of overflow at the top in the south
-  band's packed rows next to the partitions, and 1 in the partition; detailed
-  routing clears them (run 013 for the cause).
+* The skew between the levels keeps 10.3 ps of room to its late bound at FF
+  with sign-off's extraction, and 13.9 ps to its early bound at SS (run 027).
+  The top's routed stage now extracts as sign-off does (run 025), so the
+  flow's figure came within 0.3 ps of these.
+* Global route leaves 4 single tracks of overflow at the top (3 on M2, 1 on
+  M4), in the south band, and 2 in the partition (M2, M3); detailed routing
+  clears them (``signoff/pending``, run 027).
+* The top has 659 hold cells, 527 of them at the decode register inputs,
+  which the tree clocks late against the level's mean at FF (run 025).
+* The late change on spares costs the flush compare about 80 ps (+219.3 to
+  +140.7 ps at SS on sign-off's extraction, run 027), most of it in the wire
+  out to the spare AND2 after ``hit_inside``'s driver and back.
 * Flat timing's timer leaves the lockup latch's paths unconstrained in shift
-  mode; the flow's timer times them (``make lockup-report-dtb_top``: +83.0 ps
+  mode; the flow's timer times them (``make lockup-report-dtb_top``: +71.6 ps
   of hold into the latch at FF), and sign-off finds no unconstrained endpoint
   in shift mode at either level.
 * The SRAM write clock inverted is a partition mutant that no bench catches; the
   macro's timing makes it invisible to a cycle-based simulation of this design
   (run 014).
 * The planned size of about 191,000 cells was an estimate; the block has 8,805
-  cells in each partition and 19,550 of the top's own at synthesis.
+  cells in each partition and 19,561 of the top's own at synthesis, with 138
+  and 132 spare cells beside them.
 
 Rebuilding the views
 --------------------
@@ -593,6 +608,6 @@ the views, and it takes the SPEF and SDC views from the sign-off runs of the
 late change, which ``make signoff`` makes. On a machine of 15 cores, with 4
 threads for the layout, both levels, the late change and the views reach GDS in
 about 4 minutes, and ``make signoff`` takes about 69 minutes in all, with the
-four whole sign-off runs, the hand-off and the project's own checks (4,764 s in
-run 024).
+four whole sign-off runs, the hand-off and the project's own checks (4,494 s in
+run 028).
 The layouts repeat byte for byte at a fixed thread count.

@@ -1,6 +1,133 @@
 DTB release notes
 =================
 
+Version 1.3
+-----------
+
+Version 1.3 is commit ``a8838ed``. It adds spare cells to both levels and
+takes the late change as a change of metal only, on the partition's spares, so
+that it could go in after the base masks are cut. ``runs/signoff.csv`` comes
+from its record run (run 027), a ``make signoff SIGNOFF_RECORD=1`` from a clean
+clone with an empty build folder. The release run (run 028) then ran ``make
+signoff SIGNOFF_RELEASE=1`` once from a clean clone of ``56e89a7``, which adds
+that file, records and documents to ``a8838ed`` and changes none of the build's
+inputs.
+
+The latency requirement is still missed, as in 1.2 (see `Version 1.2`_): the
+top's two latency goals stay open at 20 cycles against 8.
+
+Changes since 1.2.1
+~~~~~~~~~~~~~~~~~~~
+
+* Spare cells in clusters at both levels (``flow/spares.tcl``, after global
+  placement): four in the partition (138 cells, 15.57 um²) and five at the top
+  (132 cells, 14.04 um²), each among the registers of the logic that it serves
+  and clear of the macros, the top's channels and the band rows next to the
+  partitions. Gates are tied low with their outputs open, each cluster has two
+  scan flops on its clock, in the chains and on the tree, and a tie-high cell.
+  The partition's ``compare`` cluster holds the late change with cells to
+  spare (DTB design plan, section "Spare cells"). Before, the partition had 34
+  gates in one cluster, which could not build the change, and the top had none.
+* The late change uses spares alone (``flow/eco_thread.tcl``). It takes 20
+  spares and adds, moves, resizes and removes no cell, and the fill stays, so
+  the changed partition's sign-off now holds its base layers to the frozen
+  database. Where a needed kind of spare is missing the script stops and names
+  the gate (``make eco-spares-case``). The flush compare keeps +140.7 ps of
+  setup at SS on sign-off's extraction, against +211.4 ps with the new cells of
+  1.2.1 (run 027).
+* The top's routed stage takes its parasitics from OpenROAD's extraction of its
+  DEF, the extraction that sign-off runs. The router's own extraction spreads a
+  wire's coupling along it and read the top's clock arrivals up to 8.6 ps early
+  (run 025), which is why 1.2.1's trims measured 14.7 ps of room where sign-off
+  found 10.7.
+* The clock trims may also give a partition's clock buffer a smaller drive in
+  its place, and keep the tree's wire on its input (runs 025 and 026). Flat
+  timing measures 13.9 ps of room to the early bound at SS and 10.3 ps to the
+  late one at FF (run 027), within 0.3 ps of what the trims measured.
+* The RTL, the constraints, the outlines, the pins and the port budgets are
+  those of 1.2.1.
+
+Version 1.2.1 stays buildable from its commit: ``git checkout 87264ee`` in a
+clean clone, then ``make signoff SIGNOFF_RELEASE=1`` with an empty build
+folder, as run 024 did.
+
+Signed off
+~~~~~~~~~~
+
+.. list-table:: Whole sign-off runs of the release (run 028)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Verdict
+   * - ``dtb_thread``
+     - SIGNOFF PASS, 29 checks passed
+   * - ``dtb_thread.eco``, the changed partition
+     - SIGNOFF PASS, 30 checks passed, ``base_layers`` kept in ``[frozen]``
+   * - ``dtb_top``
+     - SIGNOFF FAIL on ``goals`` alone (``bench_max_flush_to_replay_cycles``
+       and ``bench_max_flush_to_first_uop_cycles`` 20, at most 8), 29 checks
+       passed
+   * - ``dtb_top.eco``, the top with the changed partitions
+     - the same as ``dtb_top``
+
+Without the release bars the same runs read SIGNOFF OPEN (run 027). The whole
+run took 4,494 s, every other step passed, and the layouts came out the same
+as in run 027, byte for byte.
+
+Targets
+~~~~~~~
+
+.. list-table:: Targets whose figures changed in version 1.3 (run 027)
+   :header-rows: 1
+   :widths: 26 22 38 14
+
+   * - Target
+     - Required
+     - Measured
+     - Run
+   * - Core clock, setup at SS
+     - 1.25 ns
+     - partition +98.0 ps (changed +98.0), top +152.7 ps
+     - 027
+   * - Hold at FF
+     - met
+     - partition +11.5 ps (changed +11.5), top +15.5 ps
+     - 027
+   * - Partition utilization
+     - core sized for 53%
+     - 51.2% with the spares
+     - 027
+   * - SLVT share
+     - at most 32% per level
+     - 9.06% partition (changed 9.06%), 11.31% top
+     - 027, make check-targets
+   * - Static IR drop over both levels
+     - 3% per rail
+     - 2.064% VDD, 1.944% VSS
+     - 027
+   * - Flat timing across both levels
+     - met, budgets and the skew bound held in all eight placements
+     - setup +131.1 ps at SS, hold +11.5 ps at FF; least budget margins
+       189.0 and 26.3 ps; skew at most 26.1 ps before and 4.7 ps after
+     - 027
+
+Open
+~~~~
+
+* The latency requirement, as in 1.2.
+* Global route leaves 4 single tracks of overflow at the top (3 on M2, 1 on
+  M4) and 2 in the partition (M2, M3), which detailed routing clears; it
+  stands in ``signoff/pending`` as ``grt-overflow``.
+* 659 hold cells at the top, 527 of them at the decode register inputs (576
+  and 461 in 1.2.1). The decode registers are built up to 18 ps after the
+  level's mean at FF, and neither a cost in the trims nor a lower hold margin
+  moved them (run 025).
+* The late change costs the flush compare about 80 ps on spares, most of it
+  in the wire out to ``hit_inside``'s spare gate and back; the compare keeps
+  +140.7 ps (run 027).
+* The partition's mutants and flat timing's lockup latch, as in 1.2.
+
 Version 1.2.1
 -------------
 

@@ -419,6 +419,51 @@ compare.
      - top 4 (M4), partition 1 (M4)
      - 0
      - top 3,294.3 (cells)
+   * - 025
+     - 113f509, b10ab5d, 7773b0e (trials)
+     - both levels with spares; ``dtb_top`` routed stage
+     - placement of the spare clusters; record run of 113f509 stopped after
+       the partitions (SIGNOFF PASS, base layers kept); four trials of the
+       clock trims on sign-off's extraction
+     - partition +98.0 (sign-off, SS); top +68.0 at placement
+     - 0
+     - partition +11.5 (FF)
+     - not recorded
+     - 0 (partition)
+     - partition 1,730.5 (cells)
+   * - 026
+     - 7773b0e
+     - both levels, frozen and changed
+     - routed, record run: every sign-off as expected, flat timing failing
+       the early bound at ``u_thread_7`` (41.6 ps)
+     - partition +98.0, top +151.0 (sign-off, SS)
+     - 0
+     - partition +11.5, top +15.6 (FF)
+     - top 4 (3 M2, 1 M4), partition 2 (M2, M3)
+     - 0
+     - not recorded
+   * - 027
+     - a8838ed
+     - both levels, frozen and changed
+     - routed, record run: partitions SIGNOFF PASS, top SIGNOFF OPEN
+       (latency goals); every own step passes
+     - partition +98.0, top +152.7 (sign-off, SS)
+     - 0
+     - partition +11.5, top +15.5 (FF)
+     - top 4 (3 M2, 1 M4), partition 2 (M2, M3)
+     - 0
+     - top 3,356.3 (cells)
+   * - 028
+     - 56e89a7
+     - both levels, frozen and changed
+     - routed, release run: partitions SIGNOFF PASS, top SIGNOFF FAIL on its
+       latency goals alone; every own step passes
+     - partition +98.0, top +152.7 (sign-off, SS)
+     - 0
+     - partition +11.5, top +15.5 (FF)
+     - top 4 (3 M2, 1 M4), partition 2 (M2, M3)
+     - 0
+     - top 3,356.3 (cells)
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -497,6 +542,20 @@ The records are:
 * ``024_release_1_2_1.rst``: the release run of version 1.2.1, the same
   layouts and figures as run 023, the top failing the release bars on its
   latency goals alone.
+* ``025_spares_and_extraction.rst``: the spare clusters of both levels at
+  placement, the late change on spares with the partition's base layers kept,
+  the cause of the gap between the flow's extraction and sign-off's (where
+  OpenROAD puts the coupling), and the clock trials that gave a partition's
+  clock buffer a smaller drive.
+* ``026_record_7773b0e.rst``: a record run failing flat timing's early bound
+  at ``u_thread_7``, because the resized partition buffers' leaf nets were
+  routed again; the fix routes only their output stubs.
+* ``027_record_1_3.rst``: the record run of version 1.3, every step passing,
+  the top open on its latency goals alone and 10.3 ps of least room to the
+  bounds between the levels; ``runs/signoff.csv`` comes from it.
+* ``028_release_1_3.rst``: the release run of version 1.3, the same layouts
+  and figures as run 027, the top failing the release bars on its latency
+  goals alone.
 
 Other runs
 ----------
