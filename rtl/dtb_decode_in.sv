@@ -68,7 +68,20 @@ module dtb_decode_in (
   end
 
   // checks
-  enq_one_thread : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (enq_valid & (enq_valid - 8'd1)) == 8'd0)
+  // Checks start at the first reset, so that a start from arbitrary state is not judged. Scan
+  // shift opens every clock gate and loads the registers with chain data, so the checks stop
+  // while scan_en is high and start again only at the next reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  enq_one_thread : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) (enq_valid & (enq_valid - 8'd1)) == 8'd0)
     else $error("enq_valid names more than one thread");
 
 endmodule

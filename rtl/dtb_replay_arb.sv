@@ -140,25 +140,38 @@ module dtb_replay_arb (
   end
 
   // checks
-  grant_one_hot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & (grant - 8'd1)) == 8'd0)
+  // Checks start at the first reset, so that a start from arbitrary state is not judged. Scan
+  // shift opens every clock gate and loads the registers with chain data, so the checks stop
+  // while scan_en is high and start again only at the next reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  grant_one_hot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) (grant & (grant - 8'd1)) == 8'd0)
     else $error("replay grant is not one-hot");
 
-  grant_requested : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant_next & ~eligible) == 8'd0)
+  grant_requested : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) (grant_next & ~eligible) == 8'd0)
     else $error("replay grant to a partition that is not eligible");
 
-  due_cohort_served : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (due == 8'd0) || ((grant_next & due) != 8'd0))
+  due_cohort_served : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) (due == 8'd0) || ((grant_next & due) != 8'd0))
     else $error("cohort in its last cycle passed over");
 
-  due_data_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((grant_next & due & stage_empty) == 8'd0) || ((due & ~stage_empty) == 8'd0))
+  due_data_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) ((grant_next & due & stage_empty) == 8'd0) || ((due & ~stage_empty) == 8'd0))
     else $error("empty first group of a cohort ahead of one with micro-ops");
 
-  aged_data_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((grant_next & aged & stage_empty) == 8'd0) || ((aged & ~stage_empty) == 8'd0))
+  aged_data_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) ((grant_next & aged & stage_empty) == 8'd0) || ((aged & ~stage_empty) == 8'd0))
     else $error("empty first group of a cohort ahead of one with micro-ops");
 
-  cohorts_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((cohort_aged & cohort_due) == 8'd0) && ((fresh & (cohort_aged | cohort_due)) == 8'd0))
+  cohorts_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) ((cohort_aged & cohort_due) == 8'd0) && ((fresh & (cohort_aged | cohort_due)) == 8'd0))
     else $error("thread in two cohorts");
 
-  kept_one_hot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (early_kept & (early_kept - 8'd1)) == 8'd0)
+  kept_one_hot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) (early_kept & (early_kept - 8'd1)) == 8'd0)
     else $error("kept grant is not one-hot");
 
 endmodule

@@ -7,6 +7,7 @@
 module dtb_replay_return (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic [7:0]    grant,
   input  logic [7:0]    grant_next,
   input  logic [7:0]    flush,
@@ -98,7 +99,20 @@ module dtb_replay_return (
   end
 
   // checks
-  idle_outputs_zero : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rpl_valid || (({rpl_thread, rpl_mask, rpl_first, rpl_last, rpl_tag, rpl_slot} == '0) && (rpl_uop == '0)))
+  // Checks start at the first reset, so that a start from arbitrary state is not judged. Scan
+  // shift opens every clock gate and loads the registers with chain data, so the checks stop
+  // while scan_en is high and start again only at the next reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  idle_outputs_zero : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) rpl_valid || (({rpl_thread, rpl_mask, rpl_first, rpl_last, rpl_tag, rpl_slot} == '0) && (rpl_uop == '0)))
     else $error("rpl_ output not zero without rpl_valid");
 
 endmodule

@@ -193,17 +193,21 @@ module dtb_replay_seq
     end
   end
 
-  // Checks start at the first reset, so that a start from arbitrary state is not judged.
+  // Checks start at the first reset, so that a start from arbitrary state is not judged. Scan
+  // shift opens every clock gate and loads the registers with chain data, so the checks stop
+  // while scan_en is high and start again only at the next reset.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
 
-  a_grant_staged: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !rpl_gnt || staged);
-  a_grant_after_flush: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !rpl_gnt || !fl_valid);
-  a_request_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) request == (groups != '0) && more == (groups >= 2));
+  a_grant_staged: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) !rpl_gnt || staged);
+  a_grant_after_flush: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) !rpl_gnt || !fl_valid);
+  a_request_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) request == (groups != '0) && more == (groups >= 2));
 
 endmodule

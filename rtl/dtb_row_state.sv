@@ -312,20 +312,24 @@ module dtb_row_state
     end
   end
 
-  // Checks start at the first reset, so that a start from arbitrary state is not judged.
+  // Checks start at the first reset, so that a start from arbitrary state is not judged. Scan
+  // shift opens every clock gate and loads the registers with chain data, so the checks stop
+  // while scan_en is high and start again only at the next reset.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
 
-  a_tags_unique: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !fl_valid || $countones(hit) <= 1);
-  a_enqueue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !enq_valid || mispredict || !full || retire);
-  a_enqueue_mask: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !enq_valid || enq_mask == 4'b0001 || enq_mask == 4'b0011 || enq_mask == 4'b0111 || enq_mask == 4'b1111);
-  a_head_tag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) empty || head_tag == row_tag[head]);
-  a_live_rows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) live == in_range);
-  a_occupancy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) occupancy <= OCC_BITS'(ROWS) && OCC_BITS'(pointer_span) == (full ? '0 : occupancy));
+  a_tags_unique: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) !fl_valid || $countones(hit) <= 1);
+  a_enqueue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) !enq_valid || mispredict || !full || retire);
+  a_enqueue_mask: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) !enq_valid || enq_mask == 4'b0001 || enq_mask == 4'b0011 || enq_mask == 4'b0111 || enq_mask == 4'b1111);
+  a_head_tag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) empty || head_tag == row_tag[head]);
+  a_live_rows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) live == in_range);
+  a_occupancy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) occupancy <= OCC_BITS'(ROWS) && OCC_BITS'(pointer_span) == (full ? '0 : occupancy));
 
 endmodule

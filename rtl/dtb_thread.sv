@@ -212,17 +212,21 @@ module dtb_thread
   // scan chains are stitched in the layout
   assign scan_out = '0;
 
-  // Checks start at the first reset, so that a start from arbitrary state is not judged.
+  // Checks start at the first reset, so that a start from arbitrary state is not judged. Scan
+  // shift opens every clock gate and loads the registers with chain data, so the checks stop
+  // while scan_en is high and start again only at the next reset.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (!rst_n) begin
       checks_armed <= 1'b1;
     end
   end
 
   // A row is read at least one cycle after it is written, so the macro never returns
   // the unknown data of a same-row read.
-  a_read_not_written: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !checks_armed) !read_enable || write_slot == '0 || read_row != write_row);
+  a_read_not_written: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) !read_enable || write_slot == '0 || read_row != write_row);
 
 endmodule

@@ -194,6 +194,7 @@ module dtb_top (
   dtb_replay_return u_replay_return (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .grant      (arb_grant),
     .grant_next (arb_grant_next),
     .flush      (thread_fl_valid),
@@ -533,10 +534,23 @@ module dtb_top (
   );
 
   // checks
-  ready_out_of_reset : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !dec_ready || (partition_rst_n == 8'hFF))
+  // Checks start at the first reset, so that a start from arbitrary state is not judged. Scan
+  // shift opens every clock gate and loads the registers with chain data, so the checks stop
+  // while scan_en is high and start again only at the next reset.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+    end else if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  ready_out_of_reset : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) !dec_ready || (partition_rst_n == 8'hFF))
     else $error("dec_ready high while a partition is in reset");
 
-  no_replay_in_reset : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) dec_ready || !rpl_valid)
+  no_replay_in_reset : assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || scan_en !== 1'b0 || !checks_armed) dec_ready || !rpl_valid)
     else $error("rpl_valid high while the block is in reset");
 
 endmodule
