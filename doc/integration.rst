@@ -190,7 +190,9 @@ Resets
 ------
 
 The two resets are independent. Either can be asserted alone, and at power-up
-both are asserted and may be released in either order.
+both are asserted and may be released in either order. At power-up ``fab_clk``
+must run for at least one edge with ``fab_rst_n`` low before ``core_rst_n`` is
+released.
 
 * ``core_rst_n`` is asserted asynchronously and released through the block's
   synchronizer. Assert it whenever the decoder, rename or the retirement

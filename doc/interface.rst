@@ -379,13 +379,13 @@ For each thread the top keeps a free-row estimate,
   reflected in the ``occ_rows`` value used).
 
 ``dec_stall[t]`` for cycle m+1 is computed at the end of cycle m and counts
-every legal group of t on the port in cycles up to m-1. It is high when any of
-these holds:
+every legal group of t on the port in cycles up to m-1. It uses ``occ_rows`` of
+cycle m-1, so a retirement or misprediction flush on the port in cycle n first
+shows in ``dec_stall`` in n+5. ``dec_stall[t]`` is high when any of these holds:
 
 * free_est is at or below the watermark (the core copy of ``WATERMARK``),
 * ``ENABLE[t]`` is 0 (the core copy),
-* the replay term of t is set (see `Replaying state`_),
-* the core logic is in reset (all eight bits are high).
+* the replay term of t is set (see `Replaying state`_).
 
 Retirements and misprediction flushes only free rows, so the estimate never
 counts more free rows than there are.
@@ -503,7 +503,8 @@ The flush acts from the first micro-op younger than the one it names.
      - (m, s+1), inside row m.
    * - T matches live row m, and s = 3 or slot s+1 of row m is not valid
      - (m+1, 0). This may be the tail, with nothing younger.
-   * - No live row matches, and T equals the last freed tag
+   * - No live row matches, and T equals the last freed tag from before a
+       retirement in the same P1
      - (head, 0), with the head taken after the retirement of the same cycle.
    * - Neither
      - Unmatched. ``fl_nomatch`` pulses in c+3, ``COUNT_t_4`` counts it, and
@@ -680,6 +681,9 @@ lowest thread first within a rule.
    (``rpl_mask`` not zero) before an empty one.
 5. Round-robin, starting after the most recently granted thread, whichever rule
    granted it. After a core reset the search starts at thread 0.
+
+Groups after the first are granted only by rule 5, so a replay in progress has
+no bound on its wait while first groups come in every cycle.
 
 A partition that was flushed again has left its old cohort, because it is
 not eligible for the next three cycles and the cohort registers follow the
@@ -1134,7 +1138,8 @@ Where requests meet
    * - Disabled thread
      - Only ``dec_stall`` changes. Its flushes, retirements and replays go on.
    * - Watermark or enable changed under traffic
-     - ``dec_stall`` follows the new core copy from the cycle after it arrives.
+     - ``dec_stall`` follows a new ``ENABLE`` copy from the cycle after it
+       arrives, and a new ``WATERMARK`` copy one cycle later.
        A group that was legal under the old value is never dropped.
    * - Configuration write while a transfer is pending
      - Wait states until the pending transfer is acknowledged, then the write
@@ -1208,9 +1213,9 @@ except in the data phase of a read, and it is valid in the cycle in which
    * - Read of a counter while ``STATUS[0]`` is 1
      - ERROR.
    * - Write of ``STATUS`` or a counter
-     - Ignored, OKAY.
+     - OKAY, no wait states. The write is ignored.
    * - Unmapped address
-     - Reads return zero, writes are ignored, OKAY.
+     - OKAY, no wait states. Reads return zero, and writes are ignored.
    * - Any transfer while ``fab_rst_n`` is low
      - ``ahb_hreadyout`` high, ``ahb_hresp`` low.
 
@@ -1241,7 +1246,9 @@ An ERROR response takes two cycles, first ``ahb_hreadyout`` low with
      - RO
      -
      - [0] core domain down: in reset, or the configuration not yet sent again
-       after a core reset. [1] configuration transfer pending.
+       after a core reset. [1] configuration transfer pending, or still to be
+       sent after a reset. It falls when the handshake is idle again, a few
+       cycles after bit 0.
    * - ``0x100`` + ``0x20``\*t + 4\*k
      - ``COUNT_t_k``
      - RO
@@ -1280,10 +1287,10 @@ Configuration crossing
 
 ``ENABLE`` and ``WATERMARK`` are sent together to their core copies by a
 request and acknowledge handshake, with the data held in the fabric until the
-core acknowledges. ``STATUS[1]`` is high while a transfer is pending. Once a
-read of ``STATUS`` shows bit 1 low after a write, the core copies hold the
-written values. Reads of ``ENABLE`` and ``WATERMARK`` always return the fabric
-registers.
+core acknowledges. ``STATUS[1]`` is high while a transfer is pending or still
+to be sent after a reset. Once a read of ``STATUS`` shows bit 1 low after a
+write, the core copies hold the written values. Reads of ``ENABLE`` and
+``WATERMARK`` always return the fabric registers.
 
 Counter reads
 ~~~~~~~~~~~~~
@@ -1346,7 +1353,9 @@ then ends its wait states with OKAY and is stored. When the core is out of
 reset and the fabric has acknowledged the flag, the fabric sends the current
 ``ENABLE`` and ``WATERMARK`` once, and ``STATUS[0]`` falls when that transfer
 is acknowledged. After a fabric reset alone the fabric sends its reset values
-once, starting in the first cycle after ``fab_rst_n`` rises.
+once, starting seven ``fab_clk`` cycles after ``fab_rst_n`` rises. The wait lets
+an acknowledge that the reset cut return first, which holds with ``core_clk``
+at its rated period.
 
 The first cycle after each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -47,7 +47,19 @@ a copy of rtl, tb, sim, doc, designs and model under build/eco/src.
  ----------------
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -1070,7 +1070,7 @@
+@@ -503,8 +503,9 @@
+      - (m, s+1), inside row m.
+    * - T matches live row m, and s = 3 or slot s+1 of row m is not valid
+      - (m+1, 0). This may be the tail, with nothing younger.
+-   * - No live row matches, and T equals the last freed tag from before a
+-       retirement in the same P1
++   * - No live row matches, the retiring row not counted, and T equals the
++       last freed tag from before a retirement in the same P1, or the retiring
++       row's tag
+      - (head, 0), with the head taken after the retirement of the same cycle.
+    * - Neither
+      - Unmatched. ``fl_nomatch`` pulses in c+3, ``COUNT_t_4`` counts it, and
+@@ -1084,7 +1085,7 @@
       - Retirement, then flush, then enqueue, all in one P1. A misprediction
         discards the group. A memory-ordering flush replays it last.
     * - Retirement and flush of the same row in one port cycle
@@ -56,7 +68,7 @@ a copy of rtl, tb, sim, doc, designs and model under build/eco/src.
     * - Flush of the row freed by an earlier retirement
       - Acts from the head if that row is still the last freed row, otherwise
         unmatched.
-@@ -1134,35 +1134,29 @@
+@@ -1149,35 +1150,29 @@
     * - Counter read while the core domain goes down
       - The read returns its value or an ERROR response. The order is free.
  
@@ -90,15 +102,16 @@ a copy of rtl, tb, sim, doc, designs and model under build/eco/src.
 -``0x0A0``, first) in 106, B0 to B3 in 107, C0 C1 in 108 and D0 to D3 with
 -``rpl_last`` in 109. Rename receives micro-ops of a row that has already
 -retired.
-+The replay sends B0 to B3 (first) in 106, C0 C1 in 107 and D0 to D3 (last) in
-+108.
- 
+-
 -The random traffic of the frozen testbench leaves this collision out. It never
 -puts a retirement and a flush of one thread that names the retiring row on the
 -ports in the same cycle. The late change fixes the erratum by feeding the
 -retiring row's tag into the compare beside the last freed tag, so that the
 -flush acts from the new head like any flush of a retired row. The example then
 -sends B0 to B3 (first) in 106, C0 C1 in 107 and D0 to D3 (last) in 108.
++The replay sends B0 to B3 (first) in 106, C0 C1 in 107 and D0 to D3 (last) in
++108.
++
 +The first release of the design, whose layout was frozen before this rule,
 +counted the retiring row as live. For a memory-ordering flush with s < 3 and
 +slot s+1 of that row valid, its replay started inside the freed row at
@@ -302,7 +315,7 @@ a copy of rtl, tb, sim, doc, designs and model under build/eco/src.
      hit_row = '0;
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -147,13 +147,16 @@
+@@ -152,13 +152,16 @@
                                    ``fab_rst_n`` rises, registers back at their reset values,
                                    and traffic that shows the values sent to the core. The
                                    counters keep counting through it.
@@ -324,7 +337,7 @@ a copy of rtl, tb, sim, doc, designs and model under build/eco/src.
  
  Flush latency search
  ~~~~~~~~~~~~~~~~~~~~
-@@ -288,12 +291,10 @@
+@@ -428,12 +431,10 @@
  What the random traffic leaves out
  ----------------------------------
  
@@ -343,7 +356,7 @@ a copy of rtl, tb, sim, doc, designs and model under build/eco/src.
  -----------
 --- a/tb/dtb_bench.sv
 +++ b/tb/dtb_bench.sv
-@@ -312,10 +312,9 @@
+@@ -335,10 +335,9 @@
        end
        if (!found) tag = unmatched_tag(thread);
  
@@ -356,7 +369,7 @@ a copy of rtl, tb, sim, doc, designs and model under build/eco/src.
          if (part.last_freed_valid && tag == part.last_freed_tag) return;
        end
        add_flush(port, thread, replay, tag, slot);
-@@ -2467,7 +2466,7 @@
+@@ -2704,7 +2703,7 @@
        end_checks();
      endtask
  
