@@ -70,7 +70,7 @@
       "+test=link_rules",
       "+test=config",
       "+test=core_reset",
-      "+test=fab_reset"
+      "+test=fab_reset +scan_shift"
     ]
   },
   "spec": "doc/interface.rst",

@@ -129,6 +129,13 @@ package dtb_bench_pkg;
     dtb_ahb_request timed_fab_reset;
     real core_reset_edge;
 
+    // scan shift: tester clocks requested from dtb_tb, scan pins driven with the core inputs
+    bit shift_clocks;
+    bit tester_clock;
+    bit scan_enable;
+    bit [33:0] scan_data;
+    bit state_lost;
+
     function new(string name, int unsigned seed_value, real period);
       test_name = name;
       seed = seed_value;
@@ -164,6 +171,11 @@ package dtb_bench_pkg;
       fab_previous = 0.0;
       timed_fab_reset = null;
       core_reset_edge = -1.0;
+      shift_clocks = 1'b0;
+      tester_clock = 1'b0;
+      scan_enable = 1'b0;
+      scan_data = '0;
+      state_lost = 1'b0;
       pins = '{default: '0};
       pins.size = 3'b010;
 
@@ -228,6 +240,14 @@ package dtb_bench_pkg;
     // one core cycle at the falling edge, from this cycle's outputs to its inputs
     function port_in_t core_step(logic ready, logic [7:0] stall, replay_port_t seen, bit rst_at_edge);
       port_in_t port;
+
+      // From scan shift until the core reset that follows it the outputs mean nothing, so
+      // they are not judged and every valid input stays low.
+      if (state_lost) begin
+        cyc++;
+        scan_data = scan_enable ? 34'(rng.next()) : '0;
+        return idle_in();
+      end
 
       if (traffic_on) generate_traffic();
       cyc++;
@@ -786,6 +806,13 @@ package dtb_bench_pkg;
       int unsigned upper;
 
       fab_cycle++;
+
+      // no transfer while the state is lost to scan shift
+      if (state_lost) begin
+        pins.select = 1'b0;
+        pins.trans = 2'b00;
+        return pins;
+      end
 
       // bus checks
       if (!rst_at_edge) fab_checks_on = 1'b1;
@@ -2701,6 +2728,141 @@ package dtb_bench_pkg;
       idle(200);
       fill_check(0, 5, "configuration written after a fabric reset");
       idle(200);
+
+      // The sign-off run list takes the scan shift cases here with +scan_shift, which keeps
+      // it at the limit of twelve runs.
+      if ($test$plusargs("scan_shift")) shift_cases();
+      end_checks();
+    endtask
+
+    // scan shift between two stretches of checked traffic
+
+    // Tester clocks with scan_en high and random scan_in for 'cycles' shift cycles, then the
+    // functional clocks again. The state stays lost until resets_after_shift.
+    task scan_shift(int cycles);
+      int guard = 0;
+
+      if (ahb_queue.size() != 0 || ahb_address_phase != null || ahb_data_phase != null || agent_mode != AGENT_NORMAL)
+        fail("AHB-Lite bus busy at the start of scan shift");
+      if (!model.idle()) fail("replays in flight at the start of scan shift");
+      traffic_on = 1'b0;
+      checks_on = 1'b0;
+      fab_checks_on = 1'b0;
+      error_first = 1'b0;
+      state_lost = 1'b1;
+
+      // switch to the tester clock
+      shift_clocks = 1'b1;
+      while (!tester_clock) begin
+        cycle();
+        if (++guard > 20) begin
+          fail("tester clock never started");
+          return;
+        end
+      end
+      idle(2);
+
+      // shift
+      scan_enable = 1'b1;
+      cycle();
+      $display("scan shift: scan_en high from %0.3f ns for %0d cycles, core cycle %0d", $realtime, cycles, cyc);
+      idle(cycles - 1);
+      scan_enable = 1'b0;
+      cycle();
+      $display("scan shift: scan_en low from %0.3f ns", $realtime);
+      idle(1);
+
+      // back to the functional clocks
+      shift_clocks = 1'b0;
+      guard = 0;
+      while (tester_clock) begin
+        cycle();
+        if (++guard > 20) begin
+          fail("tester clock never stopped");
+          return;
+        end
+      end
+      idle(4);
+    endtask
+
+    // Both domains reset after the shift as at power-up, the core first, the fabric inside
+    // the core reset. The registers must read their reset values afterwards.
+    task resets_after_shift();
+      core_reset_assert();
+      state_lost = 1'b0;
+      checks_on = 1'b1;
+      void'(ahb_special(REQUEST_FAB_RESET, 4));
+      idle(8);
+      core_reset_release();
+      wait_ready();
+      settle();
+      void'(ahb_read(ADDR_ENABLE));
+      void'(ahb_read(ADDR_WATERMARK));
+      ahb_wait(ahb_read(ADDR_STATUS, CHECK_VALUE, 32'd0));
+    endtask
+
+    // a misprediction inside a row and a replay from inside an older row, at fixed cycles
+    task shift_replay_case();
+      port_in_t port;
+      bit [11:0] tags [4];
+      int flush_cycle;
+      string what = "replay after scan shift";
+
+      retire_all(2);
+      fill(2, 4, 4'b1111);
+      for (int i = 0; i < 4; i++) tags[i] = tag_at(2, i);
+      port = idle_in();
+      add_flush(port, 2, 1'b0, tags[3], 1);
+      send(port);
+      idle(3);
+      seen_log.delete();
+      port = idle_in();
+      add_flush(port, 2, 1'b1, tags[1], 1);
+      send(port);
+      flush_cycle = cyc;
+      wait_idle(4);
+      expect_group(flush_cycle + 6, 2, 4'b0011, 1'b1, 1'b0, tags[1], 2, what);
+      expect_group(flush_cycle + 7, 2, 4'b1111, 1'b0, 1'b0, tags[2], 0, what);
+      expect_group(flush_cycle + 8, 2, 4'b0011, 1'b0, 1'b1, tags[3], 0, what);
+      retire_all(2);
+    endtask
+
+    // drain, shift, resets, checked traffic
+    task shift_cases();
+      traffic_on = 1'b0;
+      wait_idle(20);
+      check_counters();
+
+      scan_shift(600);
+      resets_after_shift();
+
+      // checked traffic after the shift
+      configure(8'hDB, 5);
+      traffic_on = 1'b1;
+      idle(150);
+      void'(ahb_counter(3, CNT_REPLAYED));
+      void'(ahb_write(ADDR_ENABLE, 32'hFF));
+      void'(ahb_write(ADDR_WATERMARK, 32'd4));
+      void'(ahb_special(REQUEST_SETTLE, 0));
+      idle(150);
+      traffic_on = 1'b0;
+      wait_idle(20);
+      shift_replay_case();
+    endtask
+
+    task test_scan_shift();
+      start_up();
+
+      // checked traffic before the shift
+      configure(8'hFF, 6);
+      set_mix(85, 70, 60, 5, 70, 20);
+      traffic_on = 1'b1;
+      idle(150);
+      void'(ahb_counter(1, CNT_ENQUEUED));
+      void'(ahb_counter(4, CNT_FLUSHES));
+      idle(150);
+
+      shift_cases();
       end_checks();
     endtask
 
@@ -2762,6 +2924,7 @@ package dtb_bench_pkg;
         "core_reset":    test_core_reset();
         "fab_reset":     test_fab_reset();
         "collision":     test_collision();
+        "scan_shift":    test_scan_shift();
         default: begin
           $display("unknown test %s", test_name);
           model.errors++;

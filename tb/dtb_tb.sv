@@ -8,9 +8,14 @@ module dtb_tb;
   // clocks and resets
   real core_period = 1.25;
   real fab_period = 2.5;
+  real shift_period = 10.0;
   real reset_hold = 0.0;
-  logic core_clk = 1'b0;
-  logic fab_clk = 1'b0;
+  logic core_clk;
+  logic fab_clk;
+  logic core_clk_functional = 1'b0;
+  logic fab_clk_functional = 1'b0;
+  logic tester_clk = 1'b0;
+  bit tester_select = 1'b0;
   logic core_rst_n = 1'b1;
   logic fab_rst_n = 1'b0;
 
@@ -61,6 +66,11 @@ module dtb_tb;
   logic         scan_en = 1'b0;
   logic [33:0]  scan_in = '0;
   logic [33:0]  scan_out;
+
+  // In scan shift both clocks come from one tester clock. The functional clocks keep
+  // running underneath, so they come back with the phase they had.
+  assign core_clk = tester_select ? tester_clk : core_clk_functional;
+  assign fab_clk = tester_select ? tester_clk : fab_clk_functional;
 
   // a single subordinate on the bus
   assign ahb_hready = ahb_hreadyout;
@@ -144,6 +154,8 @@ module dtb_tb;
       fl_slot = port.fl_slot;
       ret_valid = port.ret_valid;
       ret_thread = port.ret_thread;
+      scan_en = bench.scan_enable;
+      scan_in = bench.scan_data;
       -> bench.tick;
 
       // core_rst_n moves between clock edges, as an asynchronous reset may
@@ -189,6 +201,27 @@ module dtb_tb;
     end
   end
 
+  // Tester clock for scan shift. It is switched in and out only while every clock is low,
+  // and the switch back waits half a shift period so that no low phase is cut short.
+  initial begin : tester
+    wait (started);
+    forever begin
+      @(negedge core_clk_functional);
+      if (!bench.shift_clocks) continue;
+      wait (!core_clk_functional && !fab_clk_functional);
+      tester_select = 1'b1;
+      while (bench.shift_clocks) begin
+        #(shift_period / 2.0) tester_clk = 1'b1;
+        bench.tester_clock = 1'b1;
+        #(shift_period / 2.0) tester_clk = 1'b0;
+      end
+      bench.tester_clock = 1'b0;
+      #(shift_period / 2.0);
+      wait (!core_clk_functional && !fab_clk_functional);
+      tester_select = 1'b0;
+    end
+  end
+
   // run selection, clocks and watchdog
   initial begin : main
     string test_name;
@@ -210,10 +243,10 @@ module dtb_tb;
     $display("test %s seed %0d: core period %0.3f ns, fabric phase %0.3f ns", test_name, seed, core_period, fab_phase);
 
     fork
-      forever #(core_period / 2.0) core_clk = ~core_clk;
+      forever #(core_period / 2.0) core_clk_functional = ~core_clk_functional;
       begin
         #(fab_phase);
-        forever #(fab_period / 2.0) fab_clk = ~fab_clk;
+        forever #(fab_period / 2.0) fab_clk_functional = ~fab_clk_functional;
       end
       begin
         #(watchdog_ns);
