@@ -464,6 +464,18 @@ compare.
      - top 4 (3 M2, 1 M4), partition 2 (M2, M3)
      - 0
      - top 3,356.3 (cells)
+   * - 029
+     - 9e203f7
+     - both levels, frozen and changed
+     - routed, whole sign-off with the assertions turned off in scan shift:
+       partitions SIGNOFF PASS, top SIGNOFF OPEN (latency goals); every own
+       step passes; layouts and hand-off views as in run 028
+     - partition +98.0, top +152.7 (sign-off, SS)
+     - 0
+     - partition +11.5, top +15.5 (FF)
+     - top 4 (3 M2, 1 M4), partition 2 (M2, M3)
+     - 0
+     - top 3,356.3 (cells)
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -556,6 +568,9 @@ The records are:
 * ``028_release_1_3.rst``: the release run of version 1.3, the same layouts
   and figures as run 027, the top failing the release bars on its latency
   goals alone.
+* ``029_assertions_in_scan_shift.rst``: the assertions of both levels that
+  failed in scan shift, their fix and the testbench's scan shift case, and a
+  whole sign-off with the fix that rebuilt run 028's layouts.
 
 Other runs
 ----------
