@@ -942,6 +942,13 @@ flops does so through a lockup latch. No chain ends on the first stage of a
 synchronizer. ``scan_en`` gets a buffer tree. In the RTL the scan ports
 exist at both levels, with ``scan_out`` tied low until stitching.
 
+During shift every clock gate is open and the registers hold chain data, which
+means nothing until the functional resets. So the RTL's assertions are off
+while ``scan_en`` is high, and each module's checks start again only when the
+next reset of its clock domain has acted. The testbench's fabric reset run
+takes the RTL through a shift with its assertions on and then resets both
+domains.
+
 Clock gating
 ------------
 
