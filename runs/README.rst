@@ -476,6 +476,18 @@ compare.
      - top 4 (3 M2, 1 M4), partition 2 (M2, M3)
      - 0
      - top 3,356.3 (cells)
+   * - 030
+     - 2e0a60e
+     - both levels, frozen and changed
+     - routed, record run of version 1.3.1 with the scan shift case:
+       partitions SIGNOFF PASS, top SIGNOFF OPEN (latency goals); every own
+       step passes
+     - partition +98.0, top +152.7 (sign-off, SS)
+     - 0
+     - partition +11.5, top +15.5 (FF)
+     - top 4 (3 M2, 1 M4), partition 2 (M2, M3)
+     - 0
+     - top 3,356.3 (cells)
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -571,6 +583,9 @@ The records are:
 * ``029_assertions_in_scan_shift.rst``: the assertions of both levels that
   failed in scan shift, their fix and the testbench's scan shift case, and a
   whole sign-off with the fix that rebuilt run 028's layouts.
+* ``030_record_1_3_1.rst``: the record run of version 1.3.1, the first with
+  the scan shift case, every step passing and every figure as in run 027;
+  ``runs/signoff.csv`` came out unchanged.
 
 Other runs
 ----------
