@@ -8,8 +8,8 @@ with the late change, that is the frozen RTL with the change as an ECO on the
 routed partition and the eight changed partitions in the top. The rules that the
 decoder, rename and the retirement unit must keep are in the DTB integration
 notes, and the ports, registers and cycle timing in the DTB interface
-specification. These notes are of version 1.3. The figures below are from
-the release run of 1.3 (run 028) unless another run is named.
+specification. These notes are of version 1.3.1. The figures below are from
+the release run of 1.3.1 (run 031) unless another run is named.
 
 What is delivered
 -----------------
@@ -19,9 +19,9 @@ What is delivered
 sign-off runs of the late change, whose SPEF and timing the SPEF and SDC views
 come from, so ``make signoff`` must have run on the same files first.
 ``doc/handoff_manifest.txt`` is that manifest as ``make handoff`` wrote it in
-run 028, for the layouts of commit ``a8838ed`` and that run's sign-off runs.
+run 031, for the layouts of commit ``2e0a60e`` and that run's sign-off runs.
 The layouts of both levels repeat byte for byte at a fixed thread count: runs
-027 and 028 gave the same final DEFs and GDS.
+027 to 031 gave the same GDS, and version 1.3.1 has the layouts of 1.3.
 The kit has one extraction corner, so each level has one SPEF, which serves the
 three timing corners.
 
@@ -96,7 +96,7 @@ surrounds each SRAM column inside the partitions.
      - M4 and M6
      - 2.7 to 179.0 um from the south edge, about 1.1 um apart
 
-The table is ``make pin-spans`` of run 028. Pins are 0.3 um long and
+The table is ``make pin-spans`` of run 031. Pins are 0.3 um long and
 alternate between the two layers of their edge. The decoder must reach the
 north pins and rename the south pins in the middle of the strip, where the
 decode and return registers stand.
@@ -284,7 +284,7 @@ fails each of them on the group named and passes the rest:
 The last two leave the top's worst setup and hold as they are, so only the
 comparison by group finds them.
 
-The figures below are from ``make handoff-sdc-check`` in run 028, whose
+The figures below are from ``make handoff-sdc-check`` in run 031, whose
 sign-off reports give the sign-off column. Every figure is within 1 ps, the
 shift mode included, since the shift SDCs no longer hold ``scan_en``
 constant. The comparisons by port group and clock pair came out within
@@ -606,8 +606,8 @@ Rebuilding the views
 From a clean checkout, ``make handoff`` builds both levels, the late change and
 the views, and it takes the SPEF and SDC views from the sign-off runs of the
 late change, which ``make signoff`` makes. On a machine of 15 cores, with 4
-threads for the layout, both levels, the late change and the views reach GDS in
-about 4 minutes, and ``make signoff`` takes about 69 minutes in all, with the
-four whole sign-off runs, the hand-off and the project's own checks (4,494 s in
-run 028).
+threads for the layout, synthesis, both levels, the late change and the views
+take about 9 minutes, and ``make signoff`` takes 75 to 90 minutes in all, with
+the four whole sign-off runs, the hand-off and the project's own checks (4,494 s
+in run 028, 5,226 s in run 031 on a newly installed machine).
 The layouts repeat byte for byte at a fixed thread count.

@@ -1,6 +1,99 @@
 DTB release notes
 =================
 
+Version 1.3.1
+-------------
+
+Version 1.3.1 is commit ``2e0a60e``. It is a maintenance release of 1.3 that
+turns the RTL's assertions off in scan shift and corrects the interface
+specification and the integration notes. The netlists, layouts and hand-off
+views are those of 1.3. ``runs/signoff.csv`` comes from its record run (run
+030), a ``make signoff SIGNOFF_RECORD=1`` from a clean clone with an empty
+build folder. The release run (run 031) then ran ``make signoff
+SIGNOFF_RELEASE=1`` once from a clean clone of ``13bfb37``, which adds that file,
+records and documents to ``2e0a60e`` and changes none of the build's inputs.
+
+The latency requirement is still missed, as in 1.2 (see `Version 1.2`_): the
+top's two latency goals stay open at 20 cycles against 8.
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+* In scan shift every clock gate is open and the registers hold chain data, so
+  the RTL's checks judged state that means nothing until the next functional
+  reset, and ``a_head_tag`` in ``dtb_row_state`` failed in the second shift
+  cycle (run 029). Every assertion of both levels is now off while
+  ``scan_en`` is high, and each module's checks start again only when the next
+  reset of its clock domain has acted. ``dtb_replay_return`` takes ``scan_en``
+  as an input for its check. Synthesis ignores assertions, and the netlists of
+  both levels are the same as in 1.3.
+* The testbench's fabric reset run (``+test=fab_reset +scan_shift``) takes the
+  RTL through 600 cycles of shift with its assertions on, then resets both
+  domains and checks traffic, a replay and every counter against the model.
+  It fails on 1.3's RTL and passes on this one. Sign-off also runs it on the
+  synthesized and final netlists.
+* The DTB interface specification is corrected in eight places to match the
+  design:
+
+  * ``dec_stall`` is all zeros in reset, and the bullet that had it all ones
+    is struck.
+  * A new ``ENABLE`` copy acts on ``dec_stall`` one cycle before a new
+    ``WATERMARK`` copy.
+  * After a fabric reset alone the fabric sends its reset values seven
+    ``fab_clk`` cycles after ``fab_rst_n`` rises.
+  * The stall estimate uses ``occ_rows`` of cycle m-1.
+  * The start of a flush compares the last freed tag from before a retirement
+    in the same P1, and with the late change the retiring row's tag as well.
+  * A replay in progress has no bound on its wait while first groups come in
+    every cycle.
+  * ``STATUS[1]`` also covers a configuration still to be sent after a reset.
+  * Writes of ``STATUS`` or a counter and unmapped addresses get no wait
+    states.
+
+* The DTB integration notes add that at power-up ``fab_clk`` must run for at
+  least one edge with ``fab_rst_n`` low before ``core_rst_n`` is released.
+* The constraints, the flow, the outlines, the pins and the port budgets are
+  those of 1.3.
+
+Version 1.3 stays buildable from its commit: ``git checkout a8838ed`` in a
+clean clone, then ``make signoff SIGNOFF_RELEASE=1`` with an empty build
+folder, as run 028 did.
+
+Signed off
+~~~~~~~~~~
+
+.. list-table:: Whole sign-off runs of the release (run 031)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Verdict
+   * - ``dtb_thread``
+     - SIGNOFF PASS, 29 checks passed
+   * - ``dtb_thread.eco``, the changed partition
+     - SIGNOFF PASS, 30 checks passed, ``base_layers`` kept in ``[frozen]``
+   * - ``dtb_top``
+     - SIGNOFF FAIL on ``goals`` alone (``bench_max_flush_to_replay_cycles``
+       and ``bench_max_flush_to_first_uop_cycles`` 20, at most 8), 29 checks
+       passed
+   * - ``dtb_top.eco``, the top with the changed partitions
+     - the same as ``dtb_top``
+
+Without the release bars the same runs read SIGNOFF OPEN (run 030). The whole
+run took 5,226 s, every other step passed, and the hand-off views came out
+with the SHA-256 sums of 1.3's, the SPEFs aside, whose ``*DATE`` line differs.
+Every target keeps the figure that 1.3 measured (see `Version 1.3`_).
+
+Open
+~~~~
+
+* Everything that 1.3 left open (see `Version 1.3`_).
+* The scan shift case tests the RTL's open clock gates and the recovery after
+  the resets, while real chain data moves only in the netlist runs. It applies
+  one order of resets after the shift, and on the fabric reset run it showed
+  1.3's failure in the four threads that are enabled before the shift (run
+  029).
+
 Version 1.3
 -----------
 

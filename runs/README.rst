@@ -488,6 +488,17 @@ compare.
      - top 4 (3 M2, 1 M4), partition 2 (M2, M3)
      - 0
      - top 3,356.3 (cells)
+   * - 031
+     - 13bfb37
+     - both levels, frozen and changed
+     - routed, release run of version 1.3.1: partitions SIGNOFF PASS, top
+       SIGNOFF FAIL on its latency goals alone; every own step passes
+     - partition +98.0, top +152.7 (sign-off, SS)
+     - 0
+     - partition +11.5, top +15.5 (FF)
+     - top 4 (3 M2, 1 M4), partition 2 (M2, M3)
+     - 0
+     - top 3,356.3 (cells)
 
 "Not measured" means the stage does not give the figure. Hold waits for the
 clock tree, DRC for routing, and overflow for a placement. "Not recorded"
@@ -586,6 +597,9 @@ The records are:
 * ``030_record_1_3_1.rst``: the record run of version 1.3.1, the first with
   the scan shift case, every step passing and every figure as in run 027;
   ``runs/signoff.csv`` came out unchanged.
+* ``031_release_1_3_1.rst``: the release run of version 1.3.1, the same
+  layouts and figures as run 030, the top failing the release bars on its
+  latency goals alone.
 
 Other runs
 ----------
